@@ -1,0 +1,226 @@
+Specification
+=============
+
+The grid-sample engine warps and splats 16x16 output tiles from 32x32 source
+windows along per-pixel flow records, for the frame-interpolation unit of a
+video accelerator. It is built in ASAP7 as two levels: the slice partition
+``gse_slice``, hardened once and placed NUM_SLICES times, and the top ``gse``,
+which holds the spine logic between the slices. The core clock ``clk`` runs at
+1.125 GHz (888.9 ps) at the slow corner (SS, 0.63 V, 100 C); the register
+ring runs on ``ring_clk`` at 100 MHz, asynchronous to it. The ports, data
+formats and arithmetic are given in the interface document; this document
+gives the structure that meets them.
+
+Rates
+-----
+
+Each slice processes one pixel per cycle: a sample per output pixel, or a
+splat per source pixel. The fabric serves the slices round-robin with one
+512-bit beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Beats per tile
+     - Slice cycles per tile
+     - Bound at 8 slices
+     - Bound at 6 slices
+   * - splat
+     - 192
+     - 1024 + 128 drain + about 30 = 1182
+     - 8 x 256 / (8 x 192) = 1.333 px/cycle (ingress)
+     - 6 x 256 / 1182 = 1.30 px/cycle (slice)
+   * - sample
+     - 160
+     - 128 window beats at 1/NUM_SLICES per cycle, then 256
+     - 1.60 px/cycle (ingress)
+     - 1.60 px/cycle (ingress)
+
+The specification's goal is 900 + 50 x NUM_SLICES output pixels per 1000
+cycles in both modes (1300 at 8 slices, 1200 at 6). The splat bound at 8
+slices leaves 2.5%, so a splat slice must never stall its reads on the source
+banks, and the ingress must never wait for a credit in steady state.
+
+Slice
+-----
+
+The slice's units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - 1
+     - ``gse_slice_input``
+     - Beat buffer, tile sequencer, window writes, splat FIFO and its bank
+       arbitration, record unpacking, beat counting, malformed tiles,
+       accumulator clear, drain start
+   * - 2
+     - ``gse_flow_decode``
+     - Position, integer and fraction parts, bounds, parity bank and address
+       of each tap, bilinear weights
+   * - 3
+     - ``gse_bilinear_sampler``
+     - Four source-bank reads, tap crossbar, bilinear sums for both frames
+   * - 4
+     - ``gse_mask_blend``
+     - Occlusion-mask blend of the two frames
+   * - 5
+     - ``gse_splat_weight``
+     - Depth weight by table and shift, tap weights, tile bounds and minimum
+       weight, channel terms
+   * - 6
+     - ``gse_accumulate``
+     - Four parity lanes, read-modify-write with same-entry forwarding
+   * - 7
+     - ``gse_drain``
+     - Two pixels per cycle in raster order, clearing each entry, drain port
+   * - 8
+     - ``gse_bist_collar``
+     - Memory test muxes, compare and fail bits
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Wrapper
+     - Use
+   * - SB0 to SB3
+     - fakeram_256x64 (single port)
+     - ``gse_sram_256x64``
+     - Sample: window word of parity (y & 1, x & 1) at address
+       (y >> 1) x 16 + (x >> 1); bank index 2 (y & 1) + (x & 1). Splat: the
+       input FIFO
+   * - AB0 to AB3
+     - fakeregfile_64x64 (read port, write port)
+     - ``gse_regfile_64x64``
+     - Channel sums of tile pixel (x, y): bank 2 (y & 1) + (x & 1), address
+       (y >> 1) x 8 + (x >> 1); red in bits 20:0, green 41:21, blue 62:42
+   * - NB0 to NB3
+     - fakeregfile_32x46 (read port, write port, bit write mask)
+     - ``gse_regfile_32x46``
+     - Weight sum of the same pixel: word address >> 1, bits 22:0 for an even
+       address and 45:23 for an odd one, written with the mask
+
+All macros are clocked by ``clk``. Read data is registered in the macro: an
+address presented in one cycle gives its word in the next. A register-file
+read and write of one address on one edge return the old word. The
+wrappers hold behavioural models of the macros' real ports; the kit's own
+simulation models have other ports or OR the written data into the word.
+
+Splat FIFO
+~~~~~~~~~~
+
+In splat mode the four source banks form a FIFO of whole groups. A group
+(three beats: 16 pixel words and 8 record words, two records each) occupies
+six consecutive rows of all four banks, so the FIFO holds 42 groups in rows 0
+to 251.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bank
+     - Row within the group
+   * - pixel k (0 to 15)
+     - k mod 4
+     - k div 4
+   * - record word j (records 2j and 2j + 1, j = 0 to 7)
+     - 1, 3, 2, 0 for j mod 4 = 0, 1, 2, 3
+     - 4 + j div 4
+
+Each beat therefore writes exactly two words into each bank. The reader
+starts a group once its three beats are written, and reads pixel k in one
+cycle with record word k / 2 in the same cycle for even k, holding the record
+word for pixel k + 1. The two reads of a cycle always fall in different
+banks, so at most two banks are read in any cycle. A write buffer of two beats
+writes each word in a cycle in which its bank is not read; reads take
+priority and never wait for writes.
+
+Sample window
+~~~~~~~~~~~~~
+
+A window beat holds a 4x2 block, two words for each bank, and is written in
+two cycles. The window of the next sample tile is written only after the
+last record of the current tile has read its taps, and a splat tile's beats
+enter the FIFO only after the previous sample tile has read its last tap. In
+the record phase each output pixel reads its four taps in one cycle, one from
+each bank.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each lane owns one AB and one NB bank and takes at most one tap per cycle.
+A lane reads its entry, adds the tap and writes the saturated sums back. The
+write of a tap commits at the clock edge that ends the cycle after its sums
+are formed. Every read of an entry whose write has not committed by the edge
+on which the read is captured, the same edge included, takes the pending sum
+from the lane's forwarding registers instead of the bank. The loop from a
+forwarded sum to the next sum is one cycle: a 23-bit add, a saturation and a
+select.
+
+After reset the slice writes zeros to every entry of the AB and NB banks (64
+cycles) before its first tile accumulates. The drain clears every entry as it
+reads it.
+
+Clock gating and test
+~~~~~~~~~~~~~~~~~~~~~
+
+The sample datapath (units 3 and 4) is clocked through a gate that is closed
+in splat tiles, and the splat datapath (unit 5) through one that is closed in
+sample tiles. Every gate is open while its domain is in reset, and
+``scan_en`` opens it. The clock gates (ICGx1) and synchronisers are wrapped
+in ``gse_clock_gate`` and ``gse_sync``. Every register uses a synchronous
+reset or none, because the kit's scan flip-flops have no asynchronous reset.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``gse_ingress``
+     - Two-entry skid buffer whose first entry is the input register, with
+       a registered ``s_axis_tready``; per-slice credit counters; absent-slice
+       drop; spine pipeline of one register stage per pair of slice columns
+   * - Normalizers
+     - ``gse_normalizer``
+     - One per slice row, two pixels per cycle, input buffer that issues the
+       drain credits, round-robin drain grant, reciprocal, multiply and exact
+       correction
+   * - Egress packer
+     - ``gse_egress``
+     - Eight pixels per beat, interleaving the two rows' beats, two-entry
+       output skid so that ``m_axis_tready`` reaches only registers
+   * - Register ring node
+     - ``gse_ring_node``
+     - Frame decoding and forwarding, registers, configuration and status
+       handshakes (``ring_clk``)
+   * - Memory test controller
+     - ``gse_mbist_ctrl``
+     - March C- sequencer, fail map
+   * - Reset synchronisers
+     - ``gse_reset_sync``
+     - Two stages for each reset; the core reset is registered once more
+       and pipelined along the spine to the slices
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``rst_n`` passes two synchroniser stages. The second stage clears the
+``s_axis_tready`` register and feeds a third stage, which resets the core
+logic, so ``s_axis_tready`` is low no later than the edge at which the core
+enters reset. The core reset then passes the spine's register stages to the
+slices. After release, ``s_axis_tready`` rises only when every slice's
+counter holds four credits and the configuration has arrived from the ring.
