@@ -224,3 +224,120 @@ logic, so ``s_axis_tready`` is low no later than the edge at which the core
 enters reset. The core reset then passes the spine's register stages to the
 slices. After release, ``s_axis_tready`` rises only when every slice's
 counter holds four credits and the configuration has arrived from the ring.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Held by case analysis
+     - Timed
+   * - func
+     - 888.9 ps
+     - 10 ns
+     - ``test_mode`` = ``scan_en`` = ``mbist_en`` = 0
+     - Functional paths; capture of scan
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = ``test_mode`` = 1
+     - Scan chains
+   * - mbist
+     - 888.9 ps
+     - 10 ns
+     - ``mbist_en`` = 1, ``scan_en`` = ``test_mode`` = 0
+     - Memory test collars and controller
+
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode, with 5%
+derates early and late on cells and nets and 10% on the memory macros, whose
+models are typical only. Setup is closed at SS with maximum RC and hold at SS
+and FF. ``ring_clk`` is asynchronous to ``clk``; the only paths between them
+are the reset synchronisers and the two four-phase handshakes, each bounded by
+a maximum delay. Every register is a scan flip-flop (SDFHx1, with only a QN
+output, so chains invert). Each slice has two chains and the top two, one of
+them on ``ring_clk``.
+
+Every memory macro's clock pin is taken off the tree builder's macro tree and
+hung on the register tree, so that the macros and the registers around them
+see one insertion delay.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 1.5:1, its outline set from the first
+synthesis so that standard cells and macros fill 54% of the core. Every pin
+lies on the long south edge, which faces the spine in the upper row; the lower
+row is the same abstract mirrored about the x axis. The ``in_`` pins sit in
+the middle of the edge with ``dr_`` and ``bist_`` beside them.
+
+The four source banks lie along the far (north) long edge as two pairs whose
+pin edges face each other across 10 um channels, where the tap crossbar sits.
+The accumulation and normalization banks stand in columns along the short
+edges, pins facing inward, even-x banks (AB0, AB2, NB0, NB2) west and odd-x
+banks east, each beside its accumulation lane. The logic fills the space
+between the macros and the south edge; soft blockages keep cell clusters out
+of the channel mouths.
+
+Top
+~~~
+
+The slices stand in two rows of NUM_SLICES / 2 about a horizontal spine of
+about 70 um, with plain channels of at most 12 um between them. The spine
+holds, west to east, the ingress, the ring node and memory test controller,
+the normalizers and the egress packer. Ingress pins lie on the west edge
+within the spine's height, egress pins on the east edge within it, and the
+ring, test, clock and reset pins on the south edge. The worst vertical cut of
+the spine carries about 1,050 horizontal wires (the 525-bit ingress bus, two
+merged drain buses of about 180 bits, configuration, status and test).
+
+Slices route signals on M2 to M6 and keep their grid at or below M6. The top
+routes signals on M2 to M7. M8 and M9 carry only VDD and VSS.
+
+Power grid
+----------
+
+VDD and VSS bumps alternate on a 50 um checkerboard over the whole die and are
+the only feed points. The grid is sized for the slices' density (2.1 to 2.45
+W/mm2 including the memory power model) rather than the die average (about
+1.5 W/mm2): at least four 2 um M8 straps per net per bump row and at least
+16 um of M9 per net per bump column at the top; M7 straps across the slices
+land on the slices' M6 pin straps. The slice grid has M1/M2 rails and M5/M6
+straps, denser over and between the memories.
+
+The static drop limit is 3% of 0.7 V (21 mV) at 1.25 times the peak workload,
+that is 2.4% at the workload's own power. It is shared as 1.8% for the top and
+0.6% for the slice, since the drops of the two levels add.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Left inside
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 580 ps
+     - 309 ps less 27 ps uncertainty: pin to register at the west edge
+   * - ``m_axis_*`` in and out
+     - 400 ps
+     - 489 ps less uncertainty
+   * - ``ring_in*``, ``ring_out*``
+     - 4.5 ns of 10 ns
+     - 5.5 ns
+   * - Accumulate loop
+     -
+     - clock to output, select, 23-bit add, saturation and setup: about
+       610 ps, 760 ps with derate and uncertainty
+
+Every slice port is registered inside the slice, and a spine register lies at
+most about 160 um of wire from each slice pin. The slice's own budgets are
+given with the constraints.

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. Every
+finding below was fixed in the plan or in this specification. The last column
+names the bench run (``+test=NAME``) or flow run that covers it; the state of
+each run is in the README and runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A splat FIFO whose beat writes took all four source banks for two
+       cycles blocked splat reads for 384 cycles a tile, giving 0.98 px/cycle
+       at 6 slices against 1.2. A pixel word and its record word could share a
+       bank.
+     - FIFO striping so that a cycle's reads use at most two banks, the record
+       word read once per two pixels, a two-beat write buffer that writes
+       into free banks. A read stall fails the bench (assertion in the
+       sequencer).
+     - ``sustained`` (8 slices), ``splat_six`` (6 active slices); the rate
+       goals
+   * - R2
+     - high
+     - With forwarding at distance 1 only and the write committing a cycle
+       after the add, a read captured on the write's edge returned the old
+       word, so splats two cycles apart on one entry lost a contribution.
+     - The write's commit edge is stated; forwarding covers every uncommitted
+       write, the same edge included.
+     - ``same_entry`` (distances 1 to 4, with bubbles); every splat run
+       against the model
+   * - R3
+     - medium
+     - A drain that cleared on read with no credit loop had about 34 pixels in
+       flight against a two-entry skid when egress ready fell.
+     - The drain port is credit-based from an input buffer at each
+       normalizer.
+     - ``backpressure`` (long and random, sample and splat)
+   * - R4
+     - medium
+     - The splat record had no mask operand for the blend.
+     - The splat colour is the frame named by the tile's ``tuser``; the blend
+       is sample-only.
+     - ``frame_select``
+   * - R5
+     - high
+     - An asynchronous reset conflicted with scan flops without one; a
+       registered ready accepted a beat into logic in reset; short resets
+       left credit counters above the buffer depth.
+     - Synchronous resets after a synchroniser; ready low before the core
+       enters reset and until slices and credits are ready; minimum lengths 16
+       ``clk`` and 8 ``ring_clk`` cycles.
+     - ``resets`` (each alone and both, at minimum length, mid-traffic, a
+       transfer in the first cycle after release)
+   * - R6
+     - high
+     - A malformed tile left up to 1024 splats in the accumulation banks,
+       added to the next tile.
+     - Beat count checked; a malformed tile yields one all-hole bad tile whose
+       drain clears the banks; beats up to ``tlast`` discarded.
+     - ``malformed`` (early and late ``tlast`` in both modes, each followed by
+       a good tile)
+   * - R7
+     - high
+     - A toggle handshake left the core on defaults while the ring read back
+       programmed values after one domain's reset, depending on the number of
+       earlier writes.
+     - Four-phase handshake idle in both reset states; core reset reloads the
+       configuration before the first tile; ring reset sends the defaults.
+     - ``config`` (each reset alone after odd and even numbers of writes,
+       read back and applied)
+   * - R8
+     - medium
+     - A 256-address March sweep aliased on the 64- and 32-word register
+       files; nothing ran the memory test on the final netlists.
+     - A macro takes part only below its depth; the memory test runs on the
+       final netlists of both levels together.
+     - ``mbist``, ``mbist_fault``; the gate-level memory test script (open)
+   * - R9
+     - medium
+     - Mode clock gates closed in reset left gated valid bits unreset, giving
+       phantom splats from an all-ones start.
+     - Every clock gate is open while its domain is in reset.
+     - Gate-level runs from all-ones and random starts (sign-off gatesim);
+       four-state reset simulation (open)
+   * - R10
+     - medium
+     - The top came to about 25,000 cells against 16,000.
+     - Reciprocal normalizers with exact correction, skid entry as input
+       register, one spine stage per pair of columns, merged row drains.
+     - First synthesis cell count per level (runs/)
+   * - R11
+     - medium
+     - Slice cells were underestimated, so the planned outline started at 61%
+       and not 54%.
+     - Outline taken from the first synthesis at 54%.
+     - Floorplan utilisation check at the first synthesis (runs/)
+   * - R12
+     - medium
+     - The top's grid, sized on the die average, dropped 2.2% against 1.8%
+       over the denser slices.
+     - Grid sized for the slice density: four 2 um M8 straps per net per bump
+       row, 16 um of M9 per net per bump column.
+     - Sign-off IR at both levels and the IR sum across levels (open)
+   * - R13
+     - medium
+     - One drain bus per slice needed about 1,760 wires at the spine's worst
+       cut against about 1,510 tracks.
+     - Row drains merged along the spine; spine about 70 um tall.
+     - Global-route congestion map of the top (open)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Channel and weight sums had no common scale. Read literally, nine white
+       pixels of weight 256 overflowed the 21-bit channel sum and came out
+       910; read as w x c / 4096, a lone weak pixel added nothing to the
+       channel and came out black without a hole flag.
+     - Tap weights at most 8184, channel terms (w x c + 2048) >> 12, a
+       configurable minimum weight below which a tap is dropped from both
+       sums; 1,024 splats cannot saturate either sum.
+     - ``same_entry`` (white pixels on one entry, a lone weak splat above and
+       below the minimum, comparison with a floating-point splat)
+   * - S2
+     - high
+     - Configuration applied between tiles had no common boundary while the
+       slices interleave, so waiting for one stalled forever and making one
+       deadlocked the ingress.
+     - The core captures a commit at once in a holding register; each slice
+       adopts it at its own next tile's first beat; ingress never stalls for
+       it.
+     - ``config`` (commit with every slice busy)
+   * - S3
+     - medium
+     - The ready budget of 282 ps at the west edge left out the clock tree's
+       latency, which only shows once both levels have trees.
+     - Ready and the skid registers are clocked from an early tap of the tree
+       near the ingress, with a stated maximum latency; the port budgets count
+       from the mean clock arrival.
+     - Sign-off timing after the clock tree (open)
+   * - S4
+     - medium
+     - A sample position outside the 32x32 window had no defined result, and
+       the tile's offset in the window was not stated.
+     - Offset (8, 8); a tap of non-zero weight outside the window makes the
+       pixel a hole (weight 0).
+     - ``sample_sustained`` (random flows that leave the window)
+   * - S5
+     - high
+     - The ready register was driven from the metastable first stage of the
+       reset synchroniser.
+     - The first stage feeds only the second; the second clears ready and
+       feeds a third stage that resets the core.
+     - ``resets``; sign-off crossings on the final netlist (open)
