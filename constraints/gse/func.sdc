@@ -1,0 +1,20 @@
+set clk_period 888.9
+set ring_period 10000
+set constraints [file dirname [file normalize [info script]]]
+
+source $constraints/clocks.sdc
+
+# In functional mode scan and the memory test are held off, as the accelerator
+# ties them low during normal operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+source $constraints/boundary.sdc
+source $constraints/ingress.sdc
+source $constraints/egress.sdc
+source $constraints/ring.sdc
+source $constraints/crossings.sdc
+
+set scan_budget 250
+source $constraints/test.sdc

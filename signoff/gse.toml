@@ -1,0 +1,34 @@
+include = ["signoff/gse.limits.toml", "signoff/gse.timing.toml"]
+design = "designs/gse.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/gse/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/gse/base/6_final.odb"
+gds = "build/flow/results/asap7/gse/base/6_final.gds"
+
+# the kit's models of these macros have other ports or OR the written data
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/macros/fakeregfile_32x46.sv"]
+
+# the hardened slice, read through its own hand-off views
+[[macro]]
+name = "gse_slice"
+lef = "build/views/gse_slice/gse_slice.lef"
+gds = "build/flow/results/asap7/gse_slice/base/6_final.gds"
+lib = { slow = "build/views/gse_slice/gse_slice_slow.lib", typical = "build/views/gse_slice/gse_slice_typical.lib", fast = "build/views/gse_slice/gse_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and the chains stitched after placement"
