@@ -1,0 +1,42 @@
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [256];
+  logic        stuck_bit;
+
+  function automatic logic path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // +mbist_fault=TEXT makes bit 0 read as 1 in every instance whose path contains TEXT
+  initial begin
+    string fault;
+    stuck_bit = 1'b0;
+    if ($value$plusargs("mbist_fault=%s", fault)) begin
+      if (fault.len() > 0) begin
+        stuck_bit = path_contains($sformatf("%m"), fault);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in] | {63'b0, stuck_bit};
+    end
+  end
+
+endmodule
