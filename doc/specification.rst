@@ -61,7 +61,7 @@ The slice's units, in data-flow order:
    * - 2
      - ``gse_flow_decode``
      - Position, integer and fraction parts, bounds, parity bank and address
-       of each tap, bilinear weights
+       of each tap; bilinear weights of sample taps
    * - 3
      - ``gse_bilinear_sampler``
      - Four source-bank reads, tap crossbar, bilinear sums for both frames
@@ -70,8 +70,8 @@ The slice's units, in data-flow order:
      - Occlusion-mask blend of the two frames
    * - 5
      - ``gse_splat_weight``
-     - Depth weight by table and shift, tap weights, tile bounds and minimum
-       weight, channel terms
+     - Depth weight by table and shift, tap weights as (e x wx) x wy, tile
+       bounds and minimum weight, channel terms
    * - 6
      - ``gse_accumulate``
      - Four parity lanes, read-modify-write with same-entry forwarding
@@ -144,6 +144,13 @@ banks, so at most two banks are read in any cycle. A write buffer of two beats
 writes each word in a cycle in which its bank is not read; reads take
 priority and never wait for writes.
 
+The beat buffer is the slice's entry register and three further entries,
+which match the four credits. In splat mode the head entry is the write
+buffer: every bank is free of reads in at least two cycles of any four, so a
+beat is written within four cycles, against the 5.3 cycles per beat that a
+slice receives at full splat rate. A malformed tile abandons a partly written
+group and skips the groups not yet read.
+
 Sample window
 ~~~~~~~~~~~~~
 
@@ -159,16 +166,23 @@ Accumulation
 
 Each lane owns one AB and one NB bank and takes at most one tap per cycle.
 A lane reads its entry, adds the tap and writes the saturated sums back. The
-write of a tap commits at the clock edge that ends the cycle after its sums
-are formed. Every read of an entry whose write has not committed by the edge
+write of a tap commits three cycles after its read is issued, at the edge
+that ends the cycle after its sums are formed, so forwarding covers taps one,
+two and three cycles apart, the last being a read and a write on the same
+edge. Every read of an entry whose write has not committed by the edge
 on which the read is captured, the same edge included, takes the pending sum
 from the lane's forwarding registers instead of the bank. The loop from a
 forwarded sum to the next sum is one cycle: a 23-bit add, a saturation and a
 select.
 
 After reset the slice writes zeros to every entry of the AB and NB banks (64
-cycles) before its first tile accumulates. The drain clears every entry as it
-reads it.
+cycles) before its first tile accumulates; it returns its credits at once, and
+beats wait in the buffer. The drain clears every entry as it reads it, also
+for a malformed tile, whose drain beats carry zeros.
+
+A tile takes the configuration captured with its first beat as the beat
+enters the slice's entry register. The memory test collar shows a fail bit
+three cycles after the read reaches the slice's port.
 
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~
