@@ -1,7 +1,7 @@
 package gse_pkg;
 
   // build size
-  localparam int NUM_SLICES = 8;
+  localparam int NUM_SLICES = 6;
   localparam int SCAN_CHAINS_SLICE = 2;
   localparam int SCAN_CHAINS_TOP = 2 * NUM_SLICES + 2;
 
