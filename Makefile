@@ -2,24 +2,64 @@
 BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+PROJECT_ROOT := $(abspath .)
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/top.mk
 
-.PHONY: ci lint check-function check-early signoff-slice signoff-top signoff
+.PHONY: ci lint check-function check-flow check-early check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
 
 # the checks that every landing passes
-ci: check-function check-early
+ci: check-function check-flow check-early
 
 lint:
-	verilator --lint-only -Wall --top-module gse $(RTL_FILES) model/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard model/macros/*.sv))
+	verilator --lint-only -Wall --top-module gse $(RTL_FILES) $(SIM_MODELS)
 
 check-function:
 	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
 	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse.function
 
-check-early:
-	@echo "early checks: not yet wired"
+# the slice through global placement, then the project's own rules on it
+SLICE_GP_ODB = $(FLOW_SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_SYNTH_STAT = $(FLOW_WORK)/reports/asap7/gse_slice/base/synth_stat.txt
+
+$(SLICE_GP_ODB):
+	$(call flow_run,gse_slice) $(SLICE_GP_ODB)
+
+check-flow: check-sanity check-floorplan check-rule-faults
+
+sanity_run = $(call flow_run,gse_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/checks/flow_sanity.tcl \
+	RUN_LOG_NAME_STEM=sanity_$(1) SANITY_ODB=$(2) SANITY_SDC=$(3)
+
+check-sanity: $(SLICE_GP_ODB)
+	$(call sanity_run,gp,3_3_place_gp.odb,2_floorplan.sdc)
+
+floorplan_rules = LEVEL=$(1) ODB=$(2) LEGALIZE=1 CONFIG=flow/$(1)/config.mk TARGET_UTIL=54 SYNTH_STAT=$(3) \
+	openroad -exit -no_splash -threads 2 checks/floorplan_rules.tcl
+
+check-floorplan: $(SLICE_GP_ODB)
+	$(call floorplan_rules,gse_slice,$(SLICE_GP_ODB),$(SLICE_SYNTH_STAT))
+
+# each own check must fail on a damaged copy of its input
+DAMAGED_ODB = $(FLOW_SLICE_RESULTS)/damaged_gp.odb
+DAMAGED_SDC = $(FLOW_SLICE_RESULTS)/damaged.sdc
+
+check-rule-faults: $(SLICE_GP_ODB)
+	DAMAGE_IN=$(SLICE_GP_ODB) DAMAGE_OUT=$(DAMAGED_ODB) openroad -exit -no_splash -threads 2 tests/cases/damage_placed.tcl
+	cp $(FLOW_SLICE_RESULTS)/2_floorplan.sdc $(DAMAGED_SDC)
+	cat tests/cases/damage.sdc >> $(DAMAGED_SDC)
+	if $(call floorplan_rules,gse_slice,$(DAMAGED_ODB),$(SLICE_SYNTH_STAT)) > $(BUILD)/rules_damaged.log 2>&1; then \
+	  echo "floorplan rules passed a damaged placement"; exit 1; fi
+	grep -q "RULE FAIL source_banks" $(BUILD)/rules_damaged.log
+	if ($(call sanity_run,damaged,damaged_gp.odb,damaged.sdc)) > $(BUILD)/sanity_damaged.log 2>&1; then \
+	  echo "flow sanity passed a damaged placement"; exit 1; fi
+	for rule in "sdc:" "constrained:" "macro:" "supply:"; do \
+	  grep -q "SANITY FAIL $$rule" $(BUILD)/sanity_damaged.log || { echo "no $$rule failure on the damaged input"; exit 1; }; done
+	@echo "own checks fail on damaged inputs as they should"
+
+check-early: $(SLICE_GP_ODB)
+	$(SIGNOFF) run signoff/gse_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES)
 
 signoff-slice:
 	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES)

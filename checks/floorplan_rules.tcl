@@ -313,7 +313,11 @@ if { $level == "gse_slice" } {
   }
 }
 
-# keep-outs: no standard cell on a macro or within its halo
+# keep-outs: no standard cell on a macro or within its halo. A global
+# placement is legalised first, in this session only.
+if { [info exists ::env(LEGALIZE)] && $::env(LEGALIZE) } {
+  detailed_placement
+}
 set halo [expr { round(1.9 * $dbu) }]
 set intruders {}
 foreach inst $macros {
