@@ -19,6 +19,7 @@ module gse_accumulate
   // clear after reset and drain
   input  logic                    clear_active,
   input  logic [5:0]              clear_addr,
+  input  logic                    drain_active,
   input  logic                    drain_read,
   input  logic                    drain_pair,
   input  logic [5:0]              drain_addr,
@@ -81,22 +82,23 @@ module gse_accumulate
     );
   end
 
-  // bank ports; clear, drain and accumulation never overlap
+  // bank ports; clear, drain and accumulation never overlap. Addresses, data and masks follow the
+  // drain for its whole tile rather than for each read, so that only the enables wait for credits
   for (genvar l = 0; l < 4; l++) begin : gen_port
     logic       drain_lane;
     logic       zero;
     logic [5:0] write_entry;
     logic [DRAIN_PIXEL_W-1:0] sum;
     assign drain_lane = drain_read && drain_pair == (l / 2 == 1);
-    assign zero = clear_active || drain_read;
+    assign zero = clear_active || drain_active;
     assign sum = write_sum[l];
 
     assign ab_read[l] = drain_lane || lane_valid[l];
-    assign ab_read_addr[l] = drain_read ? drain_addr : lane_addr[l];
+    assign ab_read_addr[l] = drain_active ? drain_addr : lane_addr[l];
     assign nb_read[l] = ab_read[l];
     assign nb_read_addr[l] = ab_read_addr[l][5:1];
 
-    assign write_entry = clear_active ? clear_addr : drain_read ? drain_addr : write_addr[l];
+    assign write_entry = clear_active ? clear_addr : drain_active ? drain_addr : write_addr[l];
     assign ab_write[l] = clear_active || drain_lane || write_valid[l];
     assign ab_write_addr[l] = write_entry;
     assign nb_write[l] = ab_write[l];

@@ -19,6 +19,7 @@ module gse_drain
   output logic                     dr_last,
 
   // entry reads, each clearing its entry
+  output logic                     drain_active,
   output logic                     drain_read,
   output logic                     drain_pair,
   output logic [5:0]               drain_addr,
@@ -43,6 +44,7 @@ module gse_drain
   logic [DRAIN_DATA_W-1:0] fetch_data;
 
   // beat i holds pixels 2i and 2i + 1: row i / 8, lanes of that row's parity
+  assign drain_active = active;
   assign drain_read = active && credits != 8'd0;
   assign drain_pair = beat[3];
   assign drain_addr = {beat[6:4], beat[2:0]};

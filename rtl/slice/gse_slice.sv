@@ -48,7 +48,14 @@ module gse_slice
 
   assign scan_out = '0;
 
-  // clocks
+  // resets and clocks
+  logic                    input_rst_n;
+  logic                    decode_rst_n;
+  logic                    sample_rst_n;
+  logic                    splat_rst_n;
+  logic                    accumulate_rst_n;
+  logic                    drain_rst_n;
+  logic                    bist_rst_n;
   logic                    sample_clock_enable;
   logic                    splat_clock_enable;
   logic                    sample_clk;
@@ -108,6 +115,7 @@ module gse_slice
   logic                    drain_start;
   logic [DRAIN_USER_W-1:0] drain_user;
   logic                    drain_done;
+  logic                    drain_active;
   logic                    drain_read;
   logic                    drain_pair;
   logic [5:0]              drain_addr;
@@ -161,6 +169,18 @@ module gse_slice
 
   assign pipe_busy = decode_busy || sampler_busy || blend_busy || weight_busy || accumulate_busy;
 
+  // reset, registered once for each unit so that the port sees only these registers and each
+  // unit's reset tree has a whole cycle; the copies are kept apart so that synthesis keeps them
+  (* keep *) always_ff @(posedge clk) begin
+    input_rst_n <= rst_n;
+    decode_rst_n <= rst_n;
+    sample_rst_n <= rst_n;
+    splat_rst_n <= rst_n;
+    accumulate_rst_n <= rst_n;
+    drain_rst_n <= rst_n;
+    bist_rst_n <= rst_n;
+  end
+
   // mode clock gates
   gse_clock_gate u_sample_gate (
     .clk         (clk),
@@ -178,7 +198,7 @@ module gse_slice
 
   gse_slice_input u_input (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (input_rst_n),
     .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_data             (in_data),
@@ -220,7 +240,7 @@ module gse_slice
 
   gse_flow_decode u_decode (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (decode_rst_n),
     .rec_valid      (rec_valid),
     .rec_splat      (rec_splat),
     .rec_base_x     (rec_base_x),
@@ -253,7 +273,7 @@ module gse_slice
 
   gse_bilinear_sampler u_sampler (
     .clk           (sample_clk),
-    .rst_n         (rst_n),
+    .rst_n         (sample_rst_n),
     .sample_valid  (sample_valid),
     .sample_hole   (sample_hole),
     .sample_parity (tap_parity),
@@ -274,7 +294,7 @@ module gse_slice
 
   gse_mask_blend u_blend (
     .clk         (sample_clk),
-    .rst_n       (rst_n),
+    .rst_n       (sample_rst_n),
     .value_valid (value_valid),
     .value_hole  (value_hole),
     .value       (value),
@@ -290,7 +310,7 @@ module gse_slice
 
   gse_splat_weight u_weight (
     .clk            (splat_clk),
-    .rst_n          (rst_n),
+    .rst_n          (splat_rst_n),
     .splat_valid    (splat_valid),
     .splat_in_tile  (splat_in_tile),
     .splat_addr     (splat_addr),
@@ -309,7 +329,7 @@ module gse_slice
 
   gse_accumulate u_accumulate (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (accumulate_rst_n),
     .splat_valid   (tap_valid),
     .splat_addr    (tap_entry),
     .splat_term    (tap_term),
@@ -320,6 +340,7 @@ module gse_slice
     .sample_out_y  (blend_out_y),
     .clear_active  (clear_active),
     .clear_addr    (clear_addr),
+    .drain_active  (drain_active),
     .drain_read    (drain_read),
     .drain_pair    (drain_pair),
     .drain_addr    (drain_addr),
@@ -342,7 +363,7 @@ module gse_slice
 
   gse_drain u_drain (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (drain_rst_n),
     .drain_start  (drain_start),
     .drain_user   (drain_user),
     .drain_done   (drain_done),
@@ -353,6 +374,7 @@ module gse_slice
     .dr_data      (dr_data),
     .dr_user      (dr_user),
     .dr_last      (dr_last),
+    .drain_active (drain_active),
     .drain_read   (drain_read),
     .drain_pair   (drain_pair),
     .drain_addr   (drain_addr),
@@ -362,7 +384,7 @@ module gse_slice
 
   gse_bist_collar u_bist (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (bist_rst_n),
     .bist_mode          (bist_mode),
     .bist_op            (bist_op),
     .bist_addr          (bist_addr),

@@ -78,15 +78,17 @@ module gse_slice_input
 
   // beat buffer
   beat_t                   buffer [BUFFER_DEPTH];
-  beat_t                   head;
   logic [1:0]              buffer_write_ptr;
-  logic [1:0]              buffer_read_ptr;
+  logic [8:0][1:0]         buffer_read_ptr;
+  // each copy of the head selects a whole entry, of which it uses only its own part
+  /* verilator lint_off UNUSEDSIGNAL */
+  beat_t [8:0]             head_copy;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]              buffer_count;
   logic                    push;
   logic                    pop;
 
   logic                    head_valid;
-  logic [IN_DATA_W-1:0]    head_data;
   logic [IN_USER_W-1:0]    head_user;
   logic                    head_last;
   logic [MIN_WEIGHT_W-1:0] head_min_weight;
@@ -258,27 +260,40 @@ module gse_slice_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_write_ptr <= 2'd0;
-      buffer_read_ptr <= 2'd0;
       buffer_count <= 2'd0;
     end else begin
       if (push) begin
         buffer_write_ptr <= (buffer_write_ptr == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_write_ptr + 2'd1;
       end
-      if (pop) begin
-        buffer_read_ptr <= (buffer_read_ptr == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_read_ptr + 2'd1;
-      end
       buffer_count <= buffer_count + 2'(push) - 2'(pop);
     end
   end
 
+  // the head multiplexer spans the whole beat, so the read pointer is held in nine copies, one for
+  // each window word and one for the control fields; they are kept apart so that synthesis keeps them
+  for (genvar k = 0; k < 9; k++) begin : gen_read_ptr
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_read_ptr[k] <= 2'd0;
+      end else if (pop) begin
+        buffer_read_ptr[k] <= (buffer_read_ptr[k] == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_read_ptr[k] + 2'd1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : gen_head
+    assign head_copy[k] = buffer[buffer_read_ptr[k]];
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : gen_head_word
+    assign head_words[k] = head_copy[k].data[64 * k +: 64];
+  end
+
   assign head_valid = buffer_count != 2'd0;
-  assign head = buffer[buffer_read_ptr];
-  assign head_data = head.data;
-  assign head_user = head.user;
-  assign head_last = head.last;
-  assign head_min_weight = head.min_weight;
-  assign head_depth_bias = head.depth_bias;
-  assign head_words = head_data;
+  assign head_user = head_copy[8].user;
+  assign head_last = head_copy[8].last;
+  assign head_min_weight = head_copy[8].min_weight;
+  assign head_depth_bias = head_copy[8].depth_bias;
 
   // credits: four after reset, then one per beat taken out of the buffer
   assign credit_send = credit_pending != 3'd0;

@@ -27,33 +27,36 @@ module gse_splat_weight
     logic [3:0]      in_tile;
     logic [3:0][5:0] addr;
     logic [29:0]     color;
-    logic [1:0]      parity;
   } side_t;
 
   logic [3:0]        exp_index;
   logic [9:0]        exp_mantissa;
 
+  // bilinear factors of each lane's tap, fx or 64 - fx and fy or 64 - fy, in 0..64
   logic              depth_valid;
-  logic [9:0]        depth_weight;
-  logic [5:0]        depth_frac_x;
-  logic [5:0]        depth_frac_y;
+  logic [3:0][9:0]   depth_weight;
+  logic [3:0][6:0]   depth_factor_x;
+  logic [3:0][6:0]   depth_factor_y;
   side_t             depth_side;
 
-  logic [15:0]       column_right;
   logic              column_valid;
-  logic [15:0]       column_weight_left;
-  logic [15:0]       column_weight_right;
-  logic [5:0]        column_frac_y;
+  logic [3:0][15:0]  column_weight;
+  logic [3:0][6:0]   column_factor_y;
   side_t             column_side;
 
-  logic [3:0][21:0]  tap_product;
   logic              weight_valid;
-  logic [3:0][12:0]  tap_weight_by_tap;
-  logic [1:0]        weight_parity;
   logic [3:0][12:0]  weight;
   logic [3:0]        weight_in_tile;
   logic [3:0][5:0]   weight_addr;
-  logic [29:0]       weight_color;
+  logic [3:0][29:0]  weight_color;
+
+  // channel products split by pixel = 32 high + low, added in the next stage
+  logic              part_valid;
+  logic [3:0]        part_keep;
+  logic [3:0][5:0]   part_addr;
+  logic [3:0][12:0]  part_weight;
+  logic [3:0][2:0][17:0] part_low;
+  logic [3:0][2:0][17:0] part_high;
 
   logic              term_valid;
   logic [3:0]        term_keep;
@@ -88,77 +91,96 @@ module gse_splat_weight
       depth_valid <= 1'b0;
       column_valid <= 1'b0;
       weight_valid <= 1'b0;
+      part_valid <= 1'b0;
       term_valid <= 1'b0;
     end else begin
       depth_valid <= splat_valid;
       column_valid <= depth_valid;
       weight_valid <= column_valid;
-      term_valid <= weight_valid;
+      part_valid <= weight_valid;
+      term_valid <= part_valid;
     end
   end
 
-  // depth weight e
+  // depth weight e, one copy for each lane, and the factors of tap l ^ parity for lane l
   always_ff @(posedge clk) begin
-    depth_weight <= exp_mantissa >> splat_depth[7:4];
-    depth_frac_x <= tap_frac_x;
-    depth_frac_y <= tap_frac_y;
-    depth_side <= {splat_in_tile, splat_addr, splat_color, tap_parity};
+    depth_side <= {splat_in_tile, splat_addr, splat_color};
   end
 
-  // e (64 - fx) and e fx
-  assign column_right = {6'd0, depth_weight} * {10'd0, depth_frac_x};
+  for (genvar l = 0; l < 4; l++) begin : gen_factor
+    logic [1:0] tap;
+    assign tap = 2'(l) ^ tap_parity;
+    (* keep *) always_ff @(posedge clk) begin
+      depth_weight[l] <= exp_mantissa >> splat_depth[7:4];
+    end
+    always_ff @(posedge clk) begin
+      depth_factor_x[l] <= tap[0] ? {1'b0, tap_frac_x} : 7'd64 - {1'b0, tap_frac_x};
+      depth_factor_y[l] <= tap[1] ? {1'b0, tap_frac_y} : 7'd64 - {1'b0, tap_frac_y};
+    end
+  end
+
+  // e (64 - fx) or e fx
+  for (genvar l = 0; l < 4; l++) begin : gen_column
+    always_ff @(posedge clk) begin
+      column_weight[l] <= {6'd0, depth_weight[l]} * {9'd0, depth_factor_x[l]};
+      column_factor_y[l] <= depth_factor_y[l];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    column_weight_left <= {depth_weight, 6'd0} - column_right;
-    column_weight_right <= column_right;
-    column_frac_y <= depth_frac_y;
     column_side <= depth_side;
   end
 
-  // e b for taps 0 to 3, using c (64 - fy) = 64 c - c fy
-  for (genvar t = 0; t < 4; t++) begin : gen_tap
-    logic [15:0] column;
-    logic [21:0] lower;
-    assign column = (t % 2 == 1) ? column_weight_right : column_weight_left;
-    assign lower = {6'd0, column} * {16'd0, column_frac_y};
-    assign tap_product[t] = (t / 2 == 1) ? lower : {column, 6'd0} - lower;
-  end
-
-  // tap weights
-  for (genvar t = 0; t < 4; t++) begin : gen_weight
-    // rounding drops the low nine bits
+  // e b, then rounding drops the low nine bits
+  for (genvar l = 0; l < 4; l++) begin : gen_weight
     /* verilator lint_off UNUSEDSIGNAL */
     logic [21:0] rounded;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign rounded = tap_product[t] + 22'd256;
+    assign rounded = {6'd0, column_weight[l]} * {15'd0, column_factor_y[l]} + 22'd256;
     always_ff @(posedge clk) begin
-      tap_weight_by_tap[t] <= rounded[21:9];
+      weight[l] <= rounded[21:9];
     end
   end
 
   always_ff @(posedge clk) begin
     weight_in_tile <= column_side.in_tile;
     weight_addr <= column_side.addr;
-    weight_color <= column_side.color;
-    weight_parity <= column_side.parity;
   end
 
-  // lane l takes tap l ^ parity
-  for (genvar l = 0; l < 4; l++) begin : gen_lane
-    assign weight[l] = tap_weight_by_tap[2'(l) ^ weight_parity];
+  // one copy of the colour for each lane, kept apart so that synthesis keeps them
+  for (genvar l = 0; l < 4; l++) begin : gen_color
+    (* keep *) always_ff @(posedge clk) begin
+      weight_color[l] <= column_side.color;
+    end
   end
 
-  // minimum weight and channel terms
-  for (genvar l = 0; l < 4; l++) begin : gen_term
+  // minimum weight and the two halves of each channel product; w p + 2048 stays below 2^23
+  for (genvar l = 0; l < 4; l++) begin : gen_part
     always_ff @(posedge clk) begin
-      term_keep[l] <= weight_in_tile[l] && (weight[l] >= min_weight);
+      part_keep[l] <= weight_in_tile[l] && (weight[l] >= min_weight);
     end
     for (genvar c = 0; c < 3; c++) begin : gen_channel
-      // rounding drops the low twelve bits
+      logic [9:0] pixel;
+      assign pixel = weight_color[l][10 * c +: 10];
+      always_ff @(posedge clk) begin
+        part_low[l][c] <= {5'd0, weight[l]} * {13'd0, pixel[4:0]} + 18'd2048;
+        part_high[l][c] <= {5'd0, weight[l]} * {13'd0, pixel[9:5]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_addr <= weight_addr;
+    part_weight <= weight;
+  end
+
+  // channel terms; rounding drops the low twelve bits
+  for (genvar l = 0; l < 4; l++) begin : gen_term
+    for (genvar c = 0; c < 3; c++) begin : gen_channel
       /* verilator lint_off UNUSEDSIGNAL */
       logic [22:0] product;
       /* verilator lint_on UNUSEDSIGNAL */
-      assign product = {10'd0, weight[l]} * {13'd0, weight_color[10 * c +: 10]} + 23'd2048;
+      assign product = {5'd0, part_low[l][c]} + {part_high[l][c], 5'd0};
       always_ff @(posedge clk) begin
         tap_term[l][c] <= product[22:12];
       end
@@ -166,11 +188,12 @@ module gse_splat_weight
   end
 
   always_ff @(posedge clk) begin
-    tap_addr <= weight_addr;
-    tap_weight <= weight;
+    term_keep <= part_keep;
+    tap_addr <= part_addr;
+    tap_weight <= part_weight;
   end
 
   assign tap_valid = {4{term_valid}} & term_keep;
-  assign busy = depth_valid || column_valid || weight_valid || term_valid;
+  assign busy = depth_valid || column_valid || weight_valid || part_valid || term_valid;
 
 endmodule
