@@ -28,7 +28,7 @@ splat per source pixel. The fabric serves the slices round-robin with one
      - Bound at 6 slices
    * - splat
      - 192
-     - 1024 + 128 drain + about 30 = 1182
+     - 1024 + 128 drain + about 30 = 1182 (1171 measured in a slice test)
      - 8 x 256 / (8 x 192) = 1.333 px/cycle (ingress)
      - 6 x 256 / 1182 = 1.30 px/cycle (slice)
    * - sample
@@ -236,7 +236,8 @@ Reset sequence
 ``s_axis_tready`` register and feeds a third stage, which resets the core
 logic, so ``s_axis_tready`` is low no later than the edge at which the core
 enters reset. The core reset then passes the spine's register stages to the
-slices. After release, ``s_axis_tready`` rises only when every slice's
+slices, and each slice registers it once more for each of its units, so a
+slice enters and leaves reset one cycle after its port. After release, ``s_axis_tready`` rises only when every slice's
 counter holds four credits and the configuration has arrived from the ring.
 
 Clocks and modes
