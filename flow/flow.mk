@@ -1,0 +1,32 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+
+# The platform assigns DONT_USE_CELLS itself, so the list is given on the
+# command line. DFFHQx4 has no scan twin and would block the scan swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_run = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ARGS)
+
+FLOW_SLICE_RESULTS = $(FLOW_WORK)/results/asap7/gse_slice/base
+
+# slice-TARGET runs the ORFS target TARGET for the slice: slice-synth,
+# slice-floorplan, slice-place, and slice-do-place to rerun a stage without
+# checking the stages before it
+.PHONY: slice-images
+
+slice-%:
+	$(call flow_run,gse_slice) $*
+
+# pictures without the GUI, at 0.1 um a pixel
+flow_image = cd $(FLOW_WORK) && IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_GRID=$(3) IMAGE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/scripts/images.tcl
+
+slice-images:
+	$(call flow_image,$(FLOW_SLICE_RESULTS)/2_floorplan.odb,$(FLOW_WORK)/gse_slice_floorplan.png,1)
+	$(call flow_image,$(FLOW_SLICE_RESULTS)/3_place.odb,$(FLOW_WORK)/gse_slice_place.png,0)

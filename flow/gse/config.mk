@@ -1,0 +1,50 @@
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk)
+
+TOP_DIR := $(FLOW_DIR)/gse
+
+export DESIGN_NAME = gse
+export DESIGN_NICKNAME = gse
+
+# the slice is a hardened block, so its RTL stays out
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/gse_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gse/flow.sdc
+
+# slice views
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views/gse_slice
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/gse_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/gse_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gse_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gse_slice_fast.lib
+
+# outline
+# Two rows of NUM_SLICES / 2 slices, 10 um channels between them, a 70 um
+# spine between the rows and 5.4 um from the die edge to the core, on which
+# the slices stand. Each channel is allowed 0.5 um more and the spine 0.54 um
+# more, since the slices stand on a 0.432 x 0.54 um grid; the die is rounded
+# up to that grid.
+TOP_MARGIN = 5.4
+TOP_COLUMNS := $(shell awk '$$3 == "NUM_SLICES" { print int($$5) / 2 }' $(PROJECT_ROOT)/rtl/gse_pkg.sv)
+TOP_SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_VIEWS)/gse_slice.lef 2>/dev/null)
+TOP_DIE := $(shell echo $(TOP_COLUMNS) $(TOP_SLICE_SIZE) $(TOP_MARGIN) | awk '{ \
+  w = $$1 * $$2 + ($$1 - 1) * 10.5 + 2 * $$4; h = 2 * $$3 + 70.54 + 2 * $$4; \
+  printf "%.3f %.3f", 0.432 * int(w / 0.432 + 0.999), 0.54 * int(h / 0.54 + 0.999) }')
+export DIE_AREA = 0 0 $(TOP_DIE)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo $(TOP_DIE) $(TOP_MARGIN) | awk '{ printf "%.3f %.3f", $$1 - $$3, $$2 - $$3 }')
+
+# floorplan hooks
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/sources.tcl
+
+# M7 is the top signal layer; M8 and M9 carry only the supply
+export MAX_ROUTING_LAYER = M7
+
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.55

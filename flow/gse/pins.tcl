@@ -1,0 +1,79 @@
+# Ingress pins stand on the west edge and egress pins on the east edge, both
+# centred on the spine, alternating between M4 and M6 so that each layer
+# carries a pin every 0.192 um. Ring, test, memory test, clock and reset pins
+# stand on the south edge on M7, the only layer free over the lower row, and
+# reach the spine over it.
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_lx [expr { [$die xMin] / double($dbu) }]
+set die_ly [expr { [$die yMin] / double($dbu) }]
+set die_ux [expr { [$die xMax] / double($dbu) }]
+set core [$block getCoreArea]
+set centre_x [expr { ([$core xMin] + [$core xMax]) / 2.0 / $dbu }]
+set centre_y [expr { ([$core yMin] + [$core yMax]) / 2.0 / $dbu }]
+
+# the slices are placed later; the spine lies between their rows
+set master [[ord::get_db] findMaster gse_slice]
+set spine [expr { ([$core dy] - 2 * [$master getHeight]) / double($dbu) }]
+
+set west {}
+set east {}
+set south {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  switch -glob -- $name {
+    s_axis_* { lappend west $name }
+    m_axis_* { lappend east $name }
+    default { lappend south $name }
+  }
+}
+
+# track positions by layer, in um: origin and pitch of the first pattern
+set tracks [dict create]
+foreach layer_name {M4 M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if { [$layer getDirection] == "HORIZONTAL" } {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  dict set tracks $layer_name [list [expr { $origin / double($dbu) }] [expr { $step / double($dbu) }]]
+}
+
+# pins in name order along one edge, centred, each snapped to its layer's track
+foreach {side names layers step} [list \
+    west [lsort -dictionary $west] {M4 M6} 0.096 \
+    east [lsort -dictionary $east] {M4 M6} 0.096 \
+    south [lsort -dictionary $south] {M7} 0.256] {
+  set count [llength $names]
+  set span [expr { ($count - 1) * $step }]
+  if { $side != "south" && $span > $spine - 10.0 } {
+    utl::error FLW 950 [format "%d %s pins need %.2f um, more than the %.2f um spine" $count $side $span $spine]
+  }
+  set centre [expr { $side == "south" ? $centre_x : $centre_y }]
+  set position [expr { $centre - $span / 2.0 }]
+  set index 0
+  foreach name $names {
+    set layer_name [lindex $layers [expr { $index % [llength $layers] }]]
+    lassign [dict get $tracks $layer_name] origin pitch
+    set snapped [expr { $origin + round(($position - $origin) / $pitch) * $pitch }]
+    set width [[$tech findLayer $layer_name] getWidth]
+    set width [expr { $width / double($dbu) }]
+    switch -- $side {
+      west { set location [list $die_lx $snapped]; set size [list 0.4 $width] }
+      east { set location [list $die_ux $snapped]; set size [list 0.4 $width] }
+      south { set location [list $snapped $die_ly]; set size [list $width 0.4] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    set position [expr { $position + $step }]
+    incr index
+  }
+  utl::info FLW 951 [format "%d %s pins over %.2f um" $count $side $span]
+}

@@ -1,0 +1,34 @@
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk)
+
+SLICE_DIR := $(FLOW_DIR)/gse_slice
+
+export DESIGN_NAME = gse_slice
+export DESIGN_NICKNAME = gse_slice
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/gse_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gse_slice/flow.sdc
+
+# memories
+SLICE_MACROS = fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# outline
+# 54% of the core holds the synthesized cells and the 12 macros; the core is
+# 1.5 times as wide as it is tall
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 2.16
+
+# floorplan hooks
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(SLICE_DIR)/pins.tcl
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+
+# signals stay at or below M6, which also carries the supply pins
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.64

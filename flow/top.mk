@@ -1,0 +1,54 @@
+TOP_WORK ?= $(FLOW_ROOT)/build/topflow
+TOP_CORES ?= 4
+SLICE_VIEW_DIR ?= $(FLOW_ROOT)/build/views/gse_slice
+
+top_run = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' SLICE_VIEWS=$(SLICE_VIEW_DIR) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk $(TOP_ARGS)
+
+# slice views
+# Taken from the slice's final database once it exists, else from its
+# placement. Each corner is written in an openroad session of its own.
+SLICE_VIEW_ODB ?= $(firstword $(wildcard $(FLOW_SLICE_RESULTS)/6_final.odb) $(FLOW_SLICE_RESULTS)/3_place.odb)
+SLICE_VIEW_LEF = $(SLICE_VIEW_DIR)/gse_slice.lef
+
+slice_view = $(call top_run,gse_slice) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(FLOW_ROOT)/constraints/gse_slice/flow.sdc \
+	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2)
+
+.PHONY: slice-views top-synth top-floorplan top-place top-images
+
+slice-views: $(SLICE_VIEW_LEF)
+	@echo "slice views in $(SLICE_VIEW_DIR)"
+
+# the LEF comes last, so an interrupted run leaves the views out of date
+$(SLICE_VIEW_LEF): $(SLICE_VIEW_ODB) $(FLOW_ROOT)/flow/scripts/slice_views.tcl $(wildcard $(FLOW_ROOT)/constraints/gse_slice/*.sdc)
+	$(call slice_view,slow,0)
+	$(call slice_view,typical,0)
+	$(call slice_view,fast,1)
+
+# top stages
+top-synth: $(SLICE_VIEW_LEF)
+	$(call top_run,gse) synth
+
+top-floorplan: $(SLICE_VIEW_LEF)
+	$(call top_run,gse) floorplan
+
+top-place: $(SLICE_VIEW_LEF)
+	$(call top_run,gse) place
+
+# one ORFS step again, without checking the steps before it
+top-do-%:
+	$(call top_run,gse) do-$*
+
+# pictures without the GUI
+TOP_RESULTS = $(TOP_WORK)/results/asap7/gse/base
+top_image = cd $(TOP_WORK) && IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_GRID=$(3) IMAGE_RESOLUTION=$(4) \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_CORES) -exit $(FLOW_ROOT)/flow/scripts/images.tcl
+
+top-images:
+	$(call top_image,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_WORK)/gse_floorplan.png,1,0.5)
+	$(call top_image,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/gse_place.png,0,0.2)
