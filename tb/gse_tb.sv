@@ -143,20 +143,24 @@ module gse_tb;
 
   // ingress fabric, over every tdest value so that absent slices can be addressed
   localparam int DESTS = 1 << DEST_W;
-  tb_tile send_queue [DESTS][$];
+  tb_tile_queue send_queue [DESTS];
   bit slice_enabled [DESTS];
   int absent_beats = 0;
   int bubble_percent = 0;
   int rr_last = DESTS - 1;
   gse_slice_stream stream [NUM_SLICES];
   real tile_first_ns [NUM_SLICES];
-  tb_expect expect_queue [NUM_SLICES][$];
+  tb_expect_queue expect_queue [NUM_SLICES];
   longint beats_accepted = 0;
   longint ingress_stalls = 0;
 
   initial begin
-    for (int d = 0; d < DESTS; d++) slice_enabled[d] = 1;
+    for (int d = 0; d < DESTS; d++) begin
+      slice_enabled[d] = 1;
+      send_queue[d] = new();
+    end
     for (int d = 0; d < NUM_SLICES; d++) begin
+      expect_queue[d] = new();
       stream[d] = new();
       stream[d].clear();
     end
@@ -166,38 +170,49 @@ module gse_tb;
     int d = int'(s_axis_tdest);
     tb_tile tile;
     gse_input_tile done;
-    if (send_queue[d].size() == 0) begin
+    tb_expect entry;
+    tb_tile_queue fabric;
+    tb_expect_queue scoreboard;
+    if (send_queue[d].items.size() == 0) begin
       fail($sformatf("slice %0d: a withdrawn beat was accepted", d));
       return;
     end
-    tile = send_queue[d][0];
+    tile = send_queue[d].items[0];
     if (d >= NUM_SLICES) begin
       absent_beats++;
       tile.next++;
-      if (tile.next == tile.length()) void'(send_queue[d].pop_front());
+      if (tile.next == tile.length()) begin
+        fabric = send_queue[d];
+        void'(fabric.items.pop_front());
+      end
       return;
     end
     if (!stream[d].in_tile && !stream[d].discarding) tile_first_ns[d] = $realtime;
     done = stream[d].push(s_axis_tdata, s_axis_tuser, s_axis_tlast);
     if (done != null) begin
-      tb_expect entry = new();
+      entry = new();
       entry.tile = done;
       entry.first_ns = tile_first_ns[d];
       entry.float_check = tile.float_check;
       entry.white = tile.white;
-      expect_queue[d].push_back(entry);
+      scoreboard = expect_queue[d];
+      scoreboard.items.push_back(entry);
     end
     tile.next++;
-    if (tile.next == tile.length()) void'(send_queue[d].pop_front());
+    if (tile.next == tile.length()) begin
+      fabric = send_queue[d];
+      void'(fabric.items.pop_front());
+    end
     beats_accepted++;
   endtask
 
   task automatic present_beat();
     int pick = -1;
+    tb_tile tile;
     if (int'($urandom % 100) >= bubble_percent) begin
       for (int i = 1; i <= DESTS; i++) begin
         int d = (rr_last + i) % DESTS;
-        if (slice_enabled[d] && send_queue[d].size() > 0) begin
+        if (slice_enabled[d] && send_queue[d].items.size() > 0) begin
           pick = d;
           break;
         end
@@ -206,7 +221,7 @@ module gse_tb;
     if (pick < 0) begin
       s_axis_tvalid <= 1'b0;
     end else begin
-      tb_tile tile = send_queue[pick][0];
+      tile = send_queue[pick].items[0];
       s_axis_tvalid <= 1'b1;
       s_axis_tdata <= tile.beats[tile.next];
       s_axis_tuser <= tile.users[tile.next];
@@ -227,14 +242,18 @@ module gse_tb;
 
   function automatic void send(tb_tile tile);
     if (tile.dest < 0 || tile.dest >= DESTS) fail($sformatf("bench: tile for tdest %0d", tile.dest));
-    else send_queue[tile.dest].push_back(tile);
+    else begin
+      tb_tile_queue fabric;
+      fabric = send_queue[tile.dest];
+      fabric.items.push_back(tile);
+    end
   endfunction
 
   // Drop everything in flight: queued beats, the slices' partial tiles and the expected outputs.
   task automatic flush_traffic();
-    for (int d = 0; d < DESTS; d++) send_queue[d].delete();
+    for (int d = 0; d < DESTS; d++) send_queue[d].items.delete();
     for (int d = 0; d < NUM_SLICES; d++) begin
-      expect_queue[d].delete();
+      expect_queue[d].items.delete();
       active[d] = null;
       stream[d].clear();
     end
@@ -332,18 +351,25 @@ module gse_tb;
   function automatic void check_output_beat();
     int d = int'(m_axis_tdest);
     tb_expect entry;
+    tb_expect_queue scoreboard;
     bit any = 0;
     if (d >= NUM_SLICES) begin
       fail($sformatf("output beat for slice %0d, which is not built", d));
       return;
     end
     if (active[d] == null) begin
-      if (expect_queue[d].size() == 0) begin
+      if (expect_queue[d].items.size() == 0) begin
         fail($sformatf("slice %0d: output beat with no tile expected (tuser 0x%02h)", d, m_axis_tuser));
         return;
       end
-      active[d] = expect_queue[d].pop_front();
-      prepare_expect(active[d]);
+      scoreboard = expect_queue[d];
+      entry = scoreboard.items.pop_front();
+      if (entry == null || entry.tile == null) begin
+        fail($sformatf("bench: slice %0d scoreboard entry lost", d));
+        return;
+      end
+      prepare_expect(entry);
+      active[d] = entry;
     end
     entry = active[d];
 
@@ -550,16 +576,16 @@ module gse_tb;
     int cycles = 0;
     forever begin
       bit busy = s_axis_tvalid;
-      for (int d = 0; d < DESTS; d++) if (send_queue[d].size() > 0) busy = 1;
-      for (int d = 0; d < NUM_SLICES; d++) if (expect_queue[d].size() > 0 || active[d] != null) busy = 1;
+      for (int d = 0; d < DESTS; d++) if (send_queue[d].items.size() > 0) busy = 1;
+      for (int d = 0; d < NUM_SLICES; d++) if (expect_queue[d].items.size() > 0 || active[d] != null) busy = 1;
       if (!busy) return;
       @(posedge clk);
       cycles++;
       if (cycles > limit) begin
         for (int d = 0; d < NUM_SLICES; d++)
-          if (send_queue[d].size() > 0 || expect_queue[d].size() > 0 || active[d] != null)
+          if (send_queue[d].items.size() > 0 || expect_queue[d].items.size() > 0 || active[d] != null)
             fail($sformatf("slice %0d still busy after %0d cycles: %0d tiles to send, %0d tiles expected%s", d, limit,
-                           send_queue[d].size(), expect_queue[d].size() + (active[d] != null),
+                           send_queue[d].items.size(), expect_queue[d].items.size() + (active[d] != null),
                            active[d] != null ? $sformatf(", beat %0d of the current one", active[d].beat) : ""));
         return;
       end

@@ -214,7 +214,8 @@ package gse_tb_pkg;
     real margin_ns;
 
     function new(real margin);
-      config_epoch epoch = new();
+      config_epoch epoch;
+      epoch = new();
       epoch.cfg = CONFIG_DEFAULT;
       epoch.start_ns = 0.0;
       epoch.ack_ns = 0.0;
@@ -224,7 +225,8 @@ package gse_tb_pkg;
     endfunction
 
     function void begin_epoch(config_t cfg, real now);
-      config_epoch epoch = new();
+      config_epoch epoch;
+      epoch = new();
       epoch.cfg = cfg;
       epoch.start_ns = now;
       epoch.acked = 0;
@@ -278,6 +280,16 @@ package gse_tb_pkg;
     bit viable [MAX_ALTERNATIVES];
     int beat;
     out_beats_t received;
+  endclass
+
+  // Each queue sits in an object and is popped through a plain handle. Verilator pops from an empty
+  // temporary copy when the queue is an array element whose index it cannot prove in range.
+  class tb_tile_queue;
+    tb_tile items [$];
+  endclass
+
+  class tb_expect_queue;
+    tb_expect items [$];
   endclass
 
 endpackage
