@@ -30,7 +30,7 @@ $(SLICE_GP_ODB):
 check-flow: check-sanity check-floorplan check-rule-faults
 
 sanity_run = $(call flow_run,gse_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/checks/flow_sanity.tcl \
-	RUN_LOG_NAME_STEM=sanity_$(1) SANITY_ODB=$(2) SANITY_SDC=$(3)
+	RUN_LOG_NAME_STEM=sanity_$(1) SANITY_ODB=$(2) SANITY_SDC=$(3) LEGALIZE=1
 
 check-sanity: $(SLICE_GP_ODB)
 	$(call sanity_run,gp,3_3_place_gp.odb,2_floorplan.sdc)

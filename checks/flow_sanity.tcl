@@ -85,7 +85,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 # supplies: every supply pin on a supply net after the grid's own connection
 # rules are applied (cells that placement adds join them only later in the
-# flow), each net in one piece
+# flow), each net in one piece; a global placement is legalised first, in
+# this session only, since cells off the rows touch no rail
+if { [info exists ::env(LEGALIZE)] && $::env(LEGALIZE) } {
+  detailed_placement
+}
 global_connect
 set loose 0
 foreach inst [$block getInsts] {
