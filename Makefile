@@ -3,12 +3,13 @@ BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PROJECT_ROOT := $(abspath .)
+.DEFAULT_GOAL := ci
 
 include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: ci lint check-function check-flow check-early check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
+.PHONY: ci lint check-function check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
 
 # the checks that every landing passes
 ci: check-function check-flow check-early
@@ -17,8 +18,8 @@ lint:
 	verilator --lint-only -Wall --top-module gse $(RTL_FILES) $(SIM_MODELS)
 
 check-function:
-	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
-	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse.function
+	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
+	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse.function
 
 # the slice through global placement, then the project's own rules on it
 SLICE_GP_ODB = $(FLOW_SLICE_RESULTS)/3_3_place_gp.odb
@@ -58,8 +59,15 @@ check-rule-faults: $(SLICE_GP_ODB)
 	  grep -q "SANITY FAIL $$rule" $(BUILD)/sanity_damaged.log || { echo "no $$rule failure on the damaged input"; exit 1; }; done
 	@echo "own checks fail on damaged inputs as they should"
 
-check-early: $(SLICE_GP_ODB)
+check-early: check-early-slice check-early-top
+
+check-early-slice: $(SLICE_GP_ODB)
 	$(SIGNOFF) run signoff/gse_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES)
+
+# the top is synthesised against views of the slice's global placement
+check-early-top: $(SLICE_GP_ODB)
+	$(MAKE) top-synth SLICE_VIEW_ODB=$(SLICE_GP_ODB)
+	$(SIGNOFF) run signoff/gse.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 signoff-slice:
 	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES)

@@ -42,7 +42,7 @@ module gse
   localparam int SIDE_W = CONFIG_W + 11;
   localparam int MAP_W = NUM_SLICES * MACROS_PER_SLICE;
   localparam int STATUS_W = 18 + MAP_W;
-  localparam int EGRESS_DEPTH = 6;
+  localparam int EGRESS_DEPTH = 4;
 
   // resets
   logic rst_sync_n;
@@ -68,6 +68,17 @@ module gse
   logic [CONFIG_W-1:0] cfg_hold;
   logic                cfg_strobe;
   logic                cfg_missing;
+  logic                ring_up;
+
+  // The raw ring reset is synchronised into clk, because after both resets
+  // the core can leave reset before the ring node has entered it. While the
+  // ring is seen in reset the configuration counts as missing, and a request
+  // is taken only if it rises after that.
+  gse_reset_sync u_ring_up_sync (
+    .clk           (clk),
+    .reset_n_async (ring_rst_n),
+    .reset_n       (ring_up)
+  );
 
   gse_handshake_receive #(
     .WIDTH       (CONFIG_W),
@@ -75,6 +86,7 @@ module gse
   ) u_config_receive (
     .clk     (clk),
     .rst_n   (core_rst_n),
+    .enable  (ring_up),
     .req     (cfg_req),
     .data_in (cfg_data),
     .data    (cfg_hold),
@@ -83,7 +95,7 @@ module gse
   );
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !ring_up) begin
       cfg_missing <= 1'b1;
     end else if (cfg_strobe) begin
       cfg_missing <= 1'b0;
@@ -203,18 +215,25 @@ module gse
 
   assign unused_scan_in = scan_in[SCAN_CHAINS_TOP-1 -: 2];
 
-  // drain rows, normalizer and egress
-  logic [NUM_SLICES-1:0]        req_seen;
-  logic [NUM_SLICES-1:0]        grant;
-  logic [NUM_SLICES-1:0]        credit;
-  logic [1:0]                   beat_valid;
-  logic [1:0][DRAIN_DATA_W-1:0] beat_data;
-  logic [1:0][DRAIN_USER_W-1:0] beat_user;
-  logic [1:0]                   beat_last;
+  // drain rows, normalizers and egress
+  logic [NUM_SLICES-1:0]   req_seen;
+  logic [NUM_SLICES-1:0]   grant;
+  logic [NUM_SLICES-1:0]   credit;
+  logic [1:0]              norm_valid;
+  logic [1:0][1:0][30:0]   norm_pixels;
+  logic [1:0][DRAIN_USER_W-1:0] norm_user;
+  logic [1:0][DEST_W-1:0]  norm_dest;
+  logic [1:0]              norm_last;
+  logic [1:0]              space_return;
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     localparam int BASE = (r == 0) ? 0 : HALF;
     localparam int COUNT = (r == 0) ? HALF : NUM_SLICES - HALF;
+
+    logic                    beat_valid;
+    logic [DRAIN_DATA_W-1:0] beat_data;
+    logic [DRAIN_USER_W-1:0] beat_user;
+    logic                    beat_last;
 
     gse_drain_spine #(
       .ROW_SLICES (COUNT),
@@ -232,33 +251,15 @@ module gse
       .req_seen   (req_seen[BASE +: COUNT]),
       .grant      (grant[BASE +: COUNT]),
       .credit     (credit[BASE +: COUNT]),
-      .beat_valid (beat_valid[r]),
-      .beat_data  (beat_data[r]),
-      .beat_user  (beat_user[r]),
-      .beat_last  (beat_last[r])
+      .beat_valid (beat_valid),
+      .beat_data  (beat_data),
+      .beat_user  (beat_user),
+      .beat_last  (beat_last)
     );
-  end
-
-  // One normalizer serves both rows by default. Two, one per row, halve the
-  // wait of the last slice to drain in a round at about twice the area.
-  localparam int NORMALIZERS = 2;
-
-  logic [NORMALIZERS-1:0]                   norm_valid;
-  logic [NORMALIZERS-1:0][1:0][30:0]        norm_pixels;
-  logic [NORMALIZERS-1:0][DRAIN_USER_W-1:0] norm_user;
-  logic [NORMALIZERS-1:0][DEST_W-1:0]       norm_dest;
-  logic [NORMALIZERS-1:0]                   norm_last;
-  logic [NORMALIZERS-1:0]                   space_return;
-
-  for (genvar n = 0; n < NORMALIZERS; n++) begin : g_normalizer
-    localparam int BASE = (n == 0) ? 0 : HALF;
-    localparam int COUNT = (NORMALIZERS == 1) ? NUM_SLICES : (n == 0) ? HALF : NUM_SLICES - HALF;
-    localparam int ROWS = 2 / NORMALIZERS;
 
     gse_normalizer #(
       .SLICES   (COUNT),
       .BASE     (BASE),
-      .ROWS     (ROWS),
       .CAPACITY (4 * EGRESS_DEPTH)
     ) u_normalizer (
       .clk          (clk),
@@ -266,22 +267,21 @@ module gse
       .req_seen     (req_seen[BASE +: COUNT]),
       .grant        (grant[BASE +: COUNT]),
       .credit       (credit[BASE +: COUNT]),
-      .space_return (space_return[n]),
-      .beat_valid   (beat_valid[n*ROWS +: ROWS]),
-      .beat_data    (beat_data[n*ROWS +: ROWS]),
-      .beat_user    (beat_user[n*ROWS +: ROWS]),
-      .beat_last    (beat_last[n*ROWS +: ROWS]),
-      .out_valid    (norm_valid[n]),
-      .out_pixels   (norm_pixels[n]),
-      .out_user     (norm_user[n]),
-      .out_dest     (norm_dest[n]),
-      .out_last     (norm_last[n])
+      .space_return (space_return[r]),
+      .beat_valid   (beat_valid),
+      .beat_data    (beat_data),
+      .beat_user    (beat_user),
+      .beat_last    (beat_last),
+      .out_valid    (norm_valid[r]),
+      .out_pixels   (norm_pixels[r]),
+      .out_user     (norm_user[r]),
+      .out_dest     (norm_dest[r]),
+      .out_last     (norm_last[r])
     );
   end
 
   gse_egress #(
-    .DEPTH   (EGRESS_DEPTH),
-    .STREAMS (NORMALIZERS)
+    .DEPTH (EGRESS_DEPTH)
   ) u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),

@@ -1,43 +1,43 @@
 module gse_egress
   import gse_pkg::*;
 #(
-  parameter int DEPTH = 6,
-  parameter int STREAMS = 1
+  parameter int DEPTH = 4
 ) (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
 
-  input  logic [STREAMS-1:0]                 in_valid,
-  input  logic [STREAMS-1:0][1:0][30:0]      in_pixels,
-  input  logic [STREAMS-1:0][DRAIN_USER_W-1:0] in_user,
-  input  logic [STREAMS-1:0][DEST_W-1:0]     in_dest,
-  input  logic [STREAMS-1:0]                 in_last,
-  output logic [STREAMS-1:0]                 space_return,
+  input  logic [1:0]                       in_valid,
+  input  logic [1:0][1:0][30:0]            in_pixels,
+  input  logic [1:0][DRAIN_USER_W-1:0]     in_user,
+  input  logic [1:0][DEST_W-1:0]           in_dest,
+  input  logic [1:0]                       in_last,
+  output logic [1:0]                       space_return,
 
-  output logic [OUT_DATA_W-1:0]              m_axis_tdata,
-  output logic                               m_axis_tvalid,
-  input  logic                               m_axis_tready,
-  output logic                               m_axis_tlast,
-  output logic [DEST_W-1:0]                  m_axis_tdest,
-  output logic [OUT_USER_W-1:0]              m_axis_tuser
+  output logic [OUT_DATA_W-1:0]            m_axis_tdata,
+  output logic                             m_axis_tvalid,
+  input  logic                             m_axis_tready,
+  output logic                             m_axis_tlast,
+  output logic [DEST_W-1:0]                m_axis_tdest,
+  output logic [OUT_USER_W-1:0]            m_axis_tuser
 );
 
   localparam int QUARTER_W = 62;
   localparam int BEAT_W = 4 * QUARTER_W + OUT_USER_W + DEST_W + 1;
+  localparam int INDEX_W = $clog2(DEPTH);
 
-  logic [STREAMS-1:0]              waiting;
-  logic [STREAMS-1:0][BEAT_W-1:0]  head;
-  logic [STREAMS-1:0]              pop;
+  logic [1:0]              waiting;
+  logic [1:0][BEAT_W-1:0]  head;
+  logic [1:0]              pop;
 
-  // one buffer of whole output beats per stream, written a quarter at a time
-  for (genvar n = 0; n < STREAMS; n++) begin : g_stream
-    logic [1:0]        quarter;
-    logic [2:0]        write_index;
-    logic [2:0]        read_index;
-    logic [3:0]        count;
-    logic              complete;
-    logic [BEAT_W-1:0] beat [DEPTH];
+  // one buffer of whole output beats per row, written a quarter at a time
+  for (genvar n = 0; n < 2; n++) begin : g_stream
+    logic [1:0]         quarter;
+    logic [INDEX_W-1:0] write_index;
+    logic [INDEX_W-1:0] read_index;
+    logic [INDEX_W:0]   count;
+    logic               complete;
+    logic [BEAT_W-1:0]  beat [DEPTH];
 
     assign complete = in_valid[n] && quarter == 2'd3;
 
@@ -49,7 +49,7 @@ module gse_egress
         // Every gate is open while the core is in reset.
         gse_clock_gate u_gate (
           .clk         (clk),
-          .enable      ((in_valid[n] && write_index == 3'(e) && quarter == 2'(q)) || !rst_n),
+          .enable      ((in_valid[n] && write_index == INDEX_W'(e) && quarter == 2'(q)) || !rst_n),
           .test_enable (scan_en),
           .gated_clk   (gated_clk)
         );
@@ -71,85 +71,122 @@ module gse_egress
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         quarter <= 2'd0;
-        write_index <= 3'd0;
-        read_index <= 3'd0;
-        count <= 4'd0;
+        write_index <= '0;
+        read_index <= '0;
+        count <= '0;
       end else begin
         if (in_valid[n]) begin
           quarter <= quarter + 2'd1;
         end
         if (complete) begin
-          write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
+          write_index <= (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
         end
         if (pop[n]) begin
-          read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+          read_index <= (read_index == INDEX_W'(DEPTH - 1)) ? '0 : read_index + 1'b1;
         end
-        count <= count + 4'(complete) - 4'(pop[n]);
+        count <= count + (INDEX_W + 1)'(complete) - (INDEX_W + 1)'(pop[n]);
       end
     end
 
-    assign waiting[n] = count != 4'd0;
+    assign waiting[n] = count != '0;
     assign head[n] = beat[read_index];
   end
 
-  // streams take turns when both have a beat
-  logic [STREAMS-1:0] choice;
+  // rows take turns when both have a beat
+  logic [1:0] choice;
+  logic [1:0] previous;
 
-  if (STREAMS == 1) begin : g_single
-    assign choice = waiting;
-  end else begin : g_pair
-    logic [1:0] previous;
-
-    assign choice = (waiting == 2'b11) ? ~previous : waiting;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        previous <= 2'b10;
-      end else if (|pop) begin
-        previous <= pop;
-      end
-    end
-  end
-
-  // The output register loads straight from the buffers, so m_axis_tready only
-  // reaches registers.
-  logic [BEAT_W-1:0] out;
-  logic [BEAT_W-1:0] chosen;
-  logic              take;
-
-  always_comb begin
-    chosen = '0;
-    for (int n = 0; n < STREAMS; n++) begin
-      chosen = chosen | (choice[n] ? head[n] : '0);
-    end
-  end
-
-  assign take = !m_axis_tvalid || m_axis_tready;
-  assign pop = take ? choice : '0;
-  assign space_return = pop;
+  assign choice = (waiting == 2'b11) ? ~previous : waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (take) begin
-      m_axis_tvalid <= |waiting;
+      previous <= 2'b10;
+    end else if (|pop) begin
+      previous <= pop;
     end
   end
 
+  logic [BEAT_W-1:0] chosen;
+
+  assign chosen = choice[0] ? head[0] : head[1];
+
+  // Output skid of two entries. m_axis_tready only sets the taken register,
+  // so a beat that left at the last edge is dropped one cycle later and the
+  // spare entry is shown meanwhile.
+  logic              taken;
+  logic [BEAT_W-1:0] primary;
+  logic [BEAT_W-1:0] spare;
+  logic              primary_valid;
+  logic              spare_valid;
+  logic              front_valid;
+  logic              back_valid;
+  logic              fill;
+  logic              primary_load;
+  logic              spare_load;
+  logic              primary_clk;
+  logic              spare_clk;
+  logic [BEAT_W-1:0] shown;
+
   always_ff @(posedge clk) begin
-    if (take && |waiting) begin
-      out <= chosen;
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= m_axis_tvalid && m_axis_tready;
     end
   end
+
+  assign front_valid = taken ? spare_valid : primary_valid;
+  assign back_valid = !taken && spare_valid;
+  assign fill = |waiting && !back_valid;
+  assign pop = fill ? choice : 2'b00;
+  assign space_return = pop;
+  assign primary_load = taken || !primary_valid;
+  assign spare_load = fill && front_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      primary_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      primary_valid <= front_valid || fill;
+      spare_valid <= back_valid || spare_load;
+    end
+  end
+
+  gse_clock_gate u_primary_gate (
+    .clk         (clk),
+    .enable      (primary_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (primary_clk)
+  );
+
+  gse_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge primary_clk) begin
+    primary <= (taken && spare_valid) ? spare : chosen;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= chosen;
+  end
+
+  // output ports
+  assign m_axis_tvalid = front_valid;
+  assign shown = taken ? spare : primary;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      m_axis_tdata[32*k +: 32] = {1'b0, out[31*k +: 31]};
+      m_axis_tdata[32*k +: 32] = {1'b0, shown[31*k +: 31]};
     end
   end
 
-  assign m_axis_tuser = out[4*QUARTER_W +: OUT_USER_W];
-  assign m_axis_tdest = out[4*QUARTER_W + OUT_USER_W +: DEST_W];
-  assign m_axis_tlast = out[BEAT_W-1];
+  assign m_axis_tuser = shown[4*QUARTER_W +: OUT_USER_W];
+  assign m_axis_tdest = shown[4*QUARTER_W + OUT_USER_W +: DEST_W];
+  assign m_axis_tlast = shown[BEAT_W-1];
 
 endmodule

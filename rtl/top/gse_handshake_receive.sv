@@ -4,6 +4,7 @@ module gse_handshake_receive #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             enable,
   input  logic             req,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data,
@@ -12,17 +13,30 @@ module gse_handshake_receive #(
 );
 
   logic req_sync;
+  logic fresh;
 
+  // The request synchroniser has no reset, so it shows the real request as
+  // soon as reset ends.
   gse_sync #(
     .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_sync)
   );
 
-  assign strobe = req_sync && !ack;
+  // A request that is already high after reset, or while enable is low, is
+  // acknowledged but not taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      fresh <= 1'b0;
+    end else if (!req_sync) begin
+      fresh <= 1'b1;
+    end
+  end
+
+  assign strobe = req_sync && !ack && fresh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

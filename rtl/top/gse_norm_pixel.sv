@@ -4,14 +4,17 @@ module gse_norm_pixel
   input  logic                          clk,
   input  logic [2:0][CHANNEL_SUM_W-1:0] sum,
   input  logic [WEIGHT_SUM_W-1:0]       weight,
-  input  logic                          sample_s5,
-  input  logic                          sample_s7,
-  input  logic                          bad_s7,
+  input  logic                          sample,
+  input  logic                          sample_s4,
+  input  logic                          sample_s6,
+  input  logic                          bad_s6,
   output logic [30:0]                   pixel
 );
 
   localparam int ROW_W = 27;
-  localparam int REMAINDER_W = 25;
+  localparam int DROPPED = 9;
+  localparam int ESTIMATE_W = ROW_W - DROPPED;
+  localparam int CHECK_W = 25;
 
   // Radix-4 Booth digits of an unsigned multiplier as one, two and negative
   // flags per digit, negated when subtract is set.
@@ -45,32 +48,44 @@ module gse_norm_pixel
     return rows;
   endfunction
 
-  logic [4:0]  shift;
-  logic [12:0] reciprocal;
+  // Rows of a 13-bit multiplicand without sign extension. Each row carries the
+  // inverse of its sign one place above the product, and row 8 holds the
+  // constant that completes those signs together with the 0.5 that rounds
+  // the estimate.
+  localparam logic [ROW_W-1:0] ESTIMATE_CONSTANT = 27'h2AB0000;
 
-  gse_reciprocal u_reciprocal (
-    .clk        (clk),
-    .weight     (weight),
-    .shift      (shift),
-    .reciprocal (reciprocal)
-  );
+  function automatic logic [8:0][ROW_W-1:0] estimate_rows_of(logic [6:0][2:0] digits, logic [12:0] multiplicand);
+    logic [8:0][ROW_W-1:0] rows;
+    rows = '0;
+    for (int d = 0; d < 7; d++) begin
+      logic [13:0] term;
+      term = digits[d][2] ? 14'(multiplicand) : digits[d][1] ? (14'(multiplicand) << 1) : '0;
+      rows[d] = ROW_W'({!digits[d][0], term ^ {14{digits[d][0]}}}) << (2 * d);
+      rows[7][2*d] = digits[d][0];
+    end
+    rows[8] = ESTIMATE_CONSTANT;
+    return rows;
+  endfunction
 
-  // weight sum and hole flag along the pipeline
-  logic [2:0][CHANNEL_SUM_W-1:0] sum_s1;
-  logic [WEIGHT_SUM_W-1:0]       weight_s [1:7];
-  logic                          hole_s [1:7];
+  // normalization
+  logic [4:0]                    zeros;
+  logic [4:0]                    shift;
   logic [CHANNEL_SUM_W-1:0]      above;
-  logic [2:0][9:0]               value;
+  logic [21:0]                   mantissa_s [1:5];
+  logic                          hole_s [1:6];
 
-  always_ff @(posedge clk) begin
-    sum_s1 <= sum;
-    weight_s[1] <= weight;
-    hole_s[1] <= weight == '0;
-    for (int s = 2; s <= 7; s++) begin
-      weight_s[s] <= weight_s[s-1];
-      hole_s[s] <= hole_s[s-1];
+  always_comb begin
+    zeros = 5'd0;
+    for (int b = 0; b < WEIGHT_SUM_W; b++) begin
+      if (weight[b]) begin
+        zeros = 5'(WEIGHT_SUM_W - 1 - b);
+      end
     end
   end
+
+  // A sample pixel is not shifted, so its value reaches the end as the low
+  // bits of the channel sum.
+  assign shift = sample ? 5'd0 : zeros;
 
   // With the weight sum's leading one at bit 22 - shift, a sum at or above
   // 2^(21 - shift) gives a quotient above 1023.
@@ -80,100 +95,122 @@ module gse_norm_pixel
     end
   end
 
-  for (genvar c = 0; c < 3; c++) begin : g_channel
-    logic [12:0]                  scaled_s2;
-    logic [12:0]                  scaled_s3;
-    logic [6:0][2:0]              digits_s4;
-    logic [6:0][2:0]              check_digits_s6;
-    logic                         over_s [2:7];
-    logic [12:0]                  low_s [2:6];
-    logic [8:0][ROW_W-1:0]        estimate_rows;
-    logic [ROW_W-1:0]             estimate_sum;
-    logic [ROW_W-1:0]             estimate_carry;
-    logic [ROW_W-1:0]             estimate_sum_s5;
-    logic [ROW_W-1:0]             estimate_carry_s5;
-    logic [11:0]                  estimate;
-    logic [9:0]                   quotient_s6;
-    logic [9:0]                   quotient_s7;
-    logic [9:0]                   raised_s7;
-    logic [9:0]                   lowered_s7;
-    logic [8:0][ROW_W-1:0]        check_rows;
-    logic [8:0][REMAINDER_W-1:0]  remainder_rows;
-    logic [REMAINDER_W-1:0]       remainder_sum;
-    logic [REMAINDER_W-1:0]       remainder_carry;
-    logic [REMAINDER_W-1:0]       remainder_sum_s7;
-    logic [REMAINDER_W-1:0]       remainder_carry_s7;
-    logic [REMAINDER_W-1:0]       remainder;
-    logic [REMAINDER_W-1:0]       excess_sum;
-    logic [REMAINDER_W-1:0]       excess_carry;
-    logic [REMAINDER_W-1:0]       excess;
-    logic                         below;
-    logic                         beyond;
+  logic [21:0] mantissa;
 
-    // Sum aligned to the weight sum, then held for the reciprocal. Its Booth
-    // digits are coded a stage ahead, off the multiplier's critical path.
+  assign mantissa = 22'(weight << shift);
+
+  always_ff @(posedge clk) begin
+    mantissa_s[1] <= mantissa;
+    hole_s[1] <= weight == '0;
+    for (int s = 2; s <= 5; s++) begin
+      mantissa_s[s] <= mantissa_s[s-1];
+    end
+    for (int s = 2; s <= 6; s++) begin
+      hole_s[s] <= hole_s[s-1];
+    end
+  end
+
+  // The table lookup sits in the first stage, beside the alignment.
+  logic [12:0] reciprocal;
+
+  gse_reciprocal u_reciprocal (
+    .clk        (clk),
+    .mantissa   (mantissa[21:9]),
+    .reciprocal (reciprocal)
+  );
+
+  logic [2:0][9:0] value;
+
+  for (genvar c = 0; c < 3; c++) begin : g_channel
+    logic [CHANNEL_SUM_W-1:0] scaled_s [1:3];
+    logic [11:0]              low_s [4:5];
+    logic                     over_s [1:6];
+    logic [8:0][ROW_W-1:0]    estimate_rows;
+    logic [8:0][ESTIMATE_W-1:0] kept_rows;
+    logic [ESTIMATE_W-1:0]    estimate_sum;
+    logic [ESTIMATE_W-1:0]    estimate_carry;
+    logic [ESTIMATE_W-1:0]    estimate_sum_s4;
+    logic [ESTIMATE_W-1:0]    estimate_carry_s4;
+    logic [ESTIMATE_W-1:6]    estimate;
+    logic [9:0]               quotient_s5;
+    logic [9:0]               quotient_s6;
+    logic [6:0][2:0]          check_digits_s5;
+    logic [8:0][ROW_W-1:0]    check_rows;
+    logic [8:0][CHECK_W-1:0]  remainder_rows;
+    logic [CHECK_W-1:0]       remainder_sum;
+    logic [CHECK_W-1:0]       remainder_carry;
+    logic [CHECK_W-1:0]       remainder_sum_s6;
+    logic [CHECK_W-1:0]       remainder_carry_s6;
+    logic [CHECK_W-1:CHECK_W-1] remainder_sign;
+
+    // channel sum aligned to the weight sum
     always_ff @(posedge clk) begin
-      scaled_s2 <= 13'((sum_s1[c] << shift) >> 8);
-      over_s[2] <= |(sum_s1[c] & above);
-      low_s[2] <= sum_s1[c][12:0];
-      scaled_s3 <= scaled_s2;
-      digits_s4 <= booth_code(scaled_s3, 1'b0);
-      for (int s = 3; s <= 5; s++) begin
+      scaled_s[1] <= CHANNEL_SUM_W'(sum[c] << shift);
+      over_s[1] <= |(sum[c] & above);
+      for (int s = 2; s <= 3; s++) begin
+        scaled_s[s] <= scaled_s[s-1];
+      end
+      for (int s = 2; s <= 4; s++) begin
         over_s[s] <= over_s[s-1];
-        low_s[s] <= low_s[s-1];
       end
     end
 
-    // quotient estimate, kept in carry-save form for a cycle
-    always_comb begin
-      estimate_rows = booth_rows(digits_s4, 23'(reciprocal));
-      estimate_rows[7][14] = 1'b1;
+    // Quotient estimate from the top 13 bits of the aligned sum. The columns
+    // below bit 9 are left out, which can only lower the estimate, so the
+    // quotient is the estimate or one more.
+    assign estimate_rows = estimate_rows_of(booth_code(scaled_s[3][20:8], 1'b0), reciprocal);
+
+    for (genvar r = 0; r < 9; r++) begin : g_estimate_row
+      assign kept_rows[r] = estimate_rows[r][ROW_W-1:DROPPED];
     end
 
     gse_carry_save #(
-      .WIDTH (ROW_W)
+      .WIDTH (ESTIMATE_W)
     ) u_estimate_tree (
-      .rows  (estimate_rows),
+      .rows  (kept_rows),
       .sum   (estimate_sum),
       .carry (estimate_carry)
     );
 
     always_ff @(posedge clk) begin
-      estimate_sum_s5 <= estimate_sum;
-      estimate_carry_s5 <= estimate_carry;
+      estimate_sum_s4 <= estimate_sum;
+      estimate_carry_s4 <= estimate_carry;
+      low_s[4] <= scaled_s[3][11:0];
     end
 
-    // The estimate is within one of the exact quotient, and the remainder below
-    // decides the correction.
     gse_prefix_add #(
-      .WIDTH (ROW_W),
-      .LOW   (15)
+      .WIDTH (ESTIMATE_W),
+      .LOW   (6)
     ) u_estimate_add (
-      .a   (estimate_sum_s5),
-      .b   (estimate_carry_s5),
+      .a   (estimate_sum_s4),
+      .b   (estimate_carry_s4),
       .sum (estimate)
     );
 
+    // A sample pixel replaces the estimate with its own value. An estimate of
+    // 1023 or more needs no check.
     always_ff @(posedge clk) begin
-      quotient_s6 <= sample_s5 ? low_s[5][9:0] : estimate[9:0];
-      check_digits_s6 <= booth_code(13'(sample_s5 ? low_s[5][9:0] : estimate[9:0]), 1'b1);
-      over_s[6] <= over_s[5] || estimate[11:10] != 2'd0;
-      low_s[6] <= low_s[5];
+      quotient_s5 <= sample_s4 ? low_s[4][9:0] : estimate[15:6];
+      check_digits_s5 <= booth_code({2'b00, estimate[15:6], 1'b1}, 1'b1);
+      over_s[5] <= over_s[4] || estimate[17:16] != 2'd0 || &estimate[15:6];
+      low_s[5] <= low_s[4];
     end
 
-    // remainder 4096 C + W / 2 - q W, modulo 2^25, in carry-save form
+    // The quotient is q + 1 when 4096 C + W / 2 - (q + 1) W is not negative.
+    // Scaled by 2^(shift + 1) that is 8192 (C << shift) - (2 q + 1) x mantissa,
+    // plus 2^shift for an odd W, which cannot change its sign. It lies within
+    // twice the mantissa, so 25 bits give the sign.
     always_comb begin
-      check_rows = booth_rows(check_digits_s6, weight_s[6]);
-      check_rows[6] = ROW_W'({low_s[6], 12'd0});
-      check_rows[8] = ROW_W'(weight_s[6] >> 1);
+      check_rows = booth_rows(check_digits_s5, {1'b1, mantissa_s[5]});
+      check_rows[6] = ROW_W'({low_s[5], 13'd0});
     end
 
-    for (genvar r = 0; r < 9; r++) begin : g_row
-      assign remainder_rows[r] = check_rows[r][REMAINDER_W-1:0];
+    for (genvar r = 0; r < 9; r++) begin : g_check_row
+      assign remainder_rows[r] = check_rows[r][CHECK_W-1:0];
     end
 
     gse_carry_save #(
-      .WIDTH (REMAINDER_W)
+      .WIDTH (CHECK_W)
     ) u_remainder_tree (
       .rows  (remainder_rows),
       .sum   (remainder_sum),
@@ -181,54 +218,33 @@ module gse_norm_pixel
     );
 
     always_ff @(posedge clk) begin
-      remainder_sum_s7 <= remainder_sum;
-      remainder_carry_s7 <= remainder_carry;
-      quotient_s7 <= quotient_s6;
-      raised_s7 <= (quotient_s6 == 10'd1023) ? 10'd1023 : quotient_s6 + 10'd1;
-      lowered_s7 <= quotient_s6 - 10'd1;
-      over_s[7] <= over_s[6];
+      remainder_sum_s6 <= remainder_sum;
+      remainder_carry_s6 <= remainder_carry;
+      quotient_s6 <= quotient_s5;
+      over_s[6] <= over_s[5];
     end
 
-    // The remainder less W is formed beside the remainder. The carry row's free
-    // low bit supplies the one of the two's complement.
-    assign excess_sum = remainder_sum_s7 ^ remainder_carry_s7 ^ ~REMAINDER_W'(weight_s[7]);
-    assign excess_carry = (((remainder_sum_s7 & remainder_carry_s7) | (remainder_sum_s7 & ~REMAINDER_W'(weight_s[7])) | (remainder_carry_s7 & ~REMAINDER_W'(weight_s[7]))) << 1) | REMAINDER_W'(1);
-
     gse_prefix_add #(
-      .WIDTH (REMAINDER_W)
+      .WIDTH (CHECK_W),
+      .LOW   (CHECK_W - 1)
     ) u_remainder_add (
-      .a   (remainder_sum_s7),
-      .b   (remainder_carry_s7),
-      .sum (remainder)
+      .a   (remainder_sum_s6),
+      .b   (remainder_carry_s6),
+      .sum (remainder_sign)
     );
 
-    gse_prefix_add #(
-      .WIDTH (REMAINDER_W)
-    ) u_excess_add (
-      .a   (excess_sum),
-      .b   (excess_carry),
-      .sum (excess)
-    );
-
-    assign below = remainder[REMAINDER_W-1];
-    assign beyond = !excess[REMAINDER_W-1];
-
-    // correction and saturation
+    // A remainder that is not negative takes the estimate up by one.
     always_comb begin
-      if (sample_s7) begin
-        value[c] = quotient_s7;
-      end else if (over_s[7]) begin
+      if (sample_s6) begin
+        value[c] = quotient_s6;
+      end else if (over_s[6]) begin
         value[c] = 10'd1023;
-      end else if (below) begin
-        value[c] = lowered_s7;
-      end else if (beyond) begin
-        value[c] = raised_s7;
       end else begin
-        value[c] = quotient_s7;
+        value[c] = quotient_s6 + 10'(!remainder_sign);
       end
     end
   end
 
-  assign pixel = (hole_s[7] || bad_s7) ? {1'b1, 30'd0} : {1'b0, value[2], value[1], value[0]};
+  assign pixel = (hole_s[6] || bad_s6) ? {1'b1, 30'd0} : {1'b0, value[2], value[1], value[0]};
 
 endmodule

@@ -3,8 +3,7 @@ module gse_normalizer
 #(
   parameter int SLICES = NUM_SLICES,
   parameter int BASE = 0,
-  parameter int ROWS = 2,
-  parameter int CAPACITY = 20
+  parameter int CAPACITY = 16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -14,10 +13,10 @@ module gse_normalizer
   output logic [SLICES-1:0]                credit,
   input  logic                             space_return,
 
-  input  logic [ROWS-1:0]                  beat_valid,
-  input  logic [ROWS-1:0][DRAIN_DATA_W-1:0] beat_data,
-  input  logic [ROWS-1:0][DRAIN_USER_W-1:0] beat_user,
-  input  logic [ROWS-1:0]                  beat_last,
+  input  logic                             beat_valid,
+  input  logic [DRAIN_DATA_W-1:0]          beat_data,
+  input  logic [DRAIN_USER_W-1:0]          beat_user,
+  input  logic                             beat_last,
 
   output logic                             out_valid,
   output logic [1:0][30:0]                 out_pixels,
@@ -49,7 +48,7 @@ module gse_normalizer
   end
 
   assign issue = busy && sent != 8'(DRAIN_BEATS) && space != 6'd0;
-  assign last_seen = |(beat_valid & beat_last);
+  assign last_seen = beat_valid && beat_last;
 
   always_comb begin
     for (int i = 0; i < SLICES; i++) begin
@@ -90,48 +89,32 @@ module gse_normalizer
     end
   end
 
-  // Only the owner drives its row, so the rows merge by OR.
-  logic                    in_valid;
-  logic [DRAIN_DATA_W-1:0] in_data;
-  logic [DRAIN_USER_W-1:0] in_user;
-  logic                    in_last;
-
-  always_comb begin
-    in_data = '0;
-    in_user = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      in_data = in_data | beat_data[r];
-      in_user = in_user | beat_user[r];
-    end
-  end
-
-  assign in_valid = |beat_valid;
-  assign in_last = last_seen;
-
   // tile attributes along the pipeline
-  logic                    valid_s [1:7];
-  logic [DRAIN_USER_W-1:0] user_s [1:7];
-  logic [DEST_W-1:0]       dest_s [1:7];
-  logic                    last_s [1:7];
+  localparam int LATENCY = 6;
+
+  logic                    valid_s [1:LATENCY];
+  logic [DRAIN_USER_W-1:0] user_s [1:LATENCY];
+  logic [DEST_W-1:0]       dest_s [1:LATENCY];
+  logic                    last_s [1:LATENCY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 7; s++) begin
+      for (int s = 1; s <= LATENCY; s++) begin
         valid_s[s] <= 1'b0;
       end
     end else begin
-      valid_s[1] <= in_valid;
-      for (int s = 2; s <= 7; s++) begin
+      valid_s[1] <= beat_valid;
+      for (int s = 2; s <= LATENCY; s++) begin
         valid_s[s] <= valid_s[s-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    user_s[1] <= in_user;
+    user_s[1] <= beat_user;
     dest_s[1] <= DEST_W'(BASE + int'(owner));
-    last_s[1] <= in_last;
-    for (int s = 2; s <= 7; s++) begin
+    last_s[1] <= last_seen;
+    for (int s = 2; s <= LATENCY; s++) begin
       user_s[s] <= user_s[s-1];
       dest_s[s] <= dest_s[s-1];
       last_s[s] <= last_s[s-1];
@@ -143,23 +126,24 @@ module gse_normalizer
     logic [2:0][CHANNEL_SUM_W-1:0] sum;
     logic [WEIGHT_SUM_W-1:0]       weight;
 
-    assign sum = in_data[DRAIN_PIXEL_W*p +: 3*CHANNEL_SUM_W];
-    assign weight = in_data[DRAIN_PIXEL_W*p + 3*CHANNEL_SUM_W +: WEIGHT_SUM_W];
+    assign sum = beat_data[DRAIN_PIXEL_W*p +: 3*CHANNEL_SUM_W];
+    assign weight = beat_data[DRAIN_PIXEL_W*p + 3*CHANNEL_SUM_W +: WEIGHT_SUM_W];
 
     gse_norm_pixel u_pixel (
       .clk       (clk),
       .sum       (sum),
       .weight    (weight),
-      .sample_s5 (!user_s[5][7]),
-      .sample_s7 (!user_s[7][7]),
-      .bad_s7    (user_s[7][6]),
+      .sample    (!beat_user[7]),
+      .sample_s4 (!user_s[4][7]),
+      .sample_s6 (!user_s[6][7]),
+      .bad_s6    (user_s[6][6]),
       .pixel     (out_pixels[p])
     );
   end
 
-  assign out_valid = valid_s[7];
-  assign out_user = user_s[7];
-  assign out_dest = dest_s[7];
-  assign out_last = last_s[7];
+  assign out_valid = valid_s[LATENCY];
+  assign out_user = user_s[LATENCY];
+  assign out_dest = dest_s[LATENCY];
+  assign out_last = last_s[LATENCY];
 
 endmodule

@@ -1,75 +1,52 @@
-module gse_reciprocal
-  import gse_pkg::*;
-(
-  input  logic                    clk,
-  input  logic [WEIGHT_SUM_W-1:0] weight,
-  output logic [4:0]              shift,
-  output logic [12:0]             reciprocal
+module gse_reciprocal (
+  input  logic        clk,
+  input  logic [12:0] mantissa,
+  output logic [12:0] reciprocal
 );
 
-  // The table is a piecewise-linear fit of 1/m over 32 intervals of m in [1, 2)
-  // with 13 fraction bits, evaluated as (512 offset - slope delta) >> 9. Its
-  // relative error stays below 2^-11.9, which keeps the quotient estimate within
-  // one of the exact value.
+  // Piecewise-linear fit of 2^13 / m over 32 intervals of the normalised
+  // weight sum m in [1, 2), evaluated as offset - ceil(slope x delta / 512).
+  // Every entry is rounded down over its whole interval, so the reciprocal
+  // never exceeds 2^13 / m and the quotient estimate is never high. Its
+  // relative error stays below 2^-10.9. The stored offset has 7937 added
+  // (mod 2^13), which with the fixed low bits 255 completes the inverted
+  // slope rows below.
   localparam logic [31:0][21:0] TABLE = {
-    {13'd4161, 9'd129},
-    {13'd4228, 9'd133},
-    {13'd4298, 9'd139},
-    {13'd4369, 9'd142},
-    {13'd4443, 9'd147},
-    {13'd4520, 9'd153},
-    {13'd4599, 9'd158},
-    {13'd4681, 9'd163},
-    {13'd4766, 9'd169},
-    {13'd4855, 9'd178},
-    {13'd4946, 9'd182},
-    {13'd5041, 9'd189},
-    {13'd5140, 9'd197},
-    {13'd5243, 9'd206},
-    {13'd5350, 9'd214},
-    {13'd5461, 9'd222},
-    {13'd5578, 9'd234},
-    {13'd5699, 9'd243},
-    {13'd5825, 9'd252},
-    {13'd5958, 9'd266},
-    {13'd6096, 9'd276},
-    {13'd6241, 9'd289},
-    {13'd6394, 9'd306},
-    {13'd6553, 9'd319},
-    {13'd6721, 9'd335},
-    {13'd6898, 9'd354},
-    {13'd7085, 9'd374},
-    {13'd7281, 9'd393},
-    {13'd7489, 9'd416},
-    {13'd7709, 9'd439},
-    {13'd7943, 9'd467},
-    {13'd8191, 9'd497}
+    {13'd3905, 9'd129},
+    {13'd3972, 9'd133},
+    {13'd4042, 9'd140},
+    {13'd4113, 9'd142},
+    {13'd4187, 9'd147},
+    {13'd4264, 9'd153},
+    {13'd4343, 9'd158},
+    {13'd4425, 9'd163},
+    {13'd4510, 9'd169},
+    {13'd4599, 9'd178},
+    {13'd4690, 9'd183},
+    {13'd4785, 9'd189},
+    {13'd4884, 9'd197},
+    {13'd4987, 9'd206},
+    {13'd5094, 9'd215},
+    {13'd5205, 9'd222},
+    {13'd5321, 9'd231},
+    {13'd5442, 9'd241},
+    {13'd5569, 9'd253},
+    {13'd5702, 9'd267},
+    {13'd5840, 9'd277},
+    {13'd5985, 9'd290},
+    {13'd6137, 9'd304},
+    {13'd6297, 9'd320},
+    {13'd6465, 9'd337},
+    {13'd6642, 9'd355},
+    {13'd6828, 9'd373},
+    {13'd7025, 9'd395},
+    {13'd7232, 9'd414},
+    {13'd7453, 9'd442},
+    {13'd7686, 9'd467},
+    {13'd7934, 9'd497}
   };
 
-  // leading zeros and normalization
-  logic [4:0]  zeros;
-  logic [12:0] fraction;
-  logic [12:0] mantissa;
-
-  always_comb begin
-    zeros = 5'd0;
-    for (int b = 0; b < WEIGHT_SUM_W; b++) begin
-      if (weight[b]) begin
-        zeros = 5'(WEIGHT_SUM_W - 1 - b);
-      end
-    end
-  end
-
-  // the 13 bits below the leading one
-  assign fraction = 13'((weight << zeros) >> 9);
-
-  always_ff @(posedge clk) begin
-    shift <= zeros;
-    mantissa <= fraction;
-  end
-
-  // The lookup is registered on its own, so that synthesis cannot merge the
-  // mantissa register into the table and pull the lookup into normalization.
+  // table lookup
   logic [12:0] offset;
   logic [8:0]  slope;
   logic [7:0]  delta;
@@ -79,20 +56,20 @@ module gse_reciprocal
     delta <= mantissa[7:0];
   end
 
-  // The slope product is subtracted as eight inverted rows, whose eight missing
-  // ones ride in the low bits of the offset row, so everything reduces in one
-  // carry-save tree.
+  // slope product subtracted as eight inverted rows
   logic [8:0][21:0] rows;
   logic [21:0]      sum;
   logic [21:0]      carry;
-  logic [21:0]      sum_s3;
-  logic [21:0]      carry_s3;
+  logic [21:0]      sum_s2;
+  logic [21:0]      carry_s2;
   logic [21:9]      total;
 
   always_comb begin
-    rows[8] = {offset, 9'd8};
+    rows[8] = {offset, 9'd255};
     for (int b = 0; b < 8; b++) begin
-      rows[b] = ~(22'(slope & {9{delta[b]}}) << b);
+      logic [8:0] inverted;
+      inverted = ~(slope & {9{delta[b]}});
+      rows[b] = 22'(inverted) << b;
     end
   end
 
@@ -105,16 +82,16 @@ module gse_reciprocal
   );
 
   always_ff @(posedge clk) begin
-    sum_s3 <= sum;
-    carry_s3 <= carry;
+    sum_s2 <= sum;
+    carry_s2 <= carry;
   end
 
   gse_prefix_add #(
     .WIDTH (22),
     .LOW   (9)
   ) u_add (
-    .a   (sum_s3),
-    .b   (carry_s3),
+    .a   (sum_s2),
+    .b   (carry_s2),
     .sum (total)
   );
 

@@ -193,6 +193,7 @@ module gse_ring_node
   ) u_status_receive (
     .clk     (ring_clk),
     .rst_n   (ring_rst_n),
+    .enable  (1'b1),
     .req     (stat_req),
     .data_in (stat_data),
     .data    (status),
