@@ -16,7 +16,10 @@ package gse_pkg;
   localparam int SAMPLE_BEATS = 160;
   localparam int SAMPLE_WINDOW_BEATS = 128;
   localparam int SPLAT_BEATS = 192;
+  // the reference model and the testbench size their tiles by it
+  /* verilator lint_off UNUSEDPARAM */
   localparam int TILE_PIXELS = 256;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int DRAIN_BEATS = 128;
 
   // slice ports
