@@ -522,7 +522,8 @@ valid low between bytes abandons the frame, which then passes unchanged.
      - MBIST_STATUS
      - RO
      - 0x00
-     - Bit 0 done, bit 1 fail
+     - Bit 0 done, bit 1 fail; 0x01 after a passing test, 0x03 after a
+       failing one, 0x00 after a core reset with ``mbist_en`` low
    * - 0x10 to 0x1B
      - MBIST_MAP0 to 11
      - RO
@@ -575,7 +576,8 @@ synchroniser.
        next tiles. Traffic continues.
    * - both
      - both of the above
-     - Each domain as above; the core waits for the ring's defaults.
+     - Each domain as above, whichever ends first; the core waits for the
+       defaults that the ring sends after its own reset.
 
 ``s_axis_tready`` falls at the first ``clk`` edge after the synchroniser's
 second stage samples ``rst_n`` low, and the core logic enters reset one edge

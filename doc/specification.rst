@@ -210,13 +210,15 @@ Top
        drop; spine pipeline of one register stage per pair of slice columns
    * - Normalizers
      - ``gse_normalizer``
-     - One per slice row, two pixels per cycle, input buffer that issues the
-       drain credits, round-robin drain grant, reciprocal, multiply and exact
-       correction
+     - One per slice row, two pixels per cycle, round-robin drain grant,
+       six-stage pipeline: normalized weight, 13-bit table reciprocal that is
+       never high, truncated multiply, and one exact correction step that
+       chooses q or q + 1
    * - Egress packer
      - ``gse_egress``
-     - Eight pixels per beat, interleaving the two rows' beats, two-entry
-       output skid so that ``m_axis_tready`` reaches only registers
+     - A buffer of four beats for each row, filled a quarter beat at a time;
+       interleaving of the two rows' beats; a two-entry output skid in which
+       ``m_axis_tready`` drives the D input of one register only
    * - Register ring node
      - ``gse_ring_node``
      - Frame decoding and forwarding, registers, configuration and status
@@ -229,6 +231,12 @@ Top
      - Two stages for each reset; the core reset is registered once more
        and pipelined along the spine to the slices
 
+The normalizer pipeline never stalls. Each drain credit reserves a quarter
+beat in its row's egress buffer, and four credits return when a whole beat
+moves into the output skid, so no buffer is needed at the normalizer's
+input. A depth of four beats runs a drain at about 89% of its full rate, which
+still meets both rate goals.
+
 Reset sequence
 ~~~~~~~~~~~~~~
 
@@ -239,6 +247,14 @@ enters reset. The core reset then passes the spine's register stages to the
 slices, and each slice registers it once more for each of its units, so a
 slice enters and leaves reset one cycle after its port. After release, ``s_axis_tready`` rises only when every slice's
 counter holds four credits and the configuration has arrived from the ring.
+
+After a core reset the core takes a configuration only from a request that it
+sees rise after its own reset has ended, while ``ring_rst_n``, synchronised
+into ``clk``, shows the ring out of reset. A request that is already high then
+is acknowledged but not taken, and must fall and rise again. Until such a
+request arrives the configuration counts as missing, so after both resets the
+ingress opens only once the ring node has left reset and sent its defaults,
+whichever reset ends first.
 
 Clocks and modes
 ----------------
