@@ -65,7 +65,7 @@ load_ff = 30.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous resets, each into a two-stage synchroniser of its own clock"
+reason = "asynchronous resets, each into a two-stage synchroniser of its own clock; ring_rst_n also into a two-stage chain in clk that tells the core whether the ring is in reset"
 
 [[crossing]]
 scheme = "static"
