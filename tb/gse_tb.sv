@@ -1144,31 +1144,43 @@ module gse_tb;
   endtask
 
   // memory test
-  task automatic test_mbist(string fault);
+  function automatic bit place_fault(string text, output int slice, output int macro);
+    slice = -1;
+    macro = -1;
+    for (int i = 0; i + 8 < text.len(); i++)
+      if (text.substr(i, i + 7) == "g_slice[") slice = int'(text.getc(i + 8)) - 48;
+    for (int i = 0; i + 4 < text.len(); i++) begin
+      string name = text.substr(i, i + 3);
+      int index = int'(text.getc(i + 4)) - 48;
+      if (name == "u_sb") macro = index;
+      if (name == "u_ab") macro = 4 + index;
+      if (name == "u_nb") macro = 8 + index;
+    end
+    return slice >= 0 && slice < NUM_SLICES && macro >= 0 && macro < MACROS_PER_SLICE;
+  endfunction
+
+  // +mbist_fault is a comma-separated list of instance names, one stuck bit in each
+  task automatic test_mbist(string faults);
     int cycles = 0;
-    int fault_slice = -1;
-    int fault_macro = -1;
+    int start = 0;
     logic [95:0] expected_map = '0;
     logic [7:0] value;
 
-    // the fault's place from its instance name
-    for (int i = 0; i + 8 < fault.len(); i++)
-      if (fault.substr(i, i + 7) == "g_slice[") fault_slice = int'(fault.getc(i + 8)) - 48;
-    for (int i = 0; i + 4 < fault.len(); i++) begin
-      string name = fault.substr(i, i + 3);
-      int index = int'(fault.getc(i + 4)) - 48;
-      if (name == "u_sb") fault_macro = index;
-      if (name == "u_ab") fault_macro = 4 + index;
-      if (name == "u_nb") fault_macro = 8 + index;
-    end
-    if (fault.len() > 0) begin
-      if (fault_slice < 0 || fault_slice >= NUM_SLICES || fault_macro < 0 || fault_macro > 11) begin
-        fail($sformatf("bench: cannot place fault %s", fault));
-        return;
+    for (int i = 0; i <= faults.len(); i++) begin
+      if (i == faults.len() || faults.getc(i) == ",") begin
+        if (i > start) begin
+          string text = faults.substr(start, i - 1);
+          int slice;
+          int macro;
+          if (!place_fault(text, slice, macro)) begin
+            fail($sformatf("bench: cannot place fault %s", text));
+            return;
+          end
+          expected_map[MACROS_PER_SLICE * slice + macro] = 1'b1;
+          note($sformatf("fault injected in slice %0d macro %0d, map bit %0d", slice, macro, MACROS_PER_SLICE * slice + macro));
+        end
+        start = i + 1;
       end
-      expected_map[MACROS_PER_SLICE * fault_slice + fault_macro] = 1'b1;
-      note($sformatf("fault injected in slice %0d macro %0d, map bit %0d", fault_slice, fault_macro,
-                     MACROS_PER_SLICE * fault_slice + fault_macro));
     end
 
     while (!mbist_done) begin
@@ -1188,7 +1200,7 @@ module gse_tb;
       u_ring.expect_read(REG_MBIST_MAP + 7'(r), expected_map[8 * r +: 8], $sformatf("MBIST_MAP%0d", r));
     repeat (200) @(posedge clk);
     if (!mbist_done || mbist_fail !== (expected_map != 0)) fail("memory test outputs did not hold");
-    if (fault.len() > 0) return;
+    if (faults.len() > 0) return;
 
     // traffic after a functional reset, with mbist_en dropped inside it
     mbist_release = 1;
@@ -1257,7 +1269,8 @@ module gse_tb;
       "resets": test_resets();
       "malformed": test_malformed();
       "config": test_config();
-      "mbist", "mbist_fault": test_mbist(fault);
+      "mbist": test_mbist("");
+      "mbist_fault": if (fault.len() > 0) test_mbist(fault); else fail("bench: no +mbist_fault list given");
       "mixed": test_mixed();
       default: fail($sformatf("unknown test %s", test));
     endcase

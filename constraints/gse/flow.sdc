@@ -22,3 +22,9 @@ source $constraints/test.sdc
 # are free with no outside delay, so that the flow builds their fanout and
 # repairs the shift and collar paths at the core clock.
 set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en mbist_en}]
+
+# mbist_en is a strap, set before rst_n is released and held for the whole
+# test (Interface, Where requests meet), and every sign-off mode fixes it by
+# case analysis, so no path starts at it. Timed at the core clock it would
+# ask for a 200 ps route from the south pins to every slice's bist_mode.
+set_false_path -from [get_ports mbist_en]

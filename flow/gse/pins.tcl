@@ -47,10 +47,19 @@ foreach layer_name {M4 M6 M7} {
   dict set tracks $layer_name [list [expr { $origin / double($dbu) }] [expr { $step / double($dbu) }]]
 }
 
-# pins in name order along one edge, centred, each snapped to its layer's track
+# handshake and sideband pins in the middle of each bus, next to the logic
+# that turns tvalid into tready within the cycle
+foreach side {west east} {
+  set data [lsort -dictionary [lsearch -all -inline -glob [set $side] *_tdata*]]
+  set control [lsort -dictionary [lsearch -all -inline -not -glob [set $side] *_tdata*]]
+  set half [expr { [llength $data] / 2 }]
+  set $side [concat [lrange $data 0 [expr { $half - 1 }]] $control [lrange $data $half end]]
+}
+
+# pins in order along one edge, centred, each snapped to its layer's track
 foreach {side names layers step} [list \
-    west [lsort -dictionary $west] {M4 M6} 0.096 \
-    east [lsort -dictionary $east] {M4 M6} 0.096 \
+    west $west {M4 M6} 0.096 \
+    east $east {M4 M6} 0.096 \
     south [lsort -dictionary $south] {M7} 0.256] {
   set count [llength $names]
   set span [expr { ($count - 1) * $step }]

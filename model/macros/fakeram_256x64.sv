@@ -19,13 +19,20 @@ module fakeram_256x64 (
     return 1'b0;
   endfunction
 
-  // +mbist_fault=TEXT makes bit 0 read as 1 in every instance whose path contains TEXT
+  // +mbist_fault=TEXT,TEXT,... makes bit 0 read as 1 in every instance whose path contains one of the texts
   initial begin
-    string fault;
+    string faults;
+    int start;
     stuck_bit = 1'b0;
-    if ($value$plusargs("mbist_fault=%s", fault)) begin
-      if (fault.len() > 0) begin
-        stuck_bit = path_contains($sformatf("%m"), fault);
+    if ($value$plusargs("mbist_fault=%s", faults)) begin
+      start = 0;
+      for (int i = 0; i <= faults.len(); i++) begin
+        if (i == faults.len() || faults.getc(i) == ",") begin
+          if (i > start && path_contains($sformatf("%m"), faults.substr(start, i - 1))) begin
+            stuck_bit = 1'b1;
+          end
+          start = i + 1;
+        end
       end
     end
   end
