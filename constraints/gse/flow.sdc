@@ -28,3 +28,9 @@ set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en mbist_en}]
 # case analysis, so no path starts at it. Timed at the core clock it would
 # ask for a 200 ps route from the south pins to every slice's bist_mode.
 set_false_path -from [get_ports mbist_en]
+
+# scan_en reaches every scan flip-flop of the top (about 10,000). Sign-off
+# times it in shift at 10 ns and holds it at 0 in the other modes; at the core
+# clock it would ask for a 1 ns tree that no mode needs. Its net is still
+# buffered for slew and capacitance by the flow's design repair.
+set_false_path -from [get_ports scan_en]
