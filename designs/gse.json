@@ -80,7 +80,7 @@
       "+test=malformed",
       "+test=config",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=g_slice[0].u_slice.u_sb2,g_slice[3].u_slice.u_ab1,g_slice[5].u_slice.u_nb3",
+      "+test=mbist_fault +mbist_fault=g_slice[0].u_slice.u_sb2,g_slice[2].u_slice.u_ab2,g_slice[3].u_slice.u_ab1,g_slice[5].u_slice.u_nb3",
       "+test=mixed"
     ]
   },

@@ -123,6 +123,7 @@ module gse_tb;
   int egress_ready_percent = 100;
   longint output_pixels = 0;
   int tiles_out [NUM_SLICES];
+  int beats_out [NUM_SLICES];
   int tiles_checked = 0;
   real last_output_ns = 0.0;
   int measure_slices = 0;
@@ -388,6 +389,7 @@ module gse_tb;
     end
     entry.received[entry.beat] = m_axis_tdata;
     entry.beat++;
+    beats_out[d]++;
     output_pixels += 8;
     last_output_ns = $realtime;
 
@@ -816,6 +818,82 @@ module gse_tb;
     return tile;
   endfunction
 
+  // A splat tile whose output pixels sit on the rounding steps of the division. Each record keeps its
+  // tap 0 only, because the fractions stay below 8 and the other taps fall under min_weight, so a
+  // source pixel's colour feeds exactly one output pixel. The last source of each output pixel gets
+  // the colour that puts 4096 C + W / 2 within a few units of a multiple of W.
+  function automatic tb_tile boundary_tile(int dest, config_t cfg);
+    window_t window;
+    splat_records_t records;
+    tb_tile tile;
+    bit frame = 1'($urandom);
+    int source = 0;
+    random_window(window);
+    for (int n = 0; n < 1024; n++) records[n / 32][n % 32] = away_record(n % 32, n / 32);
+    for (int n = 0; n < TILE_PIXELS; n++) begin
+      int count = 1 + int'($urandom % 4);
+      int sources [4];
+      int weights [4];
+      int kept = 0;
+      longint total = 0;
+      int spread;
+
+      // sources and their weights
+      for (int i = 0; i < count && source < 1024; i++) begin
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          int z = int'($urandom % 256);
+          int fx = int'($urandom % 8);
+          int fy = int'($urandom % 8);
+          int unsigned e = exp_weight(z, cfg.depth_bias);
+          int unsigned w = splat_tap_weight(e, tap_weight(0, fx, fy));
+          bit lone = w > 0 && w >= cfg.min_weight;
+          for (int t = 1; t < 4; t++)
+            if (tap_weight(t, fx, fy) != 0 && splat_tap_weight(e, tap_weight(t, fx, fy)) >= cfg.min_weight) lone = 0;
+          if (lone) begin
+            records[source / 32][source % 32] = landing_record(source % 32, source / 32, n % 16, n / 16, fx, fy, z);
+            sources[kept] = source;
+            weights[kept] = int'(w);
+            total += w;
+            kept++;
+            source++;
+            break;
+          end
+        end
+      end
+      if (kept == 0) continue;
+
+      // colours, the last one chosen for the distance to the rounding step
+      spread = 2 + int'(total >> 10);
+      for (int c = 0; c < 3; c++) begin
+        longint partial = 0;
+        int target = random_range(-spread, spread);
+        int best = 0;
+        int best_error = -1;
+        for (int i = 0; i + 1 < kept; i++) begin
+          int value = int'($urandom % 1024);
+          window[sources[i] / 32][sources[i] % 32][30 * frame + 10 * c +: 10] = value[9:0];
+          partial += (longint'(weights[i]) * value + 2048) >> 12;
+        end
+        for (int value = 0; value < 1024; value++) begin
+          longint sum = partial + ((longint'(weights[kept - 1]) * value + 2048) >> 12);
+          longint step = (4096 * sum + total / 2) % total;
+          int error;
+          if (2 * step >= total) step -= total;
+          error = int'(step) - target;
+          if (error < 0) error = -error;
+          if (best_error < 0 || error < best_error) begin
+            best = value;
+            best_error = error;
+          end
+        end
+        window[sources[kept - 1] / 32][sources[kept - 1] % 32][30 * frame + 10 * c +: 10] = best[9:0];
+      end
+    end
+    tile = splat_tile_beats(dest, next_tag(), frame, window, records, 1'b0);
+    tile.float_check = 1;
+    return tile;
+  endfunction
+
   task automatic test_same_entry();
     // every slice at once, idle fabric cycles starve the splat readers between groups
     bubble_percent = 40;
@@ -832,11 +910,21 @@ module gse_tb;
     send(white_tile(0, 1'b0));
     wait_idle(10000);
 
+    // rounding steps of the division with lone taps of every weight
+    for (int d = 0; d < NUM_SLICES; d++) send(boundary_tile(d, history.current()));
+    wait_idle(20000);
+
     // a heavier threshold, committed between tiles
     commit_config(make_config(1000, -5), 1'b1);
     bubble_percent = 70;
     for (int d = 0; d < NUM_SLICES; d += 3) send(lone_tile(d, history.current()));
     send(distance_tile(NUM_SLICES - 1, 1'b1));
+    wait_idle(40000);
+
+    // the threshold leaves one tap of each record, so weight sums take every value
+    bubble_percent = 0;
+    for (int t = 0; t < 2; t++)
+      for (int d = 0; d < NUM_SLICES; d++) send(boundary_tile(d, history.current()));
     wait_idle(40000);
     note($sformatf("%0d pixels within the real splat's tolerance, worst error %0.2f of it", float_checked, float_worst));
     if (float_checked == 0) fail("no pixel compared with the real splat");
@@ -890,6 +978,41 @@ module gse_tb;
     bad_sent++;
   endtask
 
+  // Each slice gets short splat tiles one after another. The next one is offered a swept number of
+  // cycles after beat 24 of the previous output tile, so its first beat meets the end of the drain.
+  task automatic tile_gap_sweep(int gaps);
+    int gap [NUM_SLICES];
+    int mark [NUM_SLICES];
+    int countdown [NUM_SLICES];
+    int finished = 0;
+    for (int d = 0; d < NUM_SLICES; d++) begin
+      gap[d] = 0;
+      mark[d] = beats_out[d];
+      countdown[d] = -1;
+      send_bad(d, 1'b1, 3);
+    end
+    while (finished < NUM_SLICES) begin
+      @(posedge clk);
+      for (int d = 0; d < NUM_SLICES; d++) begin
+        if (gap[d] >= gaps) continue;
+        if (countdown[d] < 0 && beats_out[d] >= mark[d] + 24) countdown[d] = gap[d];
+        if (countdown[d] > 0) begin
+          countdown[d]--;
+        end else if (countdown[d] == 0) begin
+          gap[d]++;
+          countdown[d] = -1;
+          mark[d] = beats_out[d];
+          if (gap[d] < gaps) begin
+            send_bad(d, 1'b1, 3 + 3 * (gap[d] % 2));
+          end else begin
+            send(random_tile(d, 100, 1'b0));
+            finished++;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_malformed();
     int lengths [8] = '{1, 100, SAMPLE_BEATS - 1, SAMPLE_BEATS + 1, 1, 50, SPLAT_BEATS - 1, SPLAT_BEATS + 5};
 
@@ -920,6 +1043,10 @@ module gse_tb;
       u_ring.idle(4);
     end
     u_ring.expect_read(REG_DROPPED_BEATS, 8'(absent_beats > 255 ? 255 : absent_beats), "DROPPED_BEATS");
+
+    // short splat tiles back to back, the next one offered at each cycle around the end of the drain
+    tile_gap_sweep(40);
+    wait_idle(40000);
 
     // short tiles until BAD_TILES saturates
     for (int round = 0; bad_sent < 260; round++) begin
