@@ -37,12 +37,39 @@ Top
 ---
 
 On commit c4a08d3 the top caught 23 of 30 over all modules (76.7%, against
-85%) and passed the control bar. The survivors were three normalizer
-rounding corners (``gse_norm_pixel.sv:32``, ``gse_reciprocal.sv:98``,
-``gse_carry_save.sv:16``), which random splat tiles seldom reach, two
-handshake strobes (``gse_handshake_receive.sv:39``,
-``gse_handshake_send.sv:27``), an egress clock gate's clock pin, and the
-accumulation resets of two slices. The miss stands in signoff/pending;
-targeted tests are the next work (directed splat tiles that sweep the
-quotient boundaries, repeated commits and status reads, resets in full-rate
-splats).
+85%) and 17 of 20 control mutants. The bench was then sharpened (commit
+after b4c2a8a): ``same_entry`` adds splat tiles whose pixels lie either side
+of the division's rounding steps at two thresholds, ``malformed`` sends short
+bad tiles back to back after each drain, and the fault run also injects into
+slice 2's AB2. The next run (``build/mutants2/top``, 560 s at 6 threads)
+caught 23 of 30 and 18 of 20; the miss stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - State
+   * - 4 ``gse_norm_pixel.sv:32``, 7 ``gse_reciprocal.sv:98`` (normalizer
+       correction and reciprocal bit 0)
+     - The new tiles fail on a scratch copy of each mutant, yet both survive
+       in the tool's run; the difference between the two mutations is not
+       yet found
+   * - 13 ``gse_carry_save.sv:16`` (estimate tree)
+     - No output difference in 4 million aimed pairs on the normalizer
+       alone; the reciprocal's error bound seems to rule it out
+   * - 10 clock of an egress buffer quarter's gate inverted
+     - A quarter is written many cycles after its last read, so capturing
+       half a cycle early changes no output in zero-delay simulation
+   * - 23 configuration receive strobe, 25 status send launch
+     - Extra strobes reload the same held data; the status is only fresher,
+       and the interface bounds its lag only as "a few ring cycles"
+   * - 24, 106 accumulation resets of slice 1
+     - The pipeline empties within 4 of the 16 reset cycles and the 64-cycle
+       clear after release overwrites every entry
+   * - 97 source bank enable always on
+     - Extra reads write nothing and no user takes their data
+   * - 107 ``gse_slice_input.sv:528`` ``start_tile`` inverted
+     - Not caught; the back-to-back sweep in ``malformed`` may send fewer
+       tiles than intended and is to be checked first
+   * - 98 ``ab_in_range`` stuck at 0 in slice 2
+     - Caught by the extended fault run

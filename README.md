@@ -27,8 +27,8 @@ routing, GDS and the sign-off run follow.
 | Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,607 | runs/synthesis-first.rst, c4a08d3 |
 | Slice starting utilisation | 54% | 53.3% | runs/slice-place.rst, b6e4a62 |
 | Slice global-route overflow | 0 | 0 (20.6% usage) | runs/slice-place.rst, b6e4a62 |
-| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | runs/mutants.rst |
-| Mutants, top | 85% / 70% | 23 of 30 (open), 17 of 20 | runs/mutants.rst, c4a08d3 |
+| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 (3 survivors, no port difference found) | runs/mutants.rst |
+| Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20 | runs/mutants.rst |
 | Hold, clock tree, routing, DRC, LVS, IR, SLVT share | sign-off | not run | |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
