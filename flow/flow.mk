@@ -7,10 +7,14 @@ FLOW_CORES ?= 8
 # command line. DFFHQx4 has no scan twin and would block the scan swap.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# the platform's wire estimates with clock nets on M5 and the M8 and M9 straps
+# given a resistance; also set on the command line, over the platform's value
+FLOW_RC = $(FLOW_ROOT)/flow/scripts/set_rc.tcl
+
 flow_run = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC_TCL=$(FLOW_RC) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ARGS)
 
 FLOW_SLICE_RESULTS = $(FLOW_WORK)/results/asap7/gse_slice/base

@@ -42,9 +42,12 @@ export POST_PDN_TCL = $(TOP_DIR)/sources.tcl
 # M7 is the top signal layer; M8 and M9 carry only the supply
 export MAX_ROUTING_LAYER = M7
 
-# The platform gives M8 and M9 no resistance, which stops the flow's drop
-# analysis.
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
-
 # placement
 export PLACE_DENSITY = 0.55
+
+# scan: chains 0 to 11 run through the slices
+export SCAN_CHAINS_clk = 12
+export SCAN_CHAINS_ring_clk = 13
+
+# clock tree
+export HOLD_SLACK_MARGIN = 10

@@ -32,3 +32,11 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.64
+
+# scan
+export SCAN_CHAINS_clk = 0 1
+
+# clock tree
+# Hold inside the slice is a few ps worse in flat timing than in the slice
+# alone, so hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN = 15

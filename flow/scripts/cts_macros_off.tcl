@@ -1,0 +1,21 @@
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well ahead of the flops. Their clock pins leave the tree here and
+# are joined to the nearest register leaf once it is built.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if { [[$pin getMTerm] getSigType] != "CLOCK" && ![regexp {^[rw]?clk$} [[$pin getMTerm] getName]] } {
+      continue
+    }
+    set net [$pin getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lappend ::macro_clock_pins [list $pin $net]
+    $pin disconnect
+  }
+}
+utl::info FLW 951 "macro clock pins held out of the tree: [llength $::macro_clock_pins]"
