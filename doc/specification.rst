@@ -206,7 +206,8 @@ Top
    * - Ingress
      - ``gse_ingress``
      - Two-entry skid buffer whose first entry is the input register, with
-       a registered ``s_axis_tready``; per-slice credit counters; absent-slice
+       an ``s_axis_tready`` register set from the registered occupancy alone
+       (no port input reaches it); per-slice credit counters; absent-slice
        drop; spine pipeline of one register stage per pair of slice columns
    * - Normalizers
      - ``gse_normalizer``

@@ -51,6 +51,8 @@ module gse_ingress
 
   // input register and skid entry
   logic [BEAT_W-1:0] entry;
+  logic              entry_taken;
+  logic              entry_spent;
   logic              entry_valid;
   logic [BEAT_W-1:0] skid;
   logic              skid_valid;
@@ -58,8 +60,9 @@ module gse_ingress
   logic              head_valid;
   logic              pop;
   logic              accepting;
-  logic              entry_valid_next;
+  logic              room;
   logic              skid_valid_next;
+  logic              entry_spent_next;
 
   logic entry_clk;
   logic skid_clk;
@@ -79,39 +82,36 @@ module gse_ingress
     .gated_clk   (skid_clk)
   );
 
+  // Valid enters the gated input register with the data, so no port input
+  // passes logic ahead of a register.
   always_ff @(posedge entry_clk) begin
     entry <= {s_axis_tdest, s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    entry_taken <= s_axis_tvalid;
   end
+
+  assign entry_valid = entry_taken && !entry_spent;
 
   // The skid entry always holds the older beat.
   assign head = skid_valid ? skid : entry;
   assign head_valid = skid_valid || entry_valid;
 
   always_comb begin
-    entry_valid_next = entry_valid;
-    skid_valid_next = skid_valid;
+    skid_valid_next = skid_valid && !pop;
+    entry_spent_next = entry_spent || (pop && !skid_valid);
     if (s_axis_tready) begin
-      entry_valid_next = s_axis_tvalid;
-      if (skid_valid) begin
-        skid_valid_next = !pop;
-      end else begin
+      entry_spent_next = 1'b0;
+      if (!skid_valid) begin
         skid_valid_next = entry_valid && !pop;
-      end
-    end else if (pop) begin
-      if (skid_valid) begin
-        skid_valid_next = 1'b0;
-      end else begin
-        entry_valid_next = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      entry_valid <= 1'b0;
+      entry_spent <= 1'b1;
       skid_valid <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
+      entry_spent <= entry_spent_next;
       skid_valid <= skid_valid_next;
     end
   end
@@ -120,12 +120,17 @@ module gse_ingress
     skid <= entry;
   end
 
+  // Ready is set a cycle ahead as if this cycle brings a beat, so it depends
+  // on registers only. It is set while at most one entry can be full at the
+  // next edge.
+  assign room = !head_valid || pop || (!s_axis_tready && !(entry_valid && skid_valid));
+
   // Ready falls one edge before the core enters reset.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= accepting && !mbist_en && !(entry_valid_next && skid_valid_next);
+      s_axis_tready <= accepting && !mbist_en && room;
     end
   end
 
