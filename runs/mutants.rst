@@ -49,14 +49,19 @@ caught 23 of 30 and 18 of 20; the miss stands in signoff/pending.
 
    * - Survivor
      - State
-   * - 4 ``gse_norm_pixel.sv:32``, 7 ``gse_reciprocal.sv:98`` (normalizer
-       correction and reciprocal bit 0)
-     - The new tiles fail on a scratch copy of each mutant, yet both survive
-       in the tool's run; the difference between the two mutations is not
-       yet found
+   * - 4 ``gse_norm_pixel.sv:32`` (check digit sign)
+     - Equivalent. The tool mutates one digit, digit 1 of the check
+       multiplier, whose code is estimate bits 8:6. Its sign flag then rises
+       for code 000, which gives a negative zero: the inverted row
+       (2^25 - 4 in the 25 kept bits) plus the completing one at bit 2 sums
+       to 0 modulo 2^25
+   * - 7 ``gse_reciprocal.sv:98`` (reciprocal bit 0 stuck at 0)
+     - Equivalent at the normalizer's output. A lower reciprocal can only
+       lower the estimate, and no input takes the estimate two below the
+       quotient
    * - 13 ``gse_carry_save.sv:16`` (estimate tree)
-     - No output difference in 4 million aimed pairs on the normalizer
-       alone; the reciprocal's error bound seems to rule it out
+     - Equivalent at the normalizer's output, as for 7. The lost carry is
+       worth 1/32 of a quotient step
    * - 10 clock of an egress buffer quarter's gate inverted
      - A quarter is written many cycles after its last read, so capturing
        half a cycle early changes no output in zero-delay simulation
@@ -73,3 +78,85 @@ caught 23 of 30 and 18 of 20; the miss stands in signoff/pending.
        tiles than intended and is to be checked first
    * - 98 ``ab_in_range`` stuck at 0 in slice 2
      - Caught by the extended fault run
+
+Scratch copies of 4 and 7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scratch copies that failed ``same_entry`` did not hold the tool's
+mutations:
+
+* Mutant 7. The copy wrote ``{total[12:1], 1'b0}``, but ``total`` is declared
+  ``[21:9]``, so bits 8:1 of that select lie outside the vector and the
+  reciprocal was mostly lost. The tool's mutant holds bit 0 of
+  ``{total[21:10], total[9]}`` at 0 (``_07160_[0] & ~on[7]`` in
+  ``mutated.v``), a change of one unit in 4096 to 8192.
+* Mutant 4. The copy changed ``booth_code`` for all seven digits of channel
+  0. Digit 6 always has code 000, and its row is replaced by the low sum
+  bits, so its completing one at bit 12 survived alone and added 4096 to the
+  remainder. The tool's mutant is the single ``||`` of digit 1
+  (``_12651_ = _18814_ | on[4]``, fed by estimate bits 8:6).
+
+Normalizer sweep
+~~~~~~~~~~~~~~~~
+
+A harness (``build/cov/harness``, not part of the repository) ran
+``gse_norm_pixel`` beside copies with mutant 4 (digit 1 only), 7 and 13, and
+the same all-digit change as the old scratch copy of 4. It covered every pair
+of 13-bit mantissa and 13-bit aligned channel sum for every alignment shift
+from 0 to 9, with the channel sum's dropped bits all ones and the weight's
+all zeros. For a given pair of top bits that gives the largest quotient, and
+a mutant that only lowers the estimate fails first there. The quotient ran
+to 1040, past the clamp at 1023. About 510 million pixel channels were compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Pixels changed
+   * - unchanged RTL against the division formula
+     - 0
+   * - mutant 4, digit 1 only
+     - 0
+   * - mutant 4, all seven digits (old scratch copy)
+     - 163,679 (0.03%)
+   * - mutant 7
+     - 0
+   * - mutant 13
+     - 0
+
+Other survivors
+~~~~~~~~~~~~~~~
+
+Each of the remaining survivors of the main draw was traced through the RTL.
+None changes a port under the specification:
+
+* 10. A quarter of an egress entry is written at least two cycles after the
+  entry was popped, because its space returns on the pop and quarter 1 is
+  the second quarter of the next beat. Writing half a cycle early is never
+  seen by a read.
+* 23. The ring holds ``cfg_data`` from the rise of ``cfg_req`` until the
+  acknowledge has fallen, and ``fresh`` already blocks a request left over
+  from either reset, so extra strobes load the same value.
+* 24 and 106. In every lane write during reset, the clear takes the bank
+  ports (``clear_active`` is high from reset until 64 cycles after release),
+  so the writes of a pipeline that is not reset are overwritten.
+* 25. A launch while ``req`` is high only reloads fresher status. The
+  interface bounds the lag only as a few ring cycles.
+
+Of the 30 drawn over all modules, 4, 7, 10, 13, 23, 24 and 25 are then
+equivalent or unobservable, so the bench cannot reach 26 with this draw. The
+tool leaves them as survivors because its proof on the full top does not
+finish within its limit.
+
+Not done
+~~~~~~~~
+
+Mutant 107 (``start_tile`` inverted in the reset of ``read_groups``) is
+observable. It shows only when a splat tile's first beat reaches the head of
+the beat buffer in the cycle after ``drain_done`` with no second tile
+waiting, which leaves the previous tile's group count in ``read_groups``. The
+current sweep in ``malformed`` did not hit that cycle in slice 5, and no
+sharper test was written. The RTL has changed since the 23-of-30 run (the
+ingress input register), so that run's draw may no longer match the
+RTL. A new top run (``build/cov/mut_top``) was started but had not finished
+when this record was written, and the slice mutants were not run again.
