@@ -8,8 +8,9 @@ PROJECT_ROOT := $(abspath .)
 include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
+include checks/sims.mk
 
-.PHONY: ci lint check-function check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
+.PHONY: signoff-verdicts own-checks ci lint check-function check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
 
 # the checks that every landing passes
 ci: check-function check-flow check-early
@@ -18,8 +19,8 @@ lint:
 	verilator --lint-only -Wall --top-module gse $(RTL_FILES) $(SIM_MODELS)
 
 check-function:
-	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
-	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse.function
+	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
+	$(SIGNOFF) run signoff/gse.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse.function
 
 # the slice through global placement, then the project's own rules on it
 SLICE_GP_ODB = $(FLOW_SLICE_RESULTS)/3_3_place_gp.odb
@@ -69,10 +70,26 @@ check-early-top: $(SLICE_GP_ODB)
 	$(MAKE) top-synth SLICE_VIEW_ODB=$(SLICE_GP_ODB)
 	$(SIGNOFF) run signoff/gse.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
+# The whole build, slice first: each level to GDS, the hand-off views, the
+# command at both levels and the project's own scripts. It takes hours, so it
+# runs outside CI. The command's verdict does not stop the own scripts.
 signoff-slice:
-	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES)
+	$(call flow_run,gse_slice) finish
+	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES) --record || true
 
-signoff-top:
-	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES)
+signoff-top: signoff-slice slice-views
+	$(MAKE) top-finish
+	$(MAKE) handoff
+	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES) --record || true
 
 signoff: signoff-slice signoff-top
+	$(MAKE) -k own-checks signoff-verdicts
+
+# the project's own scripts on the final layouts and netlists
+own-checks: check-sims
+
+# each level's verdict, read from its report
+signoff-verdicts:
+	for level in gse_slice gse; do \
+	  grep -q '"verdict": *"PASS"' $(BUILD)/signoff/$$level/report.json || { echo "$$level is not signed off"; failed=1; }; \
+	done; exit $${failed:-0}

@@ -1,7 +1,7 @@
 SIMS_DIR ?= $(BUILD)/sims
 SIMS_THREADS ?= 3
-SLICE_NETLIST ?= $(BUILD)/flow_full/results/asap7/gse_slice/base/6_final.v
-TOP_NETLIST ?= $(BUILD)/topflow_full/results/asap7/gse/base/6_final.v
+SLICE_NETLIST ?= $(FLOW_SLICE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SIMS_KIT_MODELS = /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SIMS_FAULTS = g_slice[0].u_slice.u_sb2,g_slice[2].u_slice.u_ab1,g_slice[5].u_slice.u_nb3
 

@@ -15,17 +15,17 @@ SLICE_VIEW_ODB ?= $(firstword $(wildcard $(FLOW_SLICE_RESULTS)/6_final.odb) $(FL
 SLICE_VIEW_LEF = $(SLICE_VIEW_DIR)/gse_slice.lef
 
 slice_view = $(call top_run,gse_slice) run \
-	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(FLOW_ROOT)/constraints/gse_slice/flow.sdc \
-	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2)
+	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2) VIEW_SLICE_PINS=1
 
-.PHONY: slice-views top-synth top-floorplan top-place top-images
+.PHONY: slice-views top-synth top-floorplan top-place top-finish top-images handoff
 
 slice-views: $(SLICE_VIEW_LEF)
 	@echo "slice views in $(SLICE_VIEW_DIR)"
 
 # the LEF comes last, so an interrupted run leaves the views out of date
-$(SLICE_VIEW_LEF): $(SLICE_VIEW_ODB) $(FLOW_ROOT)/flow/scripts/slice_views.tcl $(wildcard $(FLOW_ROOT)/constraints/gse_slice/*.sdc)
+$(SLICE_VIEW_LEF): $(SLICE_VIEW_ODB) $(FLOW_ROOT)/flow/scripts/views.tcl $(wildcard $(FLOW_ROOT)/constraints/gse_slice/*.sdc)
 	$(call slice_view,slow,0)
 	$(call slice_view,typical,0)
 	$(call slice_view,fast,1)
@@ -40,6 +40,9 @@ top-floorplan: $(SLICE_VIEW_LEF)
 top-place: $(SLICE_VIEW_LEF)
 	$(call top_run,gse) place
 
+top-finish: $(SLICE_VIEW_LEF)
+	$(call top_run,gse) finish
+
 # one ORFS step again, without checking the steps before it
 top-do-%:
 	$(call top_run,gse) do-$*
@@ -52,3 +55,25 @@ top_image = cd $(TOP_WORK) && IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_GRID=$(3) IMAG
 top-images:
 	$(call top_image,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_WORK)/gse_floorplan.png,1,0.5)
 	$(call top_image,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/gse_place.png,0,0.2)
+
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the functional SDC with the files it reads
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
+TOP_VIEW_DIR = $(HANDOFF_DIR)/gse
+
+top_view = $(call top_run,gse) run \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(FLOW_ROOT)/constraints/gse/flow.sdc \
+	VIEW_DIR=$(TOP_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2)
+
+handoff_copy = mkdir -p $(2) $(2)/constraints && \
+	cp $(1)/6_final.gds $(2)/$(3).gds && cp $(1)/6_final.v $(2)/$(3).v && \
+	cp $(1)/6_final.spef $(2)/$(3).spef && cp $(FLOW_ROOT)/constraints/$(3)/*.sdc $(2)/constraints/
+
+handoff: $(SLICE_VIEW_LEF)
+	$(call handoff_copy,$(FLOW_SLICE_RESULTS),$(HANDOFF_DIR)/gse_slice,gse_slice)
+	cp $(SLICE_VIEW_DIR)/*.lef $(SLICE_VIEW_DIR)/*.lib $(HANDOFF_DIR)/gse_slice/
+	$(call handoff_copy,$(TOP_RESULTS),$(TOP_VIEW_DIR),gse)
+	$(call top_view,slow,0)
+	$(call top_view,typical,0)
+	$(call top_view,fast,1)

@@ -3,9 +3,9 @@ design = "designs/gse.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/gse/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gse/base/6_final.odb"
-gds = "build/flow/results/asap7/gse/base/6_final.gds"
+synth = "build/topflow/results/asap7/gse/base/1_2_yosys.v"
+odb = "build/topflow/results/asap7/gse/base/6_final.odb"
+gds = "build/topflow/results/asap7/gse/base/6_final.gds"
 
 # the kit's models of these macros have other ports or OR the written data
 [[macro]]

@@ -44,21 +44,23 @@ utl::info FLW 961 "$design $corner view from [file tail $odb_file], stage $stage
 
 # pins as the top expects them
 # signals on M5 along the south edge, supplies on M6 straps
-set block [ord::get_db_block]
-set misplaced {}
-foreach bterm [$block getBTerms] {
-  set supply [expr { [$bterm getSigType] in {POWER GROUND} }]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if { $supply ? $layer != "M6" : ($layer != "M5" || [$box yMin] != 0) } {
-        lappend misplaced "[$bterm getName] on $layer"
+if { [info exists ::env(VIEW_SLICE_PINS)] && $::env(VIEW_SLICE_PINS) } {
+  set block [ord::get_db_block]
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    set supply [expr { [$bterm getSigType] in {POWER GROUND} }]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if { $supply ? $layer != "M6" : ($layer != "M5" || [$box yMin] != 0) } {
+          lappend misplaced "[$bterm getName] on $layer"
+        }
       }
     }
   }
-}
-if { [llength $misplaced] > 0 } {
-  utl::error FLW 962 "pins off the abstract's layers: [lrange $misplaced 0 9]"
+  if { [llength $misplaced] > 0 } {
+    utl::error FLW 962 "pins off the abstract's layers: [lrange $misplaced 0 9]"
+  }
 }
 
 # views
