@@ -9,6 +9,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/top.mk
 include checks/sims.mk
+include checks/measure.mk
 
 .PHONY: signoff-verdicts own-checks ci lint check-function check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
 
@@ -86,7 +87,7 @@ signoff: signoff-slice signoff-top
 	$(MAKE) -k own-checks signoff-verdicts
 
 # the project's own scripts on the final layouts and netlists
-own-checks: check-sims
+own-checks: check-sims check-measure
 
 # each level's verdict, read from its report
 signoff-verdicts:

@@ -1,0 +1,125 @@
+# the project's own measurements on the final databases and sign-off outputs
+MEASURE_DIR ?= $(BUILD)/checks
+MEASURE_THREADS ?= 3
+MEASURE_SLICE_DIR ?= $(FLOW_SLICE_RESULTS)
+MEASURE_TOP_DIR ?= $(TOP_RESULTS)
+MEASURE_SLICE_ODB ?= $(MEASURE_SLICE_DIR)/6_final.odb
+MEASURE_TOP_ODB ?= $(MEASURE_TOP_DIR)/6_final.odb
+MEASURE_SLICE_STAT ?= $(SLICE_SYNTH_STAT)
+MEASURE_SLICE_SIGNOFF ?= $(BUILD)/signoff/gse_slice
+MEASURE_TOP_SIGNOFF ?= $(BUILD)/signoff/gse
+
+measure_openroad = openroad -exit -no_splash -threads $(MEASURE_THREADS)
+
+.PHONY: check-measure check-outline check-slvt check-ir-levels check-flat-timing check-measure-faults
+
+check-measure: check-outline check-slvt check-ir-levels check-flat-timing
+
+# outline to be frozen, x0 y0 x1 y1 in um
+SLICE_EXPECT_DIE ?= 0 0 176.219 118.977
+SLICE_EXPECT_CORE ?= 2.160 2.160 174.042 116.640
+TOP_EXPECT_DIE ?= 0 0 553.392 316.440
+TOP_EXPECT_CORE ?= 5.400 5.400 547.992 311.040
+SLICE_TARGET_UTIL ?= 54
+SLICE_UTIL_TOLERANCE ?= 1.0
+
+outline = LEVEL=$(1) ODB=$(2) EXPECT_DIE='$(3)' EXPECT_CORE='$(4)' SYNTH_STAT=$(5) TARGET_UTIL=$(6) \
+	UTIL_TOLERANCE=$(SLICE_UTIL_TOLERANCE) $(measure_openroad) checks/outline.tcl
+
+check-outline:
+	$(call outline,gse_slice,$(MEASURE_SLICE_ODB),$(SLICE_EXPECT_DIE),$(SLICE_EXPECT_CORE),$(MEASURE_SLICE_STAT),$(SLICE_TARGET_UTIL))
+	$(call outline,gse,$(MEASURE_TOP_ODB),$(TOP_EXPECT_DIE),$(TOP_EXPECT_CORE),,)
+
+# SLVT share of each level
+SLVT_LIMIT ?= 25
+slvt_share = LEVEL=$(1) ODB=$(2) SLVT_LIMIT=$(SLVT_LIMIT) $(measure_openroad) checks/slvt_share.tcl
+
+check-slvt:
+	$(call slvt_share,gse_slice,$(MEASURE_SLICE_ODB))
+	$(call slvt_share,gse,$(MEASURE_TOP_ODB))
+
+# static drop of both levels at 1.25 times the workload
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 3.0
+ir_levels = TOP_JSON=$(1) SLICE_JSON=$(2) TOP_IR_DIR=$(3) SLICE_PATTERN='*u_slice*' NETS='VDD VSS' SUPPLY_VOLTS=0.7 \
+	IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT) tclsh checks/ir_levels.tcl
+
+# Maps per rail from each level's final database, at signoff's power per
+# instance and the memory model. IR_POWER=vectorless takes the timer's default
+# activity instead, for a database that signoff has not measured.
+IR_POWER ?= workload
+IR_MAP_DIR = $(MEASURE_DIR)/ir_maps
+IR_MAP_RESOLUTION ?= 0.2
+SLICE_MACRO_MW ?= fakeram_256x64 2.5 fakeregfile_64x64 1.5 fakeregfile_32x46 1.0
+slice_power_mw = $(shell sed -n 's/.*"power_mw": *\([0-9.eE+-]*\).*/\1/p' $(MEASURE_SLICE_SIGNOFF)/report.json 2>/dev/null | head -1)
+
+ir_map = LEVEL=$(1) ODB=$(2) LIBS='$(call flow_libs,SLOW,$(1))' SDC=constraints/$(1)/func.sdc IR_POWER=$(IR_POWER) \
+	POWER_TSV=$(3)/power/instances.tsv MACRO_MW="$(4)" IR_SCALE=$(IR_SCALE) SUPPLY_VOLTS=0.7 SOURCES=$(5) \
+	MAP_DIR=$(IR_MAP_DIR)/$(1) IMAGE_RESOLUTION=$(IR_MAP_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit -threads $(MEASURE_THREADS) checks/ir_map.tcl
+
+check-ir-levels:
+	$(call ir_map,gse_slice,$(MEASURE_SLICE_ODB),$(MEASURE_SLICE_SIGNOFF),$(SLICE_MACRO_MW),)
+	$(call ir_map,gse,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF),gse_slice $(or $(slice_power_mw),$$(cat $(IR_MAP_DIR)/gse_slice/power_mw.txt)),$(MEASURE_TOP_DIR)/gse_power_sources.toml)
+	$(call ir_levels,$(MEASURE_TOP_SIGNOFF)/report.json,$(MEASURE_SLICE_SIGNOFF)/report.json,$(MEASURE_TOP_SIGNOFF)/ir)
+
+# flat timing, one session for each mode and corner
+FLAT_DIR = $(MEASURE_DIR)/flat
+FLAT_MODES ?= func shift mbist
+FLAT_CORNERS ?= SS FF
+FLAT_CLOCKS ?= propagated
+FLAT_SLICE_SPEF_DIR ?= $(MEASURE_SLICE_SIGNOFF)/parasitics
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
+
+# the flow's own Liberty lists, slice macros included, from ORFS itself
+flow_libs = $(shell mkdir -p $(MEASURE_DIR)/orfs && MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(MEASURE_DIR)/orfs) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(or $(2),gse_slice)/config.mk \
+	print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+$(FLAT_DIR)/%.tsv:
+	mkdir -p $(FLAT_DIR)
+	rm -f $@
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_LIBS='$(call flow_libs,$(if $(filter FF,$(word 2,$(subst _, ,$*))),FAST,SLOW))' \
+	FLAT_TOP_NETLIST=$(MEASURE_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(MEASURE_SLICE_SIGNOFF)/layout/final.v \
+	FLAT_TOP_SPEF=$(MEASURE_TOP_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef \
+	FLAT_SDC=constraints/gse/$(word 1,$(subst _, ,$*)).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_ROWS=$@ sta -no_splash -threads 1 -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/$*.log; rm -f $@; exit 1; }
+
+flat_table = FLAT_ROWS=$(FLAT_DIR)/rows.tsv FLAT_MODES='$(1)' FLAT_CORNERS='$(2)' \
+	FLAT_TOP_JSON=$(MEASURE_TOP_SIGNOFF)/report.json FLAT_SLICE_JSON=$(MEASURE_SLICE_SIGNOFF)/report.json \
+	sta -no_splash -exit checks/flat_timing.tcl
+
+check-flat-timing:
+	rm -rf $(FLAT_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(MEASURE_THREADS) $(FLAT_SESSIONS)
+	cat $(FLAT_SESSIONS) > $(FLAT_DIR)/rows.tsv
+	$(call flat_table,$(FLAT_MODES),$(FLAT_CORNERS))
+
+# each check must fail on a bad input
+FAULT_DIR = $(MEASURE_DIR)/faults
+nudged = $(shell echo $(1) | awk '{ $$3 += 0.001; print }')
+
+check-measure-faults:
+	mkdir -p $(FAULT_DIR)
+	if $(call outline,gse_slice,$(MEASURE_SLICE_ODB),$(call nudged,$(SLICE_EXPECT_DIE)),$(SLICE_EXPECT_CORE),,) \
+	  > $(FAULT_DIR)/outline.log 2>&1; then echo "outline passed a die 1 nm off"; exit 1; fi
+	grep -q "OUTLINE FAIL die" $(FAULT_DIR)/outline.log
+	DAMAGE_IN=$(MEASURE_SLICE_ODB) DAMAGE_OUT=$(FAULT_DIR)/slvt.odb $(measure_openroad) tests/cases/measure_slvt_damage.tcl
+	if $(call slvt_share,gse_slice,$(FAULT_DIR)/slvt.odb) > $(FAULT_DIR)/slvt.log 2>&1; then \
+	  echo "SLVT share passed half the cells as SLVT"; exit 1; fi
+	grep -q "SLVT FAIL" $(FAULT_DIR)/slvt.log
+	if $(call ir_levels,tests/cases/measure_ir_top.json,tests/cases/measure_ir_slice.json,$(FAULT_DIR)) \
+	  > $(FAULT_DIR)/ir.log 2>&1; then echo "IR levels passed 3.25%"; exit 1; fi
+	grep -q "IR FAIL VDD" $(FAULT_DIR)/ir.log
+	for corner in SS FF; do sh tests/cases/measure_spef_damage.sh $(MEASURE_SLICE_SIGNOFF)/parasitics/$$corner.spef $(FAULT_DIR)/$$corner.spef; done
+	rm -rf $(FLAT_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLAT_DIR)/func_SS.tsv FLAT_SLICE_SPEF_DIR=$(FAULT_DIR)
+	cp $(FLAT_DIR)/func_SS.tsv $(FLAT_DIR)/rows.tsv
+	if $(call flat_table,func,SS) > $(FAULT_DIR)/flat.log 2>&1; then \
+	  echo "flat timing passed a slice with a hundred times its capacitance"; exit 1; fi
+	grep -q "FLAT FAIL: func SS setup" $(FAULT_DIR)/flat.log
+	rm -rf $(FLAT_DIR)
+	@echo "own measurements fail on bad inputs as they should"
