@@ -38,5 +38,6 @@ export SCAN_CHAINS_clk = 0 1
 
 # clock tree
 # Hold inside the slice is a few ps worse in flat timing than in the slice
-# alone, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# alone, so hold is repaired to 8 ps. At 15 ps every scan hop between tree
+# branches needed buffers (10,342 in all).
+export HOLD_SLACK_MARGIN = 8

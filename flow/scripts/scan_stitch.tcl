@@ -105,20 +105,23 @@ foreach inst [$block getInsts] {
     lappend members [dict get $second_of [$inst getName]]
   }
   lassign [$inst getLocation] x y
-  dict lappend units $clock [list $x $y $members]
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  dict lappend units $clock [list $x $y $members $branch]
 }
 
 # serpentine order in bands of five rows
+# The flops of one clock gate are kept together, because a hop between gated
+# and free branches of the tree sees their skew and needs hold buffers.
 proc serpentine { units band } {
   set keyed {}
   foreach unit $units {
-    lassign $unit x y
+    lassign $unit x y members branch
     set row [expr { $y / $band }]
     set key [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $key $unit]
+    lappend keyed [list $row $key $unit $branch]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach entry [lsort -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
