@@ -34,3 +34,4 @@ flow_image = cd $(FLOW_WORK) && IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_GRID=$(3) IM
 slice-images:
 	$(call flow_image,$(FLOW_SLICE_RESULTS)/2_floorplan.odb,$(FLOW_WORK)/gse_slice_floorplan.png,1)
 	$(call flow_image,$(FLOW_SLICE_RESULTS)/3_place.odb,$(FLOW_WORK)/gse_slice_place.png,0)
+	$(call flow_image,$(FLOW_SLICE_RESULTS)/6_final.odb,$(FLOW_WORK)/gse_slice_final.png,0)

@@ -98,3 +98,43 @@ figure the run did not produce.
      - -
      - -
      - mutants.rst
+   * - slice clock tree, hold margin 15 ps
+     - 7b3fbdd
+     - clock tree (placement parasitics)
+     - +2.7
+     - -
+     - +14.3 ps, 10,342 buffers
+     - -
+     - -
+     - 60,181 placed
+     - slice-cts.rst
+   * - slice clock tree, chains by clock gate, hold margin 8 ps
+     - 63c5f00
+     - clock tree (placement parasitics)
+     - +0.4
+     - -
+     - +7.7 ps, 3,994 buffers
+     - -
+     - -
+     - -
+     - slice-cts.rst
+   * - slice sign-off, every check
+     - 7b3fbdd
+     - GDS, signoff FAIL
+     - -24.1 (SS, extracted)
+     - -70.9 (ports)
+     - +4.3 ps (FF)
+     - 0
+     - 0
+     - 60,631 placed
+     - signoff-slice.rst
+   * - top clock tree on placed-slice views
+     - c71e9fa
+     - clock tree
+     - -
+     - -
+     - 11,298 buffers
+     - -
+     - -
+     - -
+     - top-cts.rst

@@ -9,10 +9,13 @@ returns 256-bit beats of eight pixels. A register ring on its own 100 MHz clock
 configures it. It is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as six
 hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
-![placed slice](runs/gse_slice_place.png)
+![routed slice](runs/gse_slice_final.png)
 
-The design is not signed off. It is placed at both levels; clock trees,
-routing, GDS and the sign-off run follow.
+The design is not signed off. The slice has been taken to GDS with scan chains
+and a clock tree and run through every sign-off check (runs/signoff-slice.rst,
+commit 7b3fbdd): it fails on 24 ps of output setup, clock-pin slew and one
+gate-level run. The top has scan chains and a clock tree built on views of the
+placed slice (runs/top-cts.rst); its routing and sign-off run are open.
 
 ## Targets and results
 
@@ -29,7 +32,16 @@ routing, GDS and the sign-off run follow.
 | Slice global-route overflow | 0 | 0 (20.6% usage) | runs/slice-place.rst, b6e4a62 |
 | Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 (3 survivors, no port difference found) | runs/mutants.rst |
 | Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20 | runs/mutants.rst |
-| Hold, clock tree, routing, DRC, LVS, IR, SLVT share | sign-off | not run | |
+| Slice setup, extracted, SS | >= 0 | -24.1 ps on 9 output ports | runs/signoff-slice.rst, 7b3fbdd |
+| Slice hold, extracted, SS and FF | >= 0 | +4.3 ps | same |
+| Slice clock-pin slew at TT | <= 60 ps | 74.5 ps on 20 pins | same |
+| Slice IR drop, VDD and VSS | <= 0.6% (the slice's share) | 0.573%, 0.510% | same |
+| Slice routing, DRC, LVS, equivalence | clean | clean | same |
+| Slice power, sustained splat run, TT | none | 100.6 mW (82.3 mW memory model, an estimate) | same |
+| Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
+| Top lines and branches covered | >= 90% | 100%, 99.8% | same |
+| Memory test on gate-level netlists, 72 macros | <= 50,000 cycles | 2,526 (stand-in netlists, not the final ones) | check-gate-bist, working tree after a368fbf |
+| Top clock tree, routing, IR, flat timing, SLVT share on final data | sign-off | not run | |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 (338,749 with slices of 48,857 cells); the slice is far from its planned
@@ -47,32 +59,49 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   check passes at both.
 - Floorplan, pins, macros, power grid and scan swap as scripts; both levels
   placed within 5% of the period.
+- Scan chains stitched by location after global placement, two per slice and
+  two at the top (one on ring_clk), each synchroniser's first stage stitched
+  straight into its second stage. No chain changes clock, so no lockup latch
+  is needed.
+- Clock trees with the memories' clock pins moved onto the register tree and
+  the SDC read again on the built tree before repair (slice and top).
+- The slice routed clean to GDS and run through every sign-off check.
+- Coverage of lines and branches at both levels is in CI.
+- `make signoff`, the hand-off views (`make handoff`) and the own scripts:
+  scan shift, four-state reset and memory test simulations of the final
+  netlists, outline, SLVT share, IR sum across levels and flat timing.
 
 ## Open
 
 - Top mutants below the bar (signoff/pending).
-- The ingress ready path (`s_axis_tvalid` through the skid logic into the
-  `s_axis_tready` register) is the top's worst path; clock latency on that
-  budget (second review, S3) is not yet measured.
-- Scan stitching, clock trees, routing, GDS, hand-off views, flat timing,
-  IR drop, the gate-level memory test and four-state reset simulation, and
-  `make signoff`.
-- The slice's IR estimate (0.71% against its 0.6% share) rests on uniform
-  activity and the memory power model.
+- The slice's sign-off failures (signoff/pending): output setup on
+  `dr_data`, clock-pin slew, and the gate-level memory test with planted
+  faults, whose model fix awaits a rerun.
+- `s_axis_tready` is now a register fed from registered state only
+  (c71e9fa); its path has not been timed on a placed top yet.
+- The top: its clock tree must clock the slices' pins ahead of its own
+  registers by the slice's insertion delay, and it must be rebuilt on the
+  routed slice's views; then routing, GDS and the sign-off run.
+- The own scripts have run only on stand-in and placed data, not on the final
+  netlists of both levels. The IR maps per rail are not yet right.
+- The slice's IR drop (0.573%) is close to its 0.6% share, and rests on the
+  memory power model.
+- RTL freeze is not declared; the outline is not frozen.
 
 ## Use
 
-Required tools, all on the `chip` machine: Verilator 5, Yosys with
+Required tools, all on the `chip` machine: Verilator 5, Icarus Verilog, Python 3, Yosys with
 read_slang, OpenROAD and OpenROAD-flow-scripts in `/opt/orfs/flow`, and the
 machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (CI runs it): lock, design, bench and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels. About 26 minutes. |
+| `make ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels. About 26 minutes. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
-| `make signoff` | The sign-off run of both levels |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`). Several hours. |
 
 `build/` holds every result and may be a link to a cache folder. runs/ keeps
 the table of runs (runs/runs.rst) and a record of each run that decided
