@@ -130,10 +130,10 @@ figure the run did not produce.
      - signoff-slice.rst
    * - top clock tree on placed-slice views
      - c71e9fa
-     - clock tree
+     - clock tree, stopped (RSZ-0060)
      - -
      - -
-     - 11,298 buffers
+     - -2,083 ps, 11,298 buffers
      - -
      - -
      - -

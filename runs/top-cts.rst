@@ -32,9 +32,20 @@ registers. Joining them to a leaf does the opposite. The next run connects
 each slice's clock pin to a tree point whose latency is the top's register
 latency less the slice's insertion delay from its view.
 
-Hold repair after the tree added 11,298 buffers (7,386 endpoints), most of
-them on paths out of the slices, which the stale views make look early.
+Hold repair after the tree then ran out of buffers and stopped the run::
 
-Not measured in this run: routed timing, the congestion map after global
-route and everything after it, which the run had not reached when this record
-was written.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 11298 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The worst hold endpoint was ``g_slice[0].u_slice/in_data[191]`` at -2,083 ps,
+which is the stale view's 2.6 ns of clock latency inside the slice seen as a
+hold requirement at the slice's inputs. No buffer chain can repair that, and
+none should: the view was written before the slice had a tree.
+
+The run therefore ended in the clock tree step. The slice views have since
+been written again from the routed slice (``make slice-views``, one corner a
+session), and the top must be rebuilt on them, with the slices' clock pins
+kept on the tree builder's macro tree or placed by latency as above. Global
+route, the congestion map (R13), routing and the top's sign-off run are
+still to come.

@@ -14,8 +14,9 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 The design is not signed off. The slice has been taken to GDS with scan chains
 and a clock tree and run through every sign-off check (runs/signoff-slice.rst,
 commit 7b3fbdd): it fails on 24 ps of output setup, clock-pin slew and one
-gate-level run. The top has scan chains and a clock tree built on views of the
-placed slice (runs/top-cts.rst); its routing and sign-off run are open.
+gate-level run. The top has scan chains; its clock tree step, built on views of
+the placed slice, stopped in hold repair (runs/top-cts.rst), so its routing
+and sign-off run are open.
 
 ## Targets and results
 
