@@ -1,9 +1,12 @@
 # The tree builder would put the memories on a macro tree of their own and
 # clock them well ahead of the flops. Their clock pins leave the tree here and
-# are joined to the nearest register leaf once it is built.
+# are joined to the nearest register leaf once it is built. Hardened slices
+# stay with the tree builder: on a leaf, their own insertion delay would come
+# on top of the top's registers' latency.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isBlock] || ![string match {fake*} $master] } {
     continue
   }
   foreach pin [$inst getITerms] {
