@@ -291,11 +291,18 @@ and FF. ``ring_clk`` is asynchronous to ``clk``; the only paths between them
 are the reset synchronisers and the two four-phase handshakes, each bounded by
 a maximum delay. Every register is a scan flip-flop (SDFHx1, with only a QN
 output, so chains invert). Each slice has two chains and the top two, one of
-them on ``ring_clk``.
+them on ``ring_clk``. The chains are stitched after global placement in a
+serpentine over the flops, with the flops behind one clock gate kept
+together to limit the skew between neighbours in a chain. No chain changes
+clock, so none needs a lockup latch. A synchroniser's first stage is always
+followed in its chain by its own second stage, so its output still feeds
+that stage alone.
 
 Every memory macro's clock pin is taken off the tree builder's macro tree and
 hung on the register tree, so that the macros and the registers around them
-see one insertion delay.
+see one insertion delay. The slices' clock pins at the top stay on the tree
+builder's macro tree, because each slice adds its own insertion delay (261 ps
+at SS in the first routed slice) behind its pin.
 
 Floorplan
 ---------
