@@ -80,8 +80,12 @@ dot-separated names one by one and in order (commit after 63c5f00). The RTL
 bench passes with the change; the gate-level rerun is recorded below.
 
 Structure: ``slice_id`` and ``test_mode`` drive nothing inside the slice. They
-are now listed under ``[[allow]]`` with the reason.
+are now listed under ``[[allow]]`` with the reason, and ``--only structure``
+passes.
 
-Not run in this record: the gate-level scan shift, reset and memory test
-scripts of the project, flat timing and the IR sum across levels, which need
-the top's final layout.
+The project's own scripts were run on the slice's final netlist alone: the
+chain tracer finds two chains of 3,646 flops on ``clk`` (``SCAN TRACE PASS``),
+the scan shift bench shifts every bit clean (``GATE PASS scan``), and the
+four-state reset bench sees no unknown control output in 1,500 cycles
+(``RESET X PASS``). Not run: the memory test on the final netlists, flat
+timing and the IR sum across levels, which need the top's final layout.

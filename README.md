@@ -13,8 +13,9 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
 The design is not signed off. The slice has been taken to GDS with scan chains
 and a clock tree and run through every sign-off check (runs/signoff-slice.rst,
-commit 7b3fbdd): it fails on 24 ps of output setup, clock-pin slew and one
-gate-level run. The top has scan chains; its clock tree step, built on views of
+commit 7b3fbdd): it fails on 24 ps of output setup and on clock-pin slew. A
+gate-level memory test that failed there passes since the memory models were
+corrected. The top has scan chains; its clock tree step, built on views of
 the placed slice, stopped in hold repair (runs/top-cts.rst), so its routing
 and sign-off run are open.
 
@@ -42,6 +43,7 @@ and sign-off run are open.
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | same |
 | Memory test on gate-level netlists, 72 macros | <= 50,000 cycles | 2,526 (stand-in netlists, not the final ones) | check-gate-bist, working tree after a368fbf |
+| Scan shift and four-state reset, slice final netlist | every bit, no unknown control output | pass, pass | runs/signoff-slice.rst, 7b3fbdd |
 | Top clock tree, routing, IR, flat timing, SLVT share on final data | sign-off | not run | |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
@@ -76,8 +78,7 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 - Top mutants below the bar (signoff/pending).
 - The slice's sign-off failures (signoff/pending): output setup on
-  `dr_data`, clock-pin slew, and the gate-level memory test with planted
-  faults, whose model fix awaits a rerun.
+  `dr_data` and clock-pin slew.
 - `s_axis_tready` is now a register fed from registered state only
   (c71e9fa); its path has not been timed on a placed top yet.
 - The top: its clock tree must clock the slices' pins ahead of its own
