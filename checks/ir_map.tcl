@@ -2,10 +2,17 @@
 # PNG for each net. Environment: LEVEL, ODB, LIBS, SDC, IR_POWER (workload or
 # vectorless), POWER_TSV (signoff's power/instances.tsv), MACRO_MW (master and
 # mW pairs added to each copy), IR_SCALE, SUPPLY_VOLTS, SOURCES (signoff's power sources
-# file, or empty to feed over the block pins), MAP_DIR, IMAGE_RESOLUTION.
+# file, or empty to feed over the block pins), MAP_DIR, IMAGE_RESOLUTION,
+# IR_NET (the rail to solve and draw), RC_FILE (the platform's setRC.tcl).
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# Liberty only for the timer's activity. On the slice of commit 7b3fbdd, with
+# Liberty loaded, the solver read 7.85% from the same per-instance power that
+# gave 0.72% without it, and 0.72% is sign-off's 0.573% times 1.25. The
+# cause was not traced.
+if { $::env(IR_POWER) != "workload" } {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -14,11 +21,31 @@ set dbu [$block getDbUnitsPerMicron]
 set scale $::env(IR_SCALE)
 file mkdir $::env(MAP_DIR)
 
-# the kit's resistances for the thick layers, which the platform leaves at zero
-foreach {layer ohms} {M8 0.401 M9 0.401} {
-  if { [$tech findLayer $layer] != "NULL" && [[$tech findLayer $layer] getResistance] == 0 } {
-    [$tech findLayer $layer] setResistance $ohms
+# Sheet resistance of each layer from the platform's per-um values (RC_FILE,
+# its setRC.tcl) at the layer's minimum width, and per cut for the vias. The
+# technology LEF carries none. M8 and M9, which the platform leaves out, take
+# the extraction rules' 8.4e-3 and 8.9e-3 kohm/um.
+set rc_file [open $::env(RC_FILE)]
+set kohm_per_um [dict create M8 8.4e-03 M9 8.9e-03]
+set via_kohm [dict create]
+while { [gets $rc_file line] >= 0 } {
+  if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name value] } {
+    dict set kohm_per_um $name $value
+  } elseif { [regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> name value] } {
+    dict set via_kohm $name $value
   }
+}
+close $rc_file
+if { [dict size $kohm_per_um] < 9 || [dict size $via_kohm] < 8 } {
+  puts "IR MAP FAIL: $::env(RC_FILE) gave [dict size $kohm_per_um] layers and [dict size $via_kohm] vias"
+  exit 1
+}
+dict for {name value} $kohm_per_um {
+  set layer [$tech findLayer $name]
+  $layer setResistance [expr { $value * 1e3 * [$layer getWidth] / double($dbu) }]
+}
+dict for {name value} $via_kohm {
+  [$tech findLayer $name] setResistance [expr { $value * 1e3 }]
 }
 
 # power per instance
@@ -123,14 +150,11 @@ foreach net [$block getNets] {
     set_pdnsim_net_voltage -net [$net getName] -voltage 0
   }
 }
-# The heat map reads the solver's last results of its net, so every net is
-# solved before any picture is saved.
-foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -voltage_file $::env(MAP_DIR)/$net_name.voltage.csv
-}
-foreach net_name {VDD VSS} {
-  gui::set_heatmap IRDrop Net $net_name
-  gui::set_heatmap IRDrop rebuild
-  save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {"Heat Maps/IR Drop" true} \
-    $::env(MAP_DIR)/$::env(LEVEL)_$net_name.png
-}
+# The heat map shows whichever net the solver saw first in the session, so
+# each session solves and draws one rail, named in IR_NET.
+set net_name $::env(IR_NET)
+analyze_power_grid -net $net_name -voltage_file $::env(MAP_DIR)/$net_name.voltage.csv
+gui::set_heatmap IRDrop Net $net_name
+gui::set_heatmap IRDrop rebuild
+save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {"Heat Maps/IR Drop" true} \
+  $::env(MAP_DIR)/$::env(LEVEL)_$net_name.png

@@ -53,14 +53,14 @@ IR_MAP_RESOLUTION ?= 0.2
 SLICE_MACRO_MW ?= fakeram_256x64 2.5 fakeregfile_64x64 1.5 fakeregfile_32x46 1.0
 slice_power_mw = $(shell sed -n 's/.*"power_mw": *\([0-9.eE+-]*\).*/\1/p' $(MEASURE_SLICE_SIGNOFF)/report.json 2>/dev/null | head -1)
 
-ir_map = LEVEL=$(1) ODB=$(2) LIBS='$(call flow_libs,SLOW,$(1))' SDC=constraints/$(1)/func.sdc IR_POWER=$(IR_POWER) \
+ir_map = RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_NET=$(6) LEVEL=$(1) ODB=$(2) LIBS='$(call flow_libs,SLOW,$(1))' SDC=constraints/$(1)/func.sdc IR_POWER=$(IR_POWER) \
 	POWER_TSV=$(3)/power/instances.tsv MACRO_MW="$(4)" IR_SCALE=$(IR_SCALE) SUPPLY_VOLTS=0.7 SOURCES=$(5) \
 	MAP_DIR=$(IR_MAP_DIR)/$(1) IMAGE_RESOLUTION=$(IR_MAP_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit -threads $(MEASURE_THREADS) checks/ir_map.tcl
 
 check-ir-levels:
-	$(call ir_map,gse_slice,$(MEASURE_SLICE_ODB),$(MEASURE_SLICE_SIGNOFF),$(SLICE_MACRO_MW),)
-	$(call ir_map,gse,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF),gse_slice $(or $(slice_power_mw),$$(cat $(IR_MAP_DIR)/gse_slice/power_mw.txt)),$(MEASURE_TOP_DIR)/gse_power_sources.toml)
+	for net in VDD VSS; do $(call ir_map,gse_slice,$(MEASURE_SLICE_ODB),$(MEASURE_SLICE_SIGNOFF),$(SLICE_MACRO_MW),,$$net) || exit 1; done
+	for net in VDD VSS; do $(call ir_map,gse,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF),gse_slice $(or $(slice_power_mw),$$(cat $(IR_MAP_DIR)/gse_slice/power_mw.txt)),$(MEASURE_TOP_DIR)/gse_power_sources.toml,$$net) || exit 1; done
 	$(call ir_levels,$(MEASURE_TOP_SIGNOFF)/report.json,$(MEASURE_SLICE_SIGNOFF)/report.json,$(MEASURE_TOP_SIGNOFF)/ir)
 
 # flat timing, one session for each mode and corner
