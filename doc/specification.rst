@@ -299,10 +299,18 @@ followed in its chain by its own second stage, so its output still feeds
 that stage alone.
 
 Every memory macro's clock pin is taken off the tree builder's macro tree and
-hung on the register tree, so that the macros and the registers around them
-see one insertion delay. The slices' clock pins at the top stay on the tree
-builder's macro tree, because each slice adds its own insertion delay (261 ps
-at SS in the first routed slice) behind its pin.
+hung on a leaf buffer of its own beside the pin, driven from the same net as
+the nearest register leaf's buffer, so that the macros and the registers
+around them see one insertion delay and no register leaf carries a macro's
+pin. The slices' clock pins at the top stay on the tree builder's macro tree,
+because each slice adds its own insertion delay (261 ps at SS in the first
+routed slice) behind its pin. The top's register tree is then set so that
+its mean register arrival lies as far ahead of the slices' registers at the
+slow corner as behind them at the fast one.
+
+Registers that drive an output port through at most a few buffers or
+inverters stand beside the port's pin, so that the output budget is spent on
+the wire outside the block.
 
 Floorplan
 ---------

@@ -33,8 +33,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
-# scan chains, stitched on the global placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# output port registers moved to their pins, then scan chains stitched on
+# the global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 
 # clock tree
 # Timing repair waits until the SDC has been read again on the built tree,

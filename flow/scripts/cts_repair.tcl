@@ -33,6 +33,13 @@ proc pin_point { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Each memory gets a leaf buffer of its own beside its clock pin, driven from
+# the same net as the nearest register leaf's buffer, so it is clocked at
+# about the registers' time. Joined to a register leaf straight, a memory's
+# pin and wire slowed that leaf's edge: in the slice's first routed run two
+# memories on one leaf gave its flops 74.5 ps of clock slew against 60.
+set block [ord::get_db_block]
+set memory_leaves 0
 foreach entry $::macro_clock_pins {
   lassign $entry pin root
   set best $root
@@ -50,8 +57,33 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  utl::info FLW 952 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+  set driver [$best getFirstOutput]
+  if { $best == $root || $driver == "NULL" || [[$driver getInst] findITerm A] == "NULL" } {
+    $pin connect $best
+    utl::info FLW 952 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set master [$leaf_buffer getMaster]
+  set name "clkmem_${memory_leaves}_[$root getName]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr memory_leaves
+  utl::info FLW 952 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on $name, beside [$leaf_buffer getName]"
+}
+global_connect
+detailed_placement
+
+# the register tree against the hardened blocks' insertion delay
+if { [info exists ::env(CTS_BLOCK_VIEWS)] } {
+  source [file dirname [info script]]/cts_block_latency.tcl
 }
 
 # port budgets from the built tree
@@ -61,6 +93,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+source [file dirname [info script]]/repair_tolerant.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
