@@ -19,7 +19,7 @@ slice_view = $(call top_run,gse_slice) run \
 	VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(FLOW_ROOT)/constraints/gse_slice/flow.sdc \
 	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2) VIEW_SLICE_PINS=1
 
-.PHONY: slice-views top-synth top-floorplan top-place top-finish top-images handoff
+.PHONY: slice-views top-synth top-floorplan top-place top-finish top-images top-congestion handoff
 
 slice-views: $(SLICE_VIEW_LEF)
 	@echo "slice views in $(SLICE_VIEW_DIR)"
@@ -55,6 +55,14 @@ top_image = cd $(TOP_WORK) && IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_GRID=$(3) IMAG
 top-images:
 	$(call top_image,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_WORK)/gse_floorplan.png,1,0.5)
 	$(call top_image,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/gse_place.png,0,0.2)
+	$(call top_image,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/gse_final.png,0,0.5)
+
+# the global-route congestion map of the top, on its database after global
+# routing and its repairs
+top-congestion:
+	cd $(TOP_WORK) && IMAGE_ODB=$(TOP_RESULTS)/5_1_grt.odb IMAGE_PNG=$(TOP_WORK)/gse_congestion.png IMAGE_RESOLUTION=0.5 \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_CORES) -exit $(FLOW_ROOT)/flow/scripts/congestion_map.tcl
 
 # hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
 # SPEF and the functional SDC with the files it reads

@@ -50,4 +50,11 @@ export SCAN_CHAINS_clk = 12
 export SCAN_CHAINS_ring_clk = 13
 
 # clock tree
+# The register tree is set against the slices' insertion delay from their
+# Liberty views (flow/scripts/cts_block_latency.tcl). Hold repair that meets
+# its buffer limit leaves the rest to sign-off, also at global routing.
 export HOLD_SLACK_MARGIN = 10
+export CTS_BLOCK_VIEWS = $(SLICE_VIEWS)/gse_slice_slow.lib $(SLICE_VIEWS)/gse_slice_fast.lib
+export CTS_BLOCK_CLOCK_PIN = clk
+export CTS_BLOCK_CLOCK = clk
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/repair_tolerant.tcl

@@ -1,0 +1,15 @@
+# Timing repair that stops at its buffer limit (RSZ-0060) keeps what it has
+# repaired and lets the run go on, so that the layout reaches sign-off, which
+# then measures the misses. Any other error still stops the run.
+if { [info commands ::repair_timing_helper_stock] == "" } {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper { args } {
+    if { [catch { ::repair_timing_helper_stock {*}$args } message] } {
+      if { ![string match {*RSZ-0060*} $message] } {
+        error $message
+      }
+      utl::warn FLW 970 "timing repair stopped at its buffer limit; the misses left stand for sign-off"
+      report_worst_slack -min
+    }
+  }
+}
