@@ -120,7 +120,9 @@ First review
      - One drain bus per slice needed about 1,760 wires at the spine's worst
        cut against about 1,510 tracks.
      - Row drains merged along the spine; spine about 70 um tall.
-     - Global-route congestion map of the top (open)
+     - Global-route congestion map of the top (runs/gse_congestion.png,
+       runs/top-route.rst): the flow's global route of the top on the routed
+       slice's views ended with no overflow, 16.4% of the resources used
 
 Second review
 -------------

@@ -138,3 +138,33 @@ figure the run did not produce.
      - -
      - -
      - top-cts.rst
+   * - top clock tree on routed-slice views
+     - 7a6a00f
+     - clock tree, stopped (RSZ-0060)
+     - -
+     - -
+     - -130 ps, 11,388 buffers
+     - -
+     - -
+     - -
+     - top-cts.rst
+   * - slice, registers by their pins, a leaf buffer for each memory
+     - 6b168c3
+     - placement
+     - +18.5
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - signoff-slice.rst
+   * - slice sign-off, second run
+     - 6b168c3
+     - GDS, signoff FAIL
+     - -21.7 (SS, extracted)
+     - -97.6
+     - +1.4 ps (FF)
+     - 0
+     - 0
+     - 45,595 (buffers and ties aside)
+     - signoff-slice.rst

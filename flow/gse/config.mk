@@ -18,6 +18,10 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/gse_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gse_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/gse_slice_fast.lib
 
+# the routed slice's layout, merged into the top's GDS
+SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/gse_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+
 # outline
 # Two rows of NUM_SLICES / 2 slices, 10 um channels between them, a 70 um
 # spine between the rows and 5.4 um from the die edge to the core, on which
@@ -58,3 +62,6 @@ export CTS_BLOCK_VIEWS = $(SLICE_VIEWS)/gse_slice_slow.lib $(SLICE_VIEWS)/gse_sl
 export CTS_BLOCK_CLOCK_PIN = clk
 export CTS_BLOCK_CLOCK = clk
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/repair_tolerant.tcl
+
+# the final report's drop analysis needs a resistance on the M8 and M9 straps
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/thick_layers_rc.tcl
