@@ -15,11 +15,12 @@ measure_openroad = openroad -exit -no_splash -threads $(MEASURE_THREADS)
 
 check-measure: check-outline check-slvt check-ir-levels check-flat-timing
 
-# outline to be frozen, x0 y0 x1 y1 in um
+# the frozen outlines, x0 y0 x1 y1 in um (specification, "Outline and RTL
+# freeze")
 SLICE_EXPECT_DIE ?= 0 0 176.219 118.977
 SLICE_EXPECT_CORE ?= 2.160 2.160 174.042 116.640
-TOP_EXPECT_DIE ?= 0 0 553.392 316.440
-TOP_EXPECT_CORE ?= 5.400 5.400 547.992 311.040
+TOP_EXPECT_DIE ?= 0 0 560.736 319.680
+TOP_EXPECT_CORE ?= 5.400 5.400 555.336 314.280
 SLICE_TARGET_UTIL ?= 54
 SLICE_UTIL_TOLERANCE ?= 1.0
 

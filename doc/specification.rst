@@ -347,6 +347,36 @@ merged drain buses of about 180 bits, configuration, status and test).
 Slices route signals on M2 to M6 and keep their grid at or below M6. The top
 routes signals on M2 to M7. M8 and M9 carry only VDD and VSS.
 
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit c71e9fa, its last change, and the freeze is
+declared once both levels have been routed to GDS. Any later RTL change names,
+in its commit, the report, review finding or failing test that calls for it. The outlines below are
+frozen with it, in um, and checked by ``make check-outline``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (x0 y0 x1 y1)
+     - Core (x0 y0 x1 y1)
+     - Starting utilisation
+   * - ``gse_slice``
+     - 0 0 176.219 118.977
+     - 2.160 2.160 174.042 116.640 (171.882 x 114.480)
+     - 54% of the core for the first synthesis's cells and the 12 macros
+       (CORE_UTILIZATION); 53.3% measured after placement
+       (runs/slice-place.rst)
+   * - ``gse``
+     - 0 0 560.736 319.680
+     - 5.400 5.400 555.336 314.280 (549.936 x 308.880)
+     - set by the slices: two rows of three with 10.5 um channels, a 70.54 um
+       spine and 5.4 um margins, rounded up to the 0.432 x 0.54 um grid. 78% of
+       the core counting the slices at the floorplan; 19.9% of the area
+       outside the slices in the routed top (``make check-outline``,
+       runs/signoff-top.rst)
+
 Power grid
 ----------
 
