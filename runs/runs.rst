@@ -168,3 +168,23 @@ figure the run did not produce.
      - 0
      - 45,595 (buffers and ties aside)
      - signoff-slice.rst
+   * - top routed on the slice of 7b3fbdd
+     - 4dd0728
+     - GDS, signoff FAIL
+     - -4.2 (SS, extracted)
+     - -9.9
+     - -36.3 ps (FF), 525 input paths
+     - 0
+     - 1 (M3 spacing)
+     - 62,701 placed
+     - top-route.rst, signoff-top.rst
+   * - flat timing, top and six slice copies
+     - 4dd0728
+     - extracted, per mode and corner
+     - -59.9 (scan inputs)
+     - -
+     - -60.0 ps (SS)
+     - -
+     - -
+     - -
+     - flat-timing.rst

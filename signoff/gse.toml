@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[31]", "m_axis_tdata[63]", "m_axis_tdata[95]", "m_axis_tdata[127]", "m_axis_tdata[159]", "m_axis_tdata[191]", "m_axis_tdata[223]", "m_axis_tdata[255]"]
+reason = "bit 31 of each output pixel word is 0 by the interface specification (Output pixel, bits 31)"

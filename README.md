@@ -11,13 +11,19 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
 ![routed slice](runs/gse_slice_final.png)
 
-The design is not signed off. The slice has been taken to GDS with scan chains
-and a clock tree and run through every sign-off check (runs/signoff-slice.rst,
-commit 7b3fbdd): it fails on 24 ps of output setup and on clock-pin slew. A
-gate-level memory test that failed there passes since the memory models were
-corrected. The top has scan chains; its clock tree step, built on views of
-the placed slice, stopped in hold repair (runs/top-cts.rst), so its routing
-and sign-off run are open.
+![routed top](runs/gse_final.png)
+
+The design is not signed off. Both levels have been taken to GDS and run
+through every sign-off check, and the RTL is frozen (doc/specification.rst,
+"Outline and RTL freeze").
+
+- The slice (commit 6b168c3, runs/signoff-slice.rst, second run) fails only
+  on -21.7 ps of setup into one memory's write data.
+- The top (built on the first routed slice of 7b3fbdd, with the flow of
+  3a94c11 and 4dd0728; runs/top-route.rst) fails on hold from the
+  ``s_axis`` inputs into the ingress's clock-gated entry registers (-36.3 ps
+  at FF, 525 endpoints), -4.2 ps of setup on 4 egress endpoints and signal
+  slew on 46 pins. Its other results are in runs/signoff-top.rst.
 
 ## Targets and results
 
@@ -34,17 +40,26 @@ and sign-off run are open.
 | Slice global-route overflow | 0 | 0 (20.6% usage) | runs/slice-place.rst, b6e4a62 |
 | Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 (3 survivors, no port difference found) | runs/mutants.rst |
 | Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20 | runs/mutants.rst |
-| Slice setup, extracted, SS | >= 0 | -24.1 ps on 9 output ports | runs/signoff-slice.rst, 7b3fbdd |
-| Slice hold, extracted, SS and FF | >= 0 | +4.3 ps | same |
-| Slice clock-pin slew at TT | <= 60 ps | 74.5 ps on 20 pins | same |
+| Slice setup, extracted, SS | >= 0 | -21.7 ps on 9 write-data pins of one memory; outputs +20.6 ps | runs/signoff-slice.rst (second run), 6b168c3 |
+| Slice hold, extracted, all corners | >= 0 | +1.4 ps (FF) | same |
+| Slice clock-pin slew at TT | <= 60 ps | 27.5 ps | same |
+| Slice port skew, SS | <= 44.4 ps | 14.8 ps | same |
 | Slice IR drop, VDD and VSS | <= 0.6% (the slice's share) | 0.573%, 0.510% | same |
-| Slice routing, DRC, LVS, equivalence | clean | clean | same |
-| Slice power, sustained splat run, TT | none | 100.6 mW (82.3 mW memory model, an estimate) | same |
+| Slice routing, DRC, LVS, equivalence, gate-level runs | clean | clean, 24 of 24 | same |
+| Slice power, sustained splat run, TT | none | 100.0 mW (memory model an estimate) | same |
+| Top setup, extracted, SS | >= 0 | -4.2 ps on 4 endpoints | runs/signoff-top.rst, top of 4dd0728 on the slice of 7b3fbdd |
+| Top hold, extracted | >= 0 | -36.3 ps (FF) on 525 `s_axis` input paths | same |
+| Top port skew, SS | <= 44.4 ps | 57.8 ps | same |
+| Top signal slew | <= 320 ps | 494 ps, 46 pins | same |
+| Top IR drop, VDD and VSS | <= 1.8% (the top's share) | 1.813%, 1.818% | same |
+| Top routing | clean | 1 M3 corner-spacing violation | same |
+| Top global-route overflow | 0 | 0 (16.4% used), map in runs/gse_congestion.png | runs/top-route.rst |
+| Flat timing, both levels | >= 0 | setup -59.9 ps (scan inputs in func), hold -60.0 ps (SS) | runs/flat-timing.rst |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | same |
-| Memory test on gate-level netlists, 72 macros | <= 50,000 cycles | 2,526 (stand-in netlists, not the final ones) | check-gate-bist, working tree after a368fbf |
-| Scan shift and four-state reset, slice final netlist | every bit, no unknown control output | pass, pass | runs/signoff-slice.rst, 7b3fbdd |
-| Top clock tree, routing, IR, flat timing, SLVT share on final data | sign-off | not run | |
+| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | check-gate-bist, runs/signoff-top.rst |
+| Scan shift and four-state reset, final netlists of both levels | every bit, no unknown control output | pass, pass | check-sims, runs/signoff-top.rst |
+| SLVT share | <= 25% | slice 11.2%, top 9.4% | check-slvt, runs/signoff-top.rst |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 (338,749 with slices of 48,857 cells); the slice is far from its planned
@@ -56,39 +71,45 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   constraints (doc/constraints.rst) and the review table
   (doc/design_review.rst).
 - Bit-exact reference model and self-checking testbench: twelve runs, all
-  passing on the RTL, 4.5 s together.
-- Full RTL of both levels, lint-clean.
-- Constraints by mode (func, shift, mbist) at both levels; the early sign-off
-  check passes at both.
-- Floorplan, pins, macros, power grid and scan swap as scripts; both levels
-  placed within 5% of the period.
+  passing on the RTL.
+- Full RTL of both levels, lint-clean. RTL freeze is declared at c71e9fa,
+  with the outlines frozen (doc/specification.rst, "Outline and RTL freeze":
+  slice die 176.219 x 118.977 um, top die 560.736 x 319.680 um).
+- Constraints by mode (func, shift, mbist) at both levels.
+- Floorplan, pins, macros, power grid, scan swap and stitching, clock trees,
+  routing and GDS at both levels, as scripts in flow/.
 - Scan chains stitched by location after global placement, two per slice and
-  two at the top (one on ring_clk), each synchroniser's first stage stitched
-  straight into its second stage. No chain changes clock, so no lockup latch
-  is needed.
-- Clock trees with the memories' clock pins moved onto the register tree and
-  the SDC read again on the built tree before repair (slice and top).
-- The slice routed clean to GDS and run through every sign-off check.
+  two at the top (one on ring_clk); no chain changes clock, so no lockup
+  latch is needed. The chains of both final netlists shift clean.
+- Clock trees with each memory clock pin on a leaf buffer of its own, the
+  top's register tree set against the slices' insertion delay, and the SDC
+  read again on the built tree before repair.
+- Every sign-off check run at both levels and recorded (runs/signoff.csv,
+  runs/signoff-slice.rst, runs/signoff-top.rst); the flat timing run
+  (runs/flat-timing.rst); the hand-off views (`make handoff`).
+- The own scripts on the final netlists of both levels: scan shift,
+  four-state reset, memory test of all 72 macros, outline, SLVT share.
 - Coverage of lines and branches at both levels is in CI.
-- `make signoff`, the hand-off views (`make handoff`) and the own scripts:
-  scan shift, four-state reset and memory test simulations of the final
-  netlists, outline, SLVT share, IR sum across levels and flat timing.
 
 ## Open
 
+Each sign-off failure has a row in signoff/pending with its figure.
+
+- Slice: -21.7 ps of setup on the write data of the source bank `u_sb2`,
+  where hold buffers for the memory's hold time sit on the end of a long
+  path. Its hold, +1.4 ps, leaves no room for flat timing.
+- Top: hold on the `s_axis` inputs into the clock-gated ingress entry
+  registers; setup -4.2 ps; port skew of the egress registers; signal slew
+  on 46 pins; IR drop 0.013 points over its share; one routing violation.
+- The top was built on the slice of 7b3fbdd. The slice's second run
+  (6b168c3) has been routed and signed off, and a top on its views was
+  started but not finished.
+- Flat timing fails on the `s_axis` inputs and times scan inputs in func;
+  3,905 drivers per session had no parasitics.
+- The IR drop summed across levels and its maps per rail (check-ir-levels)
+  have not been run on these final data.
 - Top mutants below the bar (signoff/pending).
-- The slice's sign-off failures (signoff/pending): output setup on
-  `dr_data` and clock-pin slew.
-- `s_axis_tready` is now a register fed from registered state only
-  (c71e9fa); its path has not been timed on a placed top yet.
-- The top: its clock tree must clock the slices' pins ahead of its own
-  registers by the slice's insertion delay, and it must be rebuilt on the
-  routed slice's views; then routing, GDS and the sign-off run.
-- The own scripts have run only on stand-in and placed data, not on the final
-  netlists of both levels. The IR maps per rail are not yet right.
-- The slice's IR drop (0.573%) is close to its 0.6% share, and rests on the
-  memory power model.
-- RTL freeze is not declared; the outline is not frozen.
+- The memory-model matching code is repeated in three model files.
 
 ## Use
 
@@ -98,10 +119,11 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels. About 26 minutes. |
+| `make ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels. About 30 minutes. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
+| `make top-congestion`, `make top-images` | The top's global-route congestion map and layout pictures |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`). Several hours. |
 
