@@ -4,7 +4,11 @@ Top sign-off, first full run
 The routed top of runs/top-route.rst (work area ``build/topflow_full``,
 flow of 4dd0728, slice of 7b3fbdd read through its views) was signed off
 with ``signoff run signoff/gse.toml -j 8 --record``, every check, every
-mode, patience 4. Its figures are in runs/signoff.csv.
+mode, patience 4, in 58 minutes. The verdict was SIGNOFF FAIL, 20 checks
+passed; failed: structure, routing, ir, drc, slack, clocks, electrical,
+levels; open: mutants. Total power at TT on the sustained run was 641.2 mW,
+each slice counted with the 100.6 mW of its own run. Its figures are in
+runs/signoff.csv.
 
 The run found eight outputs held constant, ``m_axis_tdata`` bit 31 of each
 pixel, which the interface specification fixes at 0 (Output pixel, bit 31).
@@ -48,7 +52,15 @@ passed 7 of 7.
      - PASS. LVS traces the GDS's metal to the cells' pins (no ASAP7 deck)
        and the slices' insides are not traced at this level.
    * - drc
-     - not finished when this record was written; see the next commit
+     - FAIL, 3 of 5 items, 57 minutes. M9.W.5: 43 markers, the 8 um M9
+       straps under the bump columns (flow/gse/pdn.tcl) against the deck's
+       2 um maximum width of M9. M3.S.6: 1 marker, the corner spacing that
+       routing also reports. The deck ran on 365 of the die's 1,824 windows
+       (``--seed`` draws others); 407,937 markers in 17 rules that stock
+       blocks break too are not judged.
+   * - levels
+     - FAIL: the slice's report in ``build/signoff/gse_slice`` (the run of
+       7b3fbdd) says FAIL.
 
 Own checks on the same data (``make check-sims``, ``check-outline``,
 ``check-slvt``, ``check-flat-timing``):

@@ -22,8 +22,9 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
 - The top (built on the first routed slice of 7b3fbdd, with the flow of
   3a94c11 and 4dd0728; runs/top-route.rst) fails on hold from the
   ``s_axis`` inputs into the ingress's clock-gated entry registers (-36.3 ps
-  at FF, 525 endpoints), -4.2 ps of setup on 4 egress endpoints and signal
-  slew on 46 pins. Its other results are in runs/signoff-top.rst.
+  at FF, 525 endpoints), -4.2 ps of setup on 4 egress endpoints, signal
+  slew on 46 pins, M9 straps wider than the deck's 2 um and IR drop 0.013
+  points over its share. Its other results are in runs/signoff-top.rst.
 
 ## Targets and results
 
@@ -53,6 +54,8 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
 | Top signal slew | <= 320 ps | 494 ps, 46 pins | same |
 | Top IR drop, VDD and VSS | <= 1.8% (the top's share) | 1.813%, 1.818% | same |
 | Top routing | clean | 1 M3 corner-spacing violation | same |
+| Top DRC | clean | 43 M9 width markers, 1 M3 spacing | same |
+| Top power, sustained run, TT | none | 641.2 mW | same |
 | Top global-route overflow | 0 | 0 (16.4% used), map in runs/gse_congestion.png | runs/top-route.rst |
 | Flat timing, both levels | >= 0 | setup -59.9 ps (scan inputs in func), hold -60.0 ps (SS) | runs/flat-timing.rst |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
@@ -100,7 +103,8 @@ Each sign-off failure has a row in signoff/pending with its figure.
   path. Its hold, +1.4 ps, leaves no room for flat timing.
 - Top: hold on the `s_axis` inputs into the clock-gated ingress entry
   registers; setup -4.2 ps; port skew of the egress registers; signal slew
-  on 46 pins; IR drop 0.013 points over its share; one routing violation.
+  on 46 pins; IR drop 0.013 points over its share; one routing violation;
+  the M9 straps (8 um) over the deck's 2 um maximum width.
 - The top was built on the slice of 7b3fbdd. The slice's second run
   (6b168c3) has been routed and signed off, and a top on its views was
   started but not finished.
