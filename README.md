@@ -57,6 +57,7 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
 | Top DRC | clean | 43 M9 width markers, 1 M3 spacing | same |
 | Top power, sustained run, TT | none | 641.2 mW | same |
 | Top global-route overflow | 0 | 0 (16.4% used), map in runs/gse_congestion.png | runs/top-route.rst |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.983% (VDD), 2.911% (VSS) | runs/ir-levels.rst |
 | Flat timing, both levels | >= 0 | setup -59.9 ps (scan inputs in func), hold -60.0 ps (SS) | runs/flat-timing.rst |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | same |
@@ -110,8 +111,9 @@ Each sign-off failure has a row in signoff/pending with its figure.
   started but not finished.
 - Flat timing fails on the `s_axis` inputs and times scan inputs in func;
   3,905 drivers per session had no parasitics.
-- The IR drop summed across levels and its maps per rail (check-ir-levels)
-  have not been run on these final data.
+- The IR drop summed across levels passes with 0.017 points to spare
+  (runs/ir-levels.rst); the top's drop maps disagree with sign-off's depth
+  (4.33% against 2.27% at 1.25 times), cause not traced.
 - Top mutants below the bar (signoff/pending).
 - The memory-model matching code is repeated in three model files.
 
