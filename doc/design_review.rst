@@ -113,8 +113,9 @@ First review
      - Grid sized for the slice density: four 2 um M8 straps per net per bump
        row, 16 um of M9 per net per bump column.
      - Sign-off IR of the slice, 0.573% on VDD against its 0.6% share
-       (runs/signoff-slice.rst); the top's IR and the sum across levels are
-       open
+       (runs/signoff-slice.rst). The top fed at its bumps drops 3.748%
+       against 1.8%, and the sum across levels fails (runs/ir-levels.rst):
+       the finding stands open
    * - R13
      - medium
      - One drain bus per slice needed about 1,760 wires at the spine's worst

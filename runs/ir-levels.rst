@@ -4,7 +4,24 @@ IR drop across the levels
 ``make check-ir-levels`` (checks/ir_levels.tcl, checks/ir_map.tcl) on the
 sign-off runs of the top of 4dd0728 and the slice of 7b3fbdd that it was
 built on. The sum adds each level's sign-off drop and scales it to 1.25
-times the workload's power:
+times the workload's power.
+
+The top's full sign-off run had no power.sources, so it fed the grid over
+the top's M9 pin shapes. With the bumps given as power.sources
+(signoff/gse.sources.toml, written by flow/gse/sources.tcl: four points down
+the strap under each 16 um pad) a run of the ir check alone (``--only ir``,
+``build/signoff/gse.ir``) gave the figures that count:
+
+====== ======== ======== ======== =========== ========
+Net    Top      Slice    Sum      x 1.25      Limit
+====== ======== ======== ======== =========== ========
+VDD    3.748%   0.573%   4.320%   5.401%      3.000%
+VSS    3.592%   0.510%   4.102%   5.128%      3.000%
+====== ======== ======== ======== =========== ========
+
+IR LEVELS FAIL on both rails. The worst points are at the slices' far
+corners (26.2 mV at ``g_slice[0]``, (93.717, 254.697) um). Fed over the M9
+pins, the first run's figures were:
 
 ====== ======== ======== ======== =========== ========
 Net    Top      Slice    Sum      x 1.25      Limit
@@ -13,8 +30,8 @@ VDD    1.813%   0.573%   2.386%   2.983%      3.000%
 VSS    1.818%   0.510%   2.328%   2.911%      3.000%
 ====== ======== ======== ======== =========== ========
 
-IR LEVELS PASS, with 0.017 points to spare on VDD. The top alone is over its
-1.8% share (signoff/pending, gse:ir).
+which passed with 0.017 points to spare; those feed points are not the
+bumps, and the figures above replace them.
 
 The maps per rail (runs/ir/, one session each, power per instance from
 sign-off's power run times 1.25, each slice at its own run's power) show
@@ -22,10 +39,8 @@ where the drop lies. Their own solutions do not match sign-off's depth:
 
 - The slice's sessions read 0.72% (VDD) and 0.64% (VSS) at 1.25 times, which
   is sign-off's 0.573% and 0.510% times 1.25 within 0.01 points.
-- The top's sessions read 4.33% and 4.16% at 1.25 times, where sign-off's
-  1.813% and 1.818% give 2.27%. The map feeds the grid at the bump points of
-  the flow's power-sources file, as squares the width of the strap under
-  each; sign-off fed it over the top's 22 and 21 M9 pin shapes. The cause of
-  the difference was not traced, so the top's maps show where the drop lies
-  and not how deep it is. The slices are single instances at the top, so the
-  top's maps colour the spine and not the inside of the slices.
+- The top's sessions, fed at the same bump points, read 4.33% and 4.16% at
+  1.25 times, that is 3.46% and 3.33% at the workload's power, against
+  sign-off's bump-fed 3.748% and 3.592%. The slices are single instances at
+  the top, so the top's maps colour the spine and not the inside of the
+  slices.

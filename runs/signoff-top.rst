@@ -36,7 +36,10 @@ passed 7 of 7.
        ``place12277/A`` at 0.494 ns.
    * - ir
      - FAIL. 1.813% on VDD, 1.818% on VSS, against the top's 1.8% share,
-       at the slices (12.7 mV), fed over the M9 bump pins (22 and 21).
+       fed over the top's M9 pin shapes (22 and 21), since signoff/gse.toml
+       gave no power.sources. With the bumps added as power.sources, the ir
+       check alone (``--only ir``) gave 3.748% and 3.592%
+       (runs/ir-levels.rst).
    * - routing
      - FAIL. One M3 corner-spacing violation, ``clknet_leaf_102_clk_regs``
        against ``net16193`` at (374.679, 185.661) um; the router's last

@@ -1,4 +1,4 @@
-include = ["signoff/gse.limits.toml", "signoff/gse.timing.toml"]
+include = ["signoff/gse.limits.toml", "signoff/gse.timing.toml", "signoff/gse.sources.toml"]
 design = "designs/gse.json"
 patience = 4
 

@@ -23,8 +23,8 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
   3a94c11 and 4dd0728; runs/top-route.rst) fails on hold from the
   ``s_axis`` inputs into the ingress's clock-gated entry registers (-36.3 ps
   at FF, 525 endpoints), -4.2 ps of setup on 4 egress endpoints, signal
-  slew on 46 pins, M9 straps wider than the deck's 2 um and IR drop 0.013
-  points over its share. Its other results are in runs/signoff-top.rst.
+  slew on 46 pins, M9 straps wider than the deck's 2 um and IR drop, fed at
+  the bumps, of 3.75% against its 1.8% share. Its other results are in runs/signoff-top.rst.
 
 ## Targets and results
 
@@ -52,12 +52,12 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
 | Top hold, extracted | >= 0 | -36.3 ps (FF) on 525 `s_axis` input paths | same |
 | Top port skew, SS | <= 44.4 ps | 57.8 ps | same |
 | Top signal slew | <= 320 ps | 494 ps, 46 pins | same |
-| Top IR drop, VDD and VSS | <= 1.8% (the top's share) | 1.813%, 1.818% | same |
+| Top IR drop, VDD and VSS, fed at the bumps | <= 1.8% (the top's share) | 3.748%, 3.592% | runs/ir-levels.rst, `--only ir` on the same top |
 | Top routing | clean | 1 M3 corner-spacing violation | same |
 | Top DRC | clean | 43 M9 width markers, 1 M3 spacing | same |
 | Top power, sustained run, TT | none | 641.2 mW | same |
 | Top global-route overflow | 0 | 0 (16.4% used), map in runs/gse_congestion.png | runs/top-route.rst |
-| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.983% (VDD), 2.911% (VSS) | runs/ir-levels.rst |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 5.401% (VDD), 5.128% (VSS) | runs/ir-levels.rst |
 | Flat timing, both levels | >= 0 | setup -59.9 ps (scan inputs in func), hold -60.0 ps (SS) | runs/flat-timing.rst |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | same |
@@ -104,16 +104,17 @@ Each sign-off failure has a row in signoff/pending with its figure.
   path. Its hold, +1.4 ps, leaves no room for flat timing.
 - Top: hold on the `s_axis` inputs into the clock-gated ingress entry
   registers; setup -4.2 ps; port skew of the egress registers; signal slew
-  on 46 pins; IR drop 0.013 points over its share; one routing violation;
+  on 46 pins; IR drop of 3.75% at the bumps against its 1.8% share; one
+  routing violation;
   the M9 straps (8 um) over the deck's 2 um maximum width.
 - The top was built on the slice of 7b3fbdd. The slice's second run
   (6b168c3) has been routed and signed off, and a top on its views was
   started but not finished.
 - Flat timing fails on the `s_axis` inputs and times scan inputs in func;
   3,905 drivers per session had no parasitics.
-- The IR drop summed across levels passes with 0.017 points to spare
-  (runs/ir-levels.rst); the top's drop maps disagree with sign-off's depth
-  (4.33% against 2.27% at 1.25 times), cause not traced.
+- The IR drop summed across levels fails: 5.4% at 1.25 times the workload
+  against 3% (runs/ir-levels.rst). The top's grid, sized for the slices'
+  density, is not enough once it is fed at the bumps.
 - Top mutants below the bar (signoff/pending).
 - The memory-model matching code is repeated in three model files.
 
