@@ -80,6 +80,7 @@ signoff-slice:
 
 signoff-top: signoff-slice slice-views
 	$(MAKE) top-finish
+	$(MAKE) top-sources
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES) --record || true
 
