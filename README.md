@@ -21,10 +21,11 @@ through every sign-off check, and the RTL is frozen (doc/specification.rst,
   on -21.7 ps of setup into one memory's write data.
 - The top (built on the first routed slice of 7b3fbdd, with the flow of
   3a94c11 and 4dd0728; runs/top-route.rst) fails on hold from the
-  ``s_axis`` inputs into the ingress's clock-gated entry registers (-36.3 ps
+  `s_axis` inputs into the ingress's clock-gated entry registers (-36.3 ps
   at FF, 525 endpoints), -4.2 ps of setup on 4 egress endpoints, signal
   slew on 46 pins, M9 straps wider than the deck's 2 um and IR drop, fed at
-  the bumps, of 3.75% against its 1.8% share. Its other results are in runs/signoff-top.rst.
+  the bumps, of 3.75% against its 1.8% share. Its other results are in
+  runs/signoff-top.rst.
 
 ## Targets and results
 
@@ -105,11 +106,11 @@ Each sign-off failure has a row in signoff/pending with its figure.
 - Top: hold on the `s_axis` inputs into the clock-gated ingress entry
   registers; setup -4.2 ps; port skew of the egress registers; signal slew
   on 46 pins; IR drop of 3.75% at the bumps against its 1.8% share; one
-  routing violation;
-  the M9 straps (8 um) over the deck's 2 um maximum width.
+  routing violation; the M9 straps (8 um) over the deck's 2 um maximum
+  width.
 - The top was built on the slice of 7b3fbdd. The slice's second run
-  (6b168c3) has been routed and signed off, and a top on its views was
-  started but not finished.
+  (6b168c3) has been routed and signed off; a top on its views was routed
+  in this session's work area but has not been signed off or recorded.
 - Flat timing fails on the `s_axis` inputs and times scan inputs in func;
   3,905 drivers per session had no parasitics.
 - The IR drop summed across levels fails: 5.4% at 1.25 times the workload
