@@ -45,6 +45,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros_off.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+# A register pin further than this from its leaf buffer moves to the nearest
+# leaf of its tree (flow/scripts/cts_far_sinks.tcl).
+export CTS_FAR_SINK_UM = 60
 
 # reports
 export SKIP_REPORT_METRICS = 0

@@ -78,6 +78,12 @@ foreach entry $::macro_clock_pins {
   incr memory_leaves
   utl::info FLW 952 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on $name, beside [$leaf_buffer getName]"
 }
+# register clock pins far from their leaf buffer
+if { [info exists ::env(CTS_FAR_SINK_UM)] } {
+  source [file dirname [info script]]/cts_far_sinks.tcl
+  far_sinks_rehome $::env(CTS_FAR_SINK_UM)
+}
+
 global_connect
 detailed_placement
 
