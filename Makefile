@@ -13,7 +13,7 @@ include checks/norm_equiv.mk
 include checks/measure.mk
 include checks/handoff.mk
 
-.PHONY: signoff-verdicts own-checks ci lint check-function check-function-slice check-function-top check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults signoff-slice signoff-top signoff
+.PHONY: signoff-verdicts own-checks ci lint check-function check-function-slice check-function-top check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults slice-build top-build signoff-slice signoff-top signoff
 
 # the checks that every landing passes
 ci: check-function check-flow check-early check-norm-equiv check-norm-equiv-fault
@@ -79,21 +79,33 @@ check-early-top: $(SLICE_GP_ODB)
 	$(MAKE) top-synth SLICE_VIEW_ODB=$(SLICE_GP_ODB)
 	$(SIGNOFF) run signoff/gse.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
-# The whole build, slice first: each level to GDS, the command at both levels,
-# the hand-off views with the command's parasitics and the project's own
-# scripts. It takes hours, so it runs outside CI. The command's verdict does
-# not stop the hand-off or the own scripts.
-signoff-slice:
+# The whole build: each level to GDS, the command at both levels, the
+# hand-off views with the command's parasitics and the project's own scripts.
+# The top is built on the slice's views while the slice is signed off, and
+# the top's sign-off waits for the slice's verdict, which it reads. It takes
+# hours, so it runs outside CI. The command's verdict does not stop the
+# hand-off or the own scripts.
+slice-build:
 	$(call flow_run,gse_slice) finish
+
+signoff-slice: slice-build
 	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES) --record || true
 
-signoff-top: signoff-slice slice-views
+# The top's hold ECO (flow/top.mk, top-eco-hold) works from a timing-only
+# sign-off run of the routed top, whose verdict it does not need.
+top-build: slice-build
+	$(MAKE) slice-views
 	$(MAKE) top-finish
 	$(MAKE) top-sources
+	$(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco/gse || true
+	$(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco)
+
+signoff-top: signoff-slice top-build
 	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES) --record || true
 	$(MAKE) handoff
 
-signoff: signoff-slice signoff-top
+signoff:
+	$(MAKE) -j2 signoff-top
 	$(MAKE) -k own-checks signoff-verdicts
 
 # the project's own scripts on the final layouts and netlists

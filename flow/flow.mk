@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_CORES ?= 8
+FLOW_CORES ?= 10
 
 # The platform assigns DONT_USE_CELLS itself, so the list is given on the
 # command line. DFFHQx4 has no scan twin and would block the scan swap.

@@ -1,5 +1,5 @@
 TOP_WORK ?= $(FLOW_ROOT)/build/topflow
-TOP_CORES ?= 4
+TOP_CORES ?= 10
 SLICE_VIEW_DIR ?= $(FLOW_ROOT)/build/views/gse_slice
 
 top_run = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
@@ -121,3 +121,22 @@ top-sources:
 .PHONY: top-eco
 top-eco:
 	$(call eco_run,gse,$(TOP_RESULTS),top_run)
+
+# Hold ECO on the routed top from sign-off's own figures of the func mode
+# (flow/scripts/eco_hold.tcl): ECO_HOLD_SIGNOFF is a sign-off run of this
+# layout with parasitics and timing. The routed fill stage is kept as
+# 6_1_fill_route.odb, and the final report and GDS are written again.
+ECO_HOLD_SIGNOFF ?= $(ECO_SIGNOFF)/gse
+ECO_HOLD_INPUT ?= 6_1_fill_route.odb
+ECO_HOLD_DRY_RUN ?= 0
+# the slew limit of 320 ps with 20 ps in hand
+ECO_HOLD_MAX_SLEW ?= 300
+.PHONY: top-eco-hold
+top-eco-hold:
+	cp -n $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_route.odb
+	$(call top_run,gse) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
+	ECO_ODB=$(TOP_RESULTS)/$(ECO_HOLD_INPUT) ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
+	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing/func \
+	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=0.003 \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=3 ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN)
+	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { $(call top_run,gse) do-6_report do-gds; }

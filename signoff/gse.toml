@@ -2,10 +2,17 @@ include = ["signoff/gse.limits.toml", "signoff/gse.timing.toml", "signoff/gse.so
 design = "designs/gse.json"
 patience = 4
 
+# build folders of the top, the slice and the slice's views; another build
+# is judged with -D, e.g. -D top=build/topflow_eco
+[vars]
+top = "build/topflow"
+slice = "build/flow"
+views = "build/views/gse_slice"
+
 [files]
-synth = "build/topflow/results/asap7/gse/base/1_2_yosys.v"
-odb = "build/topflow/results/asap7/gse/base/6_final.odb"
-gds = "build/topflow/results/asap7/gse/base/6_final.gds"
+synth = "$top/results/asap7/gse/base/1_2_yosys.v"
+odb = "$top/results/asap7/gse/base/6_final.odb"
+gds = "$top/results/asap7/gse/base/6_final.gds"
 
 # the kit's models of these macros have other ports or OR the written data
 [[macro]]
@@ -23,9 +30,9 @@ model = ["model/gse_fault_pkg.sv", "model/macros/fakeregfile_32x46.sv"]
 # the hardened slice, read through its own hand-off views
 [[macro]]
 name = "gse_slice"
-lef = "build/views/gse_slice/gse_slice.lef"
-gds = "build/flow/results/asap7/gse_slice/base/6_final.gds"
-lib = { slow = "build/views/gse_slice/gse_slice_slow.lib", typical = "build/views/gse_slice/gse_slice_typical.lib", fast = "build/views/gse_slice/gse_slice_fast.lib" }
+lef = "$views/gse_slice.lef"
+gds = "$slice/results/asap7/gse_slice/base/6_final.gds"
+lib = { slow = "$views/gse_slice_slow.lib", typical = "$views/gse_slice_typical.lib", fast = "$views/gse_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

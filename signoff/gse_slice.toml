@@ -1,10 +1,14 @@
 include = ["signoff/gse_slice.limits.toml", "signoff/gse_slice.timing.toml"]
 design = "designs/gse_slice.json"
 
+# the slice's build folder; another build is judged with -D slice=...
+[vars]
+slice = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/gse_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gse_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/gse_slice/base/6_final.gds"
+synth = "$slice/results/asap7/gse_slice/base/1_2_yosys.v"
+odb = "$slice/results/asap7/gse_slice/base/6_final.odb"
+gds = "$slice/results/asap7/gse_slice/base/6_final.gds"
 
 # the kit's models of these macros have other ports or OR the written data
 [[macro]]

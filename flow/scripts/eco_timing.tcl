@@ -5,7 +5,8 @@
 # legalised and the whole design is routed again on the incremental global
 # route: on the slice of 082a479 a detailed route of the touched nets alone
 # stopped on a pin without access point (DRT-1231) on a net it had not
-# touched. The result replaces the fill stage's database, from which the
+# touched. ECO_ROUTE=2 routes again only the nets of added, resized or moved
+# cells. The result replaces the fill stage's database, from which the
 # flow's final report and GDS steps run as before.
 # Environment: ECO_ODB, ECO_SPEF_DIR (sign-off's SS.spef and FF.spef),
 # ECO_SDC, ECO_OUT, ECO_ROUTE, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns),
@@ -113,13 +114,32 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-utl::info FLW 995 "timing ECO: $added cells added, every signal net routed again"
 
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+# nets routed again: every signal net, or with ECO_ROUTE=2 only the nets of
+# added, resized or moved cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  if { $::env(ECO_ROUTE) == 1 || [dict exists $touched [$net getName]] } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 995 "timing ECO: $added cells added, [dict size $touched] nets touched, $rerouted signal nets routed again"
 global_route -end_incremental
 source [file dirname [info script]]/drt_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
