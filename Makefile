@@ -85,20 +85,29 @@ check-early-top: $(SLICE_GP_ODB)
 # the top's sign-off waits for the slice's verdict, which it reads. It takes
 # hours, so it runs outside CI. The command's verdict does not stop the
 # hand-off or the own scripts.
+# Each level's last violations are repaired on its routed database from a
+# timing-only sign-off run: the slice by swaps within the cells' footprints
+# (make slice-eco, ECO_ROUTE=0), the top by the hold and slew ECO. An ECO
+# that fails leaves the routed database as it was: the level is signed off
+# without it, and signoff-verdicts fails the run.
 slice-build:
 	$(call flow_run,gse_slice) finish
+	$(SIGNOFF) run signoff/gse_slice.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco/gse_slice || true
+	rm -f $(BUILD)/eco_failed_gse_slice
+	$(MAKE) slice-eco ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco) ECO_ROUTE=0 || \
+	  { echo "slice ECO failed: the slice is signed off without it"; touch $(BUILD)/eco_failed_gse_slice; }
 
 signoff-slice: slice-build
 	$(SIGNOFF) run signoff/gse_slice.toml -j $(SIGNOFF_CORES) --record || true
 
-# The top's hold ECO (flow/top.mk, top-eco-hold) works from a timing-only
-# sign-off run of the routed top, whose verdict it does not need.
 top-build: slice-build
 	$(MAKE) slice-views
 	$(MAKE) top-finish
 	$(MAKE) top-sources
 	$(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco/gse || true
-	$(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco)
+	rm -f $(BUILD)/eco_failed_gse
+	$(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco) || \
+	  { echo "top hold ECO failed: the top is signed off without it"; touch $(BUILD)/eco_failed_gse; }
 
 signoff-top: signoff-slice top-build
 	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES) --record || true
@@ -111,8 +120,10 @@ signoff:
 # the project's own scripts on the final layouts and netlists
 own-checks: check-sims check-measure check-handoff
 
-# each level's verdict, read from its report
+# each level's verdict, read from its report; an ECO stage that failed fails
+# the run even where the level passes without it
 signoff-verdicts:
 	for level in gse_slice gse; do \
+	  [ ! -e $(BUILD)/eco_failed_$$level ] || { echo "$$level: its ECO stage failed"; failed=1; }; \
 	  grep -q '"verdict": *"PASS"' $(BUILD)/signoff/$$level/report.json || { echo "$$level is not signed off"; failed=1; }; \
 	done; exit $${failed:-0}
