@@ -290,6 +290,102 @@ clock-to-pin path takes 220.6 ps. Twelve delay buffers (about 290 ps at SS)
 ahead of the register tree's root hold the top's registers against the
 slices' insertion delay; they are most of that latency.
 
+Reference register of the input budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own and counts the port
+budgets from the port register whose clock arrival lies nearest the mean
+(at_mean_arrival). In ``topflow_v6`` at FF that is
+``u_egress...pixels[49]`` (mean 417.3 ps, early arrival 391.0 ps). An own
+OpenROAD session at FF alone picks ``quotient_s6[6]`` for the same mean,
+whose early arrival is 370.6 ps. On one layout the worst ``s_axis`` hold
+therefore reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst hold
+   * - sign-off, FF
+     - -5.1 ps
+   * - own session, FF alone
+     - -25.6 ps
+   * - own session, SS and FF
+     - -16.9 ps
+
+The flow's hold repair works from its own two-corner session and stalled
+at -12.58 ps of its own figure. Every one of the 174 endpoints that fail in
+sign-off has SS setup slack of at least 5.38 times its FF hold deficit
+(deficit 0 to 5.1 ps, setup 18.7 to 27.5 ps), and the same endpoints fail in
+func, shift and mbist. The cells that the repair adds decide whether the
+deficit fits. Delays at 1.5 fF and 8 ps of input slew, read from the
+libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - SS, max (ps)
+     - FF (ps)
+     - Ratio
+   * - BUFx2_ASAP7_75t_L
+     - 22.07
+     - 12.19
+     - 1.81
+   * - BUFx2_ASAP7_75t_R
+     - 28.87
+     - 14.47
+     - 2.00
+   * - BUFx2_ASAP7_75t_SL
+     - 18.17
+     - 10.77
+     - 1.69
+   * - HB1xp67_ASAP7_75t_R
+     - 36.1
+     - 17.7
+     - 2.03
+
+The HB delay cells have ratios of 1.75 to 2.21. An SLVT buffer costs the
+least setup for each picosecond of hold, and swapping an RVT buffer of the
+path to SLVT takes more delay away at SS than at FF.
+
+Hold and slew ECO
+~~~~~~~~~~~~~~~~~
+
+``make top-eco-hold`` (flow/scripts/eco_hold.tcl) works on the routed top
+from a timing-only sign-off run of the same layout. It reads sign-off's
+hold slack at FF and setup slack at SS for each endpoint of the func mode,
+and takes every figure as sign-off's slack plus the change that its own
+session measures at that endpoint, so that the choice of reference register
+drops out. For each endpoint below the hold margin (2 ps) it swaps the
+path's single-load buffers to SLVT and adds up to three BUFx2 SLVT in front
+of the endpoint while the setup margin (3 ps) holds. Drivers of pins over
+300 ps of slew at SS are swapped to SLVT first. Only the touched nets are
+routed again. A pin that loses its access point (DRT-1231) on an untouched
+net has that net's wire removed, and the route starts again, at most three
+times.
+
+A first test on a copy of ``topflow_v6`` (``topflow_v6hold``, 5 threads)
+chose 856 swaps to SLVT and 459 added SLVT buffers for 227 endpoints, with
+no endpoint estimated outside the margins. Its detailed route stopped after
+27 minutes, at 70% of iteration 0, with DRT-1231 on
+``u_egress...pixels[61]/D``, a net that the ECO had not touched. The retry
+above was added for it. The second test was cut off with the machine, and
+the first complete run of the ECO is the release run's.
+
+Clock pins far from their leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clock pins at 173 ps of slew in ``topflow_v6`` belonged to
+registers that the tree builder had hung on leaf buffers far away:
+``u_ingress.stage_data[0][692]`` at 135 um from its leaf and
+``u_ingress.back[0][45]`` at 145 um. After the tree, flow/scripts/cts_far_sinks.tcl
+moves every register clock pin that stands more than 60 um
+(``CTS_FAR_SINK_UM``) from its leaf buffer to the nearest leaf of the same
+tree, before legalisation. On ``topflow_v6``'s tree database it moved those
+two pins, to leaves 5.7 and 12 um away. The result in a routed top is the
+release run's.
+
 Remaining misses
 ~~~~~~~~~~~~~~~~
 
