@@ -10,13 +10,14 @@ include flow/flow.mk
 include flow/top.mk
 include checks/sims.mk
 include checks/norm_equiv.mk
+include checks/rtl_rules.mk
 include checks/measure.mk
 include checks/handoff.mk
 
 .PHONY: signoff-verdicts own-checks ci lint check-function check-function-slice check-function-top check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults slice-build top-build signoff-slice signoff-top signoff
 
 # the checks that every landing passes
-ci: check-function check-flow check-early check-norm-equiv check-norm-equiv-fault
+ci: check-function check-flow check-early check-norm-equiv check-norm-equiv-fault check-rtl-rules check-rtl-rules-fault
 
 lint:
 	verilator --lint-only -Wall --top-module gse $(RTL_FILES) $(SIM_MODELS)

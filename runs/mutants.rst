@@ -69,13 +69,27 @@ check gives the same 23 of 30 over all modules:
      - lock, design, bench and coverage pass
      - 23 of 30
      - 18 of 20
+   * - abac8d2, ``--only bench,mutants`` (``build/mut_top_base``, 3
+       threads, 904 s)
+     - unchanged
+     - 23 of 30 (76.7%)
+     - 18 of 20
+   * - abac8d2 with ``make check-rtl-rules`` beside the bench,
+       ``--only lock,design,bench,coverage,mutants`` (``build/fn_top``, 3
+       threads, 929 s for the mutants)
+     - unchanged; lock, design, bench and coverage pass
+     - 23 of 30 (76.7%)
+     - 18 of 20
 
 In the last run the survivors over all modules are 4, 7, 10, 13, 23, 24 and
 25, and in control logic 96 (``sb_enable`` of slice 4 stuck on) and 104
 (reset of one lane's ``write_valid`` in slice 1). Mutant 106
 (``start_tile`` inverted in the reset of ``read_groups`` of slice 5), a
-survivor of the runs before, is now caught by ``malformed``. The bar over
-all modules (26 of 30) is still missed and stays in signoff/pending.
+survivor of the runs before, is now caught by ``malformed``. The rule checks
+below run apart from the sign-off bench, which is unchanged. Its check took
+140 s and 120 s in the last two runs, of which 8.1 s and 6.0 s were
+simulation. The bar over all modules (26 of 30) is still missed and stays
+in signoff/pending.
 
 Seeds and scratch copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,52 +260,116 @@ starts (48 runs, no assertion failed). The assertions start once each
 module has seen its reset, as sign-off's gate-level runs judge nothing
 before it.
 
+Two of the four breach a design rule without changing a port, and two are
+equivalent at the ports and keep every rule that the design must keep:
+
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no port shows it
-     - Assertion in the scratch copy
+     - What it changes
+     - Check that sees it
    * - 10, clock of ``u_egress`` stream 0 entry 3 quarter 1 gate inverted
-     - The quarter then captures on the falling edge, half a cycle before the
-       unchanged design, with the same data and enable. A valid beat leaves
-       an entry only through a pop, and the space of an entry returns on its
-       pop, so a quarter is never written in the cycle in which its entry is
-       popped. Only ``m_axis_tdata`` while
+     - The gate's latch then opens while ``clk`` is high and its output
+       rises at the falling edge, so the quarter captures half a cycle
+       before the unchanged design, with the same data and enable. A
+       quarter is never written in the cycle in which its entry is popped
+       (scratch assertion: no entry is written in the cycle in which it is
+       popped, both streams), so only ``m_axis_tdata`` while
        ``m_axis_tvalid`` is low can differ, and the interface leaves it free
-     - no entry is written in the cycle in which it is popped (both streams)
+     - The clock-gate rule: the gated clock is high while ``clk`` is low.
+       ``make check-rtl-rules`` reports it, not the sign-off bench (below)
    * - 23, ``!ack`` stuck at 1 in the strobe of ``u_config_receive``
-     - The extra strobes fall while the request is still seen high, and the
-       ring node changes ``cfg_data`` only at a launch, after the
-       acknowledge has fallen or after a ring reset, which first drops
-       ``fresh``. Every extra strobe loads the value already held
-     - the sender's data equals the held data in every extra strobe cycle
-       (15,818 such cycles)
+     - The extra strobes fall while the request is still seen high. The
+       ring node's sender holds ``cfg_data`` from raising the request until
+       it sees the acknowledge, and a ring reset first drops ``fresh``, so
+       every extra strobe loads the value already held (scratch assertion:
+       15,818 such cycles)
+     - None can. The sender's side of the rule is checked by
+       ``make check-rtl-rules`` and holds, and with it the mutant is equivalent
+       at the ports
    * - 24, ``accumulate_rst_n`` of slice 1 stuck at 1
      - The lane pipeline is four registers deep behind inputs that are
        reset with it, and ``clear_active`` holds the bank ports from the
        second reset cycle until 64 cycles after release, so the pipeline
-       empties into ports that the clear overwrites. The minimum reset is 16
-       cycles
-     - in every slice and every reset, the clear is active from the second
-       reset cycle, no tap enters after the first, and no reset is shorter
-       than 6 cycles (1,224 resets)
+       empties into ports that the clear overwrites (scratch assertion over
+       1,224 resets). The lanes' valid registers are 0 from the fifth reset
+       cycle on, so the reset rule (every register that reset clears holds
+       its reset value once reset has lasted its minimum of 16 cycles) holds
+       in the mutant too
+     - None can. Only the lanes' own registers differ, in the first four
+       cycles of a reset, and no port, memory pin or rule sees them
    * - 25, ``!req`` stuck at 1 in the launch of ``u_status_send``
-     - The status register reloads while the request is high, so the ring
-       copy is up to the handshake's length fresher. The interface bounds
-       the status only as a few ring cycles behind the core, which both
-       designs meet, so no test under the specification can tell them
-       apart
-     - none; a counter saw 513,524 extra launch cycles, 9,342 of them with
-       changed status
+     - The status register reloads while the request is high (a counter saw
+       513,524 extra launch cycles, 9,342 of them with changed status), so
+       the ring copy is up to the handshake's length fresher. The interface
+       bounds the status only as a few ring cycles behind the core, which
+       both designs meet
+     - The bundled-data rule: the data changes while the request waits for
+       its acknowledge, and in silicon the ring node can capture it torn.
+       ``make check-rtl-rules`` reports it, not the sign-off bench (below)
+
+Rule checks inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-rtl-rules`` builds the bench with two checkers bound into the RTL
+(tb/rules) and runs its 12 runs:
+
+* Every clock gate cell (ICGx1, in each Vt that the hold ECO may swap in):
+  the gated clock rises only while ``clk`` is high and falls only while it
+  is low. Every gate of the design is on ``clk``.
+* Both four-phase senders (``gse_handshake_send``): the data does not change
+  from the rise of the request until the sender sees the acknowledge.
+
+A run passes when the bench passes, no rule is breached, and the checkers
+have counted their gates and both handshakes at work, so that a bind that
+matches nothing fails. On the work tree (``build/rtl_rules``, 3 threads) every
+run passes, with 72 gates and 2 handshakes in each, 33,602 to 1,192,015
+gated edges and 57 to 2,096 transfers a run and no breach. The C++ is built
+at -O0, which took 52 s against about five minutes at -O1, and the runs
+took 49 s (102 s for the target).
+
+``make check-rtl-rules-fault`` applies ``tests/cases/rules_gate_clock.patch``
+(mutant 10's inversion at that one gate) and
+``rules_status_launch.patch`` (mutant 25's launch without the request term,
+in the module that both senders share) to a copy of the RTL and runs
+``malformed`` (62 s). Both breaches are reported, while the bench itself
+passes::
+
+  BENCH FAIL 0.889 ns gse_tb.dut.u_egress.g_stream[0].g_entry[3].g_quarter[1].u_gate.u_icg.u_clock_gate_check: gated clock rose while clk was low
+  BENCH FAIL 157.780 ns gse_tb.dut.u_status_send.u_bundled_data_check: data changed while the request waited for its acknowledge
+  BENCH PASS
+  RULES breaches 2731
+
+The checks stay out of the sign-off bench for two reasons. First, that
+bench may not reach inside the design, and sign-off's design check fails on
+a bind. With the checkers added to the bench in designs/gse.json
+(``build/chk_bench``, then removed)::
+
+  FAIL  design       13 of 14 items passed, 7 s
+          fail bench/inside: 4 places where the bench reaches inside the design: tb/gse_clock_gate_check.sv:29 bind ICGx1_ASAP7_75t_R, [...] tb/gse_bundled_data_check.sv:36 bind gse_handshake_send
+
+Second, the mutant runs simulate another netlist. Sign-off reads the RTL with
+Yosys without its assertions, flattens it and writes one module ``gse`` in
+which only the clock gate cells and the memories keep their instances, and
+most internal nets, every net of both handshakes among them, are renamed
+(``build/mut_top_base/mutants/mutated.v``).
+A scratch build of that mutant bench with the checkers added
+(``build/scratch/tool_m10``, ``frame_select``) shows both sides. The gate
+check fails the tool's own mutant 10 at 0.444 ns and finds no breach with
+no mutant on, but no handshake is left to bind to (``RULES handshakes 0``).
+So a check in the sign-off bench could count 10 only by binding into a cell,
+which the design check forbids, and 25 not at all. Assertions written into
+the RTL would be dropped from the mutant netlist in the same way.
 
 Open
 ~~~~
 
-* No survivor of the top's draw can be caught by a test under the
-  specification. Mutants 4, 7 and 13 are proved equivalent by the check
-  above, and 10, 23, 24 and 25 change no port that the interface
-  specifies. The tool replaces a mutant only on its own proof, which does
-  not finish on the full top, so the draw stays at 23 of 30 and cannot
-  reach the bar of 26.
+* The top's draw stays at 23 of 30. Mutants 4, 7 and 13 are proved
+  equivalent by the normalizer check, and 23 and 24 are equivalent at the
+  ports and keep every rule checked here. Mutants 10 and 25 breach the
+  clock-gate and bundled-data rules, which ``make check-rtl-rules`` reports on
+  the RTL, but the sign-off bench sees only the ports, where neither shows.
+  The tool replaces a mutant only on its own proof, which does not finish
+  on the full top, so no test can bring the draw to the bar of 26.
 * Control survivors 96 and 104 were not studied here.
