@@ -5,7 +5,8 @@
 # A session (FLAT_MODE set) writes its result to FLAT_ROWS and its reports to
 # FLAT_REPORT_DIR. Environment: FLAT_MODE, FLAT_CORNER, FLAT_LIBS,
 # FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_SPEF,
-# FLAT_SDC and FLAT_CLOCKS (propagated or ideal).
+# FLAT_SDC, FLAT_CLOCKS (propagated or ideal) and FLAT_TOP_EFFECTIVE_SDC, the
+# constraints as the top's sign-off run read them in the same mode and corner.
 #
 # The table (FLAT_MODE unset) reads the result of each of FLAT_MODES and
 # FLAT_CORNERS from FLAT_DIR, and each level's report.json (FLAT_TOP_JSON,
@@ -39,13 +40,13 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
 
   # inputs
   foreach name {FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF
-                FLAT_SLICE_SPEF FLAT_SDC FLAT_CLOCKS FLAT_REPORT_DIR FLAT_ROWS} {
+                FLAT_SLICE_SPEF FLAT_SDC FLAT_CLOCKS FLAT_TOP_EFFECTIVE_SDC FLAT_REPORT_DIR FLAT_ROWS} {
     if { ![info exists ::env($name)] || [string trim $::env($name)] == "" } {
       stop "$name is not set"
     }
   }
   foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) \
-                  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC)] {
+                  $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) $::env(FLAT_TOP_EFFECTIVE_SDC)] {
     if { ![file readable $path] || [file size $path] == 0 } {
       stop "missing or empty input $path"
     }
@@ -108,6 +109,26 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
     }
     read_parasitics $slices
 
+    # budget reference of the top's own run
+    # Sign-off counts the port budgets from the top's register nearest the
+    # mean arrival of the top's registers. Here the slices' registers would
+    # join the mean, so the top's choice is read from its constraints as read.
+    set ::budget_reference [dict create]
+    foreach line [split [read_text $::env(FLAT_TOP_EFFECTIVE_SDC)] \n] {
+      if { [regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
+              $line -> - clock pin] } {
+        if { [dict exists $::budget_reference $clock] && [dict get $::budget_reference $clock] != $pin } {
+          stop "two reference pins of $clock in $::env(FLAT_TOP_EFFECTIVE_SDC)"
+        }
+        dict set ::budget_reference $clock $pin
+      }
+    }
+    foreach clock {clk ring_clk} {
+      if { ![dict exists $::budget_reference $clock] } {
+        stop "no reference pin of $clock in $::env(FLAT_TOP_EFFECTIVE_SDC)"
+      }
+    }
+
     # constraints as sign-off reads them
     set ::clock_tree_built 1
     set ::SIGNOFF_CORNER $corner
@@ -165,8 +186,8 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
     puts "flat $session: scan flops with SE at 0 [llength $shift_off] (SI unchecked),\
           at 1 [llength $capture_off] (D unchecked), free $scan_free"
 
-    # budget reference, for comparison with the top's own run
-    lappend rows [list reference [ns [expr { [mean_clock_arrival clk] * 1e-12 }]]]
+    # the flat mean, for comparison with the top's own run
+    lappend rows [list reference [ns [expr { [mean_clock_arrival clk] * 1e-12 }]] [dict get $::budget_reference clk]]
 
     # annotation
     # A clock tree's dummy loads drive no net and need no parasitics. Every
@@ -289,6 +310,7 @@ foreach mode $::env(FLAT_MODES) {
     set count(hold) -
     set loaded -
     set reference -
+    set reference_pin -
     set ended 0
     if { ![file readable $path] } {
       lappend reasons "no result, see ${mode}_$corner.log"
@@ -297,7 +319,7 @@ foreach mode $::env(FLAT_MODES) {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
           scan {}
-          reference { set reference [lindex $fields 1] }
+          reference { lassign $fields - reference reference_pin }
           annotation {
             lassign $fields - loaded partial unconnected slices
             if { $loaded != 0 || $partial != 0 } {
@@ -343,7 +365,7 @@ foreach mode $::env(FLAT_MODES) {
     }
     puts [format "%-6s %-6s %9s %6s %9s %9s %9s %6s %9s %9s %7s" $mode $corner {*}$cells $loaded]
     if { $reference != "-" } {
-      puts "  budget reference: mean clk arrival $reference ns flat,\
+      puts "  budgets from $reference_pin, as in the top's run; mean clk arrival $reference ns flat,\
             [level_figure $::env(FLAT_TOP_JSON) clock_arrival_clk_${mode}_${corner}_ns] ns in the top's run"
     }
     if { [llength $reasons] } {

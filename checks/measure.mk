@@ -73,6 +73,7 @@ FLAT_TOP_NETLIST ?= $(MEASURE_TOP_SIGNOFF)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(MEASURE_SLICE_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF_DIR ?= $(MEASURE_TOP_SIGNOFF)/parasitics
 FLAT_SLICE_SPEF_DIR ?= $(MEASURE_SLICE_SIGNOFF)/parasitics
+FLAT_TOP_TIMING_DIR ?= $(MEASURE_TOP_SIGNOFF)/timing
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
 
 # the flow's own Liberty lists, slice macros included, from ORFS itself
@@ -94,6 +95,7 @@ $(FLAT_DIR)/%.tsv:
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(call flat_corner,$*).spef \
 	FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_DIR)/$(call flat_corner,$*).spef \
 	FLAT_SDC=constraints/gse/$(call flat_mode,$*).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_TOP_EFFECTIVE_SDC=$(FLAT_TOP_TIMING_DIR)/$(call flat_mode,$*)/$(call flat_corner,$*)/effective.sdc \
 	FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_ROWS=$@ sta -no_splash -threads 1 -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { tail -3 $(FLAT_DIR)/$*.log; rm -f $@; exit 1; }
 
@@ -133,10 +135,10 @@ check-measure-faults:
 	@echo "own measurements fail on bad inputs as they should"
 
 # Flat timing on a slice SPEF with every capacitance a hundred times its size,
-# on one cut short after half its nets (it still reads without an error), and
-# without a slice SPEF.
+# on one cut short after half its nets (it still reads without an error),
+# without a slice SPEF, and without the top's constraints as read.
 flat_fault = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing \
-	FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(FAULT_DIR)/flat_$(1) FLAT_SLICE_SPEF_DIR=$(FAULT_DIR)/$(1) \
+	FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(FAULT_DIR)/flat_$(1) $(or $(2),FLAT_SLICE_SPEF_DIR=$(FAULT_DIR)/$(1)) \
 	> $(FAULT_DIR)/flat_$(1).log 2>&1
 
 check-flat-faults:
@@ -150,4 +152,7 @@ check-flat-faults:
 	grep -q "FLAT FAIL func SS: [1-9][0-9]* drivers without parasitics" $(FAULT_DIR)/flat_truncated.log
 	if $(call flat_fault,missing); then echo "flat timing passed without a slice SPEF"; exit 1; fi
 	grep -q "FLAT FAIL func SS: missing or empty input" $(FAULT_DIR)/flat_missing.log
+	if $(call flat_fault,reference,FLAT_TOP_TIMING_DIR=$(FAULT_DIR)/reference); then \
+	  echo "flat timing passed without the top's budget reference"; exit 1; fi
+	grep -q "FLAT FAIL func SS: missing or empty input .*effective.sdc" $(FAULT_DIR)/flat_reference.log
 	@echo "flat timing fails on bad inputs as it should"

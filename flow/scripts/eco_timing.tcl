@@ -72,20 +72,45 @@ if { !$::env(ECO_ROUTE) } {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
-  set changed 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { ![dict exists $before $name] || [lrange [dict get $before $name] 1 end] != [$inst getLocation] } {
       utl::error FLW 996 "timing ECO without routing moved or added $name"
     }
     if { [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
-      incr changed
+      lappend swaps [list $name [[$inst getMaster] getName]]
     }
   }
-  utl::info FLW 995 "timing ECO: $changed cells swapped within their footprint, no wire changed"
   report_worst_slack -max
   report_worst_slack -min
-  write_db $::env(ECO_OUT)
+
+  # The incremental global router drops the wires of every net on a swapped
+  # cell (14 nets open on the slice of abac8d2). The swaps are therefore
+  # made again on a second copy of the routed database, which no tool
+  # watches, and that copy is written.
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(ECO_ODB)
+  set routed_block [[$routed getChip] getBlock]
+  foreach swap $swaps {
+    lassign $swap name master_name
+    set inst [$routed_block findInst $name]
+    set master [$routed findMaster $master_name]
+    if { $inst == "NULL" || $master == "NULL" || ![$inst swapMaster $master] } {
+      utl::error FLW 994 "timing ECO: $name cannot take $master_name in the routed copy"
+    }
+  }
+  set unrouted {}
+  foreach net [$routed_block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] > 0 } {
+    utl::error FLW 993 "timing ECO: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+  }
+  utl::info FLW 995 "timing ECO: [llength $swaps] cells swapped within their footprint, every net keeps its wires"
+  odb::write_db $routed $::env(ECO_OUT)
   exit
 }
 
