@@ -163,3 +163,99 @@ pending row had nothing under it; the row was removed and the run repeated.
 
 This layout is the slice of record (runs/gse_slice_final.png), and the top
 is rebuilt on its views.
+
+Frozen outline
+--------------
+
+The slice's config names the frozen die (176.219 x 118.977 um) and core
+from 1df71c3 on. Its first build on that outline, with the far clock-pin
+fix of 4d0512b, ended the flow at -15.79 ps of setup (``flow_v7`` of the
+last cache, and again in the build of abac8d2 below, to the same figure).
+A timing-only sign-off run gave the same miss on 7 endpoints:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.015785 ns (at least 0), u_input.cons_phase[0]$_SDFFE_PP0P_/QN to u_sb3.u_macro/wd_in[7]; 7 of 15607 endpoints miss, by 0.06887 ns in all
+
+The path leaves ``u_input.cons_phase[0]`` through an AND2x6 with 47 loads
+and a BUFx10 with 74, then an AO21 chain with six hold buffers (BUFx2 RVT)
+for the macro's hold time, into the write data of ``u_sb3``. ``make
+slice-eco ECO_ROUTE=0`` swaps cells within their footprint from sign-off's
+parasitics. It swapped four cells to SLVT (the register among them) and
+read +2.93 ps.
+
+Open nets after the swap ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the build of abac8d2 (``make signoff`` in a clean clone, 10 threads) the
+slice's full sign-off after that ECO failed:
+
+.. code-block:: text
+
+   fail opens: 14 of 56277 signal nets open: _01012_ (place6604/A on M1 at 89.721 32.265 um does not reach _44311_/A), net6844 (...) and 9 more
+   SIGNOFF FAIL gse_slice (not signed off): 24 passed; failed: routing, lvs, parasitics
+
+The 14 nets were exactly the nets of the four swapped cells, and each had
+lost its whole wire. The ECO swaps with the incremental global router
+started, since the router's callbacks otherwise crash on a swap, and those
+callbacks drop the wires of every net on a changed cell. The ECO's log
+claimed that no wire changed because it compared only cells and places.
+The timing-only run before the ECO had 0 nets without parasitics.
+
+The ECO now makes its swaps again on a second copy of the routed database,
+read with ``odb::read_db`` and watched by no tool, and writes that copy. It
+stops with FLW-0993 when any net of two pins or more has no wire. On the
+database of the broken run it stopped as it should:
+
+.. code-block:: text
+
+   [ERROR FLW-0993] timing ECO: 14 nets without wires: _00119_ _01012_ _06924_ _08249_ net5674 net5133 net6633 clknet_leaf_164_clk_regs _24487_ _24488_
+
+Run on the routed database again (52e3b38, 4 threads, 4.9 minutes with the
+final report and GDS), it made the same four swaps and every net kept its
+wires. The slice's views were written again from it; the LEF was unchanged
+and the Liberty arcs moved by about 0.01 ps. The full sign-off run with
+``--record`` (5 threads, 26 minutes) then passed:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS gse_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable there because the clone has no locked
+limits beside it; ``signoff lock`` in the project's own tree passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - be947bf (``flow_v6``)
+     - abac8d2 build, ECO of 52e3b38
+   * - Die
+     - 175.949 x 118.797 um
+     - 176.219 x 118.977 um (20,966 um2)
+   * - Setup, worst (SS)
+     - +12.8 ps
+     - +2.9 ps
+   * - Hold, worst (FF)
+     - +9.5 ps
+     - +8.8 ps
+   * - Slew, worst (SS)
+     - 0.281 ns
+     - 0.256 ns
+   * - Port skew (SS)
+     - 18.6 ps
+     - 19.8 ps
+   * - IR drop, VDD / VSS
+     - 0.511%
+     - 0.511% / 0.445%
+   * - Cell area
+     - 7,542 um2
+     - 7,625 um2
+   * - Power (TT, workload)
+     - 100.3 mW
+     - 100.4 mW
+
+This layout is the slice of record (runs/gse_slice_final.png).
