@@ -272,3 +272,25 @@ figure the run did not produce.
      - 61,885
      - 8,800 (cells)
      - closure-top.rst
+   * - slice on the frozen outline, swap ECO dropped 14 wires (abac8d2 build)
+     - abac8d2
+     - sign-off (full)
+     - +2.9 (SS, propagated)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (14 nets open)
+     - 55,556 placed
+     - 7,625 (cells), 4,154 (macros)
+     - closure-slice.rst
+   * - the same slice, swap ECO on an unwatched copy
+     - 52e3b38 (ECO), abac8d2 (build)
+     - sign-off (full, SIGNOFF PASS, recorded)
+     - +2.9 (SS, propagated)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 55,556 placed
+     - 7,625 (cells), 4,154 (macros)
+     - closure-slice.rst
