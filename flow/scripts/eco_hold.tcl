@@ -18,7 +18,8 @@
 # session measures, endpoint by endpoint.
 #
 # Before that, drivers of pins over the slew limit at the slow corner are
-# swapped to SLVT as well.
+# swapped to SLVT as well, and after it the cells of each path that misses
+# setup at the slow corner, while its hold holds.
 #
 # Environment: ECO_ODB, ECO_OUT, ECO_MAX_SLEW (the SDC's limit, in its unit), ECO_SPEF_DIR (sign-off's SS.spef and
 # FF.spef), ECO_TIMING_DIR (sign-off's timing folder of the mode, with
@@ -215,6 +216,51 @@ foreach entry $failing {
   incr index
 }
 utl::info FLW 985 "hold ECO: $swapped buffers swapped to SLVT, $added SLVT buffers added"
+
+# setup misses at the slow corner
+# Cells of the endpoint's worst path take their SLVT flavour, from the
+# endpoint back, until it meets the setup margin. A swap that would take the
+# endpoint's hold under its margin is undone.
+set setup_swapped 0
+dict for {name slack} $setup_signoff {
+  if { $slack >= $setup_margin || [string first / $name] < 0 } {
+    continue
+  }
+  set pin [eco_pin $name]
+  if { ![dict exists $start $name] } {
+    dict set start $name [list [eco_slack $pin min fast] [eco_slack $pin max slow]]
+  }
+  set path [find_timing_paths -to $pin -path_delay max -corner slow]
+  set cells {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if { [get_property $point_pin direction] == "output" } {
+      set cells [linsert $cells 0 [get_cells -of_objects $point_pin]]
+    }
+  }
+  foreach inst $cells {
+    lassign [eco_estimate $name] hold setup
+    if { $setup >= $setup_margin } {
+      break
+    }
+    set master [get_property $inst ref_name]
+    if { ![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster] || [get_lib_cells -quiet */$faster] == "" } {
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    lassign [eco_estimate $name] hold setup
+    if { $hold < $hold_margin } {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr setup_swapped
+  }
+  lassign [eco_estimate $name] hold setup
+  if { $hold < $hold_margin || $setup < $setup_margin } {
+    lappend left [format "%s hold %.4f setup %.4f" $name $hold $setup]
+  }
+}
+utl::info FLW 991 "setup ECO: $setup_swapped cells swapped to SLVT"
 utl::info FLW 986 "hold ECO: endpoints estimated outside the margins: [llength $left]"
 foreach line $left {
   utl::info FLW 986 "  $line"
