@@ -410,3 +410,115 @@ Not done in this run
 
 The DRC, LVS and function checks of ``topflow_v5`` were not run. The
 release run (``make signoff`` from a clean checkout) has not been made.
+
+Build of abac8d2 on the frozen outline
+--------------------------------------
+
+``make signoff`` was started in a clean clone of abac8d2 with an empty build
+folder (10 flow threads, 8 sign-off threads). It rebuilt the slice (65
+minutes to GDS), signed it off, and built the top on its views; the slice's
+swap ECO and its second sign-off are in runs/closure-slice.rst. The top's
+stages took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - 3.4 min
+   * - floorplan and grid
+     - 1.9 min
+   * - global placement, resizing, detailed placement
+     - 17.5 min
+   * - clock tree and repair
+     - 9.4 min
+   * - global route and repair
+     - 20.2 min
+   * - detailed route
+     - 115.7 min
+   * - fill, final report and GDS
+     - 12 min
+
+Detailed routing is most of the run: iteration 0 took 26 minutes and the
+first optimisation iteration 30, against 19,724 and 2,525 violations, and
+each later iteration about 5 minutes over the whole die for the last few
+violations. The run was stopped after the top's GDS, before its hold ECO,
+so that the routed top could be signed off in full while the ECO was tried
+on a copy (``topflow_eco``).
+
+The far clock-pin fix moved one register pin, ``u_ingress.stage_user[0][6]``,
+from a leaf 72.6 um away to one 6.4 um away. The port buffers on the kept
+pin nets are BUFx6f. The top's sign-off of this layout (``--record``, 8
+threads) read:
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/SS: 1 pins over; worst place14124/A 0.3929 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.001094 ns (at least 0), u_ingress.skid_valid$_SDFF_PN0_/QN to u_ingress.stage_data[0][434]$_DFF_P_/D; 2 of 22246 endpoints miss
+                      fail hold/func/FF: -0.002309 ns (at least 0), s_axis_tdata[461] to u_ingress.entry[461]$_DFF_P_/D; 15 of 22241 endpoints miss, by 0.01582 ns in all
+   FAIL  clocks       fail pending/*: nothing fails under the pending row gse:clocks: remove the row
+   PASS  ir, lvs, routing, parasitics, power, equiv, gatesim, bench, coverage, sdc, constrained, exceptions
+
+The clocks check failed only on its stale pending row, which was removed:
+no clock pin is over the slew limit now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - topflow_v6 (860aa62)
+     - abac8d2 build, before the ECO
+   * - Hold, worst (FF)
+     - -5.1 ps, 174 endpoints
+     - -2.3 ps, 15 endpoints, -15.8 ps in all
+   * - Setup, worst (SS)
+     - +0.2 ps
+     - -1.1 ps, 2 endpoints
+   * - Slew over 0.32 ns (SS)
+     - 35 pins, worst 0.380 ns
+     - 1 pin, 0.393 ns
+   * - Clock-pin slew (TT)
+     - 173 ps, 2 pins
+     - none over
+   * - SLVT share (``make check-slvt``)
+     - 9.5%
+     - 8.56%
+   * - Outline (``make check-outline``)
+     - fails
+     - passes at both levels
+
+A dry run of ``make top-eco-hold`` on this layout, from the sign-off run's
+own parasitics and slack (2 minutes, 6 threads), read 44 endpoints under
+the 2 ps hold margin and chose 3 slew swaps, 180 swaps of path buffers to
+SLVT and 88 added SLVT buffers, with no endpoint estimated outside the
+margins. It did not touch the two setup misses, so the ECO now also swaps
+the cells of each path that misses setup at SS to SLVT, from the endpoint
+back, undoing a swap that would take the endpoint's hold under its margin
+(dd7970e). The second dry run added 11 such swaps and still estimated every
+endpoint within its margins. The routed ECO was started on the copy with 6
+threads; it was cut off in its detailed route (iteration 0 at 40% after 13
+minutes), so its result is not known.
+
+Flat timing on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing`` (52e3b38) counts the port budgets from the
+register that the top's own run chose, read from its constraints as read,
+so that the slices' registers no longer move the reference. Run for func at
+SS and FF on the two sign-off runs above (``build/checks_try``, 2 threads):
+
+.. code-block:: text
+
+   func   SS       -0.2257   6741         -    0.0029    0.0228      0         -    0.0298       0
+   func   FF        0.0859      0         -    0.1632   -0.0038     18         -    0.0088       0
+
+The ``s_axis`` hold at SS now passes (+22.8 ps at ``entry[522]``), but the
+setup figure cannot be right. Its worst path, from ``u_sb2.u_macro`` to
+``u_bist.bist_fail[2]`` inside slice 0, shows about twice each slice net's
+capacitance (27.2 fF on the output of ``_82829_``, 13.8 fF in the slice's own
+run), so the slice's slews and delays are doubled. Separate sessions that
+repeat the script's reads (the top's SPEF, the slice's SPEF for each copy,
+the mode's constraints, and both SPEF reads again) read 13.8 fF on that net
+and +106.3 ps on that path. The cause in the script was not found, and the
+flat figures of this build are not taken as results.

@@ -294,3 +294,14 @@ figure the run did not produce.
      - 55,556 placed
      - 7,625 (cells), 4,154 (macros)
      - closure-slice.rst
+   * - top on the frozen outline, before its hold ECO (abac8d2 build)
+     - abac8d2
+     - sign-off (full, recorded)
+     - -1.1 (SS, propagated), 2 endpoints
+     - -1.6
+     - -2.3 (FF), 15 endpoints
+     - 0
+     - see closure-top.rst
+     - 67,996 placed
+     - see closure-top.rst
+     - closure-top.rst

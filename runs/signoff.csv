@@ -30,15 +30,15 @@ gse_slice,bench_splat_px_per_kcycle,1286
 gse_slice,bench_splat_six_px_per_kcycle,1286
 gse_slice,bench_steady_end_ns,5859
 gse_slice,bench_steady_start_ns,1615
-gse_slice,cell_area_um2,7541.87
-gse_slice,core_area_um2,19599.8
-gse_slice,die_area_um2,20902.2
+gse_slice,cell_area_um2,7625.15
+gse_slice,core_area_um2,19677.1
+gse_slice,die_area_um2,20966
 gse_slice,excepted_endpoints,0
 gse_slice,exceptions,9
-gse_slice,hold_slack_ns,0.009532
+gse_slice,hold_slack_ns,0.008765
 gse_slice,period_ns,0.8889
-gse_slice,power_mw,100.342
-gse_slice,setup_slack_ns,0.012752
+gse_slice,power_mw,100.366
+gse_slice,setup_slack_ns,0.002931
 gse_slice,synth_cells,48931
 gse_slice,timed_endpoints,47217
-gse_slice,wire_length_um,312340
+gse_slice,wire_length_um,308910
