@@ -497,8 +497,9 @@ the cells of each path that misses setup at SS to SLVT, from the endpoint
 back, undoing a swap that would take the endpoint's hold under its margin
 (dd7970e). The second dry run added 11 such swaps and still estimated every
 endpoint within its margins. The routed ECO was started on the copy with 6
-threads; it was cut off in its detailed route (iteration 0 at 40% after 13
-minutes), so its result is not known.
+threads. It routed 44 nets again after the new buffers, and was stopped in
+its detailed route (iteration 0 at 40%, 220 violations, after about 20
+minutes) to free the cores, so its result is not known.
 
 Flat timing on this build
 ~~~~~~~~~~~~~~~~~~~~~~~~~
