@@ -458,10 +458,14 @@ threads) read:
    OPEN  slack        fail setup/func/SS: -0.001094 ns (at least 0), u_ingress.skid_valid$_SDFF_PN0_/QN to u_ingress.stage_data[0][434]$_DFF_P_/D; 2 of 22246 endpoints miss
                       fail hold/func/FF: -0.002309 ns (at least 0), s_axis_tdata[461] to u_ingress.entry[461]$_DFF_P_/D; 15 of 22241 endpoints miss, by 0.01582 ns in all
    FAIL  clocks       fail pending/*: nothing fails under the pending row gse:clocks: remove the row
-   PASS  ir, lvs, routing, parasitics, power, equiv, gatesim, bench, coverage, sdc, constrained, exceptions
+   PASS  drc          3 of 3 items passed, 3780 s
+   PASS  ir           drop/VDD 1.5197 % (at most 1.8), 10.6 mV at g_slice[3].u_slice; drop/VSS 1.4454 %
+   SIGNOFF FAIL gse (not signed off): 24 passed; failed: clocks; open: mutants, slack, electrical
 
 The clocks check failed only on its stale pending row, which was removed:
-no clock pin is over the slew limit now.
+no clock pin is over the slew limit now, and port skew is 37.6 ps at SS.
+LVS, routing, DRC, levels and the goals passed; power at TT over the
+workload is 641.0 mW. The run took 71 minutes, 63 of them in DRC.
 
 .. list-table::
    :header-rows: 1

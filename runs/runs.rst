@@ -301,7 +301,7 @@ figure the run did not produce.
      - -1.6
      - -2.3 (FF), 15 endpoints
      - 0
-     - see closure-top.rst
+     - 0 (judged rules)
      - 67,996 placed
-     - see closure-top.rst
+     - 9,278 (cells)
      - closure-top.rst

@@ -25,7 +25,7 @@ hand-off or the own scripts; the release run has not been made.
 - The top, built on that slice's views, misses by little in its full
   sign-off run: hold -2.3 ps at FF on 15 `s_axis` inputs, setup -1.1 ps at
   SS on 2 endpoints and one pin at 0.393 ns of slew. Clock-pin slew, IR
-  drop, routing and LVS pass. The hold and setup ECO (`make top-eco-hold`)
+  drop (1.52%), routing, LVS and DRC pass. The hold and setup ECO (`make top-eco-hold`)
   estimates every endpoint within its margins; its routed result is not yet
   built.
 - Both outlines pass `make check-outline`.
@@ -44,7 +44,7 @@ hand-off or the own scripts; the release run has not been made.
 | Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off of the abac8d2 build |
 | Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,607 | runs/synthesis-first.rst, c4a08d3 |
 | Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off of the abac8d2 build, `make check-outline` |
-| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | outline frozen at c71e9fa |
+| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off of the abac8d2 build, `make check-outline` |
 | Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | runs/mutants.rst |
 | Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | runs/mutants.rst |
 | Slice setup, extracted, SS | >= 0 | +2.9 ps | runs/closure-slice.rst, slice sign-off of the abac8d2 build with the ECO of 52e3b38 |
@@ -60,8 +60,8 @@ hand-off or the own scripts; the release run has not been made.
 | Top signal slew | <= 320 ps | 393 ps, 1 pin at SS | same |
 | Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.52% VDD, 1.45% VSS | same |
 | Top routing | clean | clean | same |
-| Top DRC | clean | clean (judged rules) on 860aa62 (`topflow_v6`); not yet read for the abac8d2 build | runs/closure-top.rst |
-| Top power, sustained run, TT | none | 639.8 mW | sign-off of 860aa62 (`topflow_v6`) |
+| Top DRC | clean | clean (judged rules) | runs/closure-top.rst, top sign-off of the abac8d2 build |
+| Top power, sustained run, TT | none | 641.0 mW | same |
 | Top global-route overflow | 0 | 0 (16.45% used, M7 1.2%) | runs/closure-top.rst, the abac8d2 build |
 | IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.553% (VDD), 2.464% (VSS) | runs/ir-levels.rst, `make check-ir-levels` on both sign-off runs |
 | Flat timing, both levels | >= 0 | fails: func SS setup -225.7 ps and FF hold -3.8 ps inside the slices, figures not trusted (slice nets read with about twice their capacitance) | runs/closure-top.rst, the abac8d2 build, checks of 52e3b38 |
@@ -94,8 +94,8 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   database (`make slice-eco`, `make top-eco`).
 - The slice: SIGNOFF PASS on the frozen outline (the abac8d2 build, swap
   ECO of 52e3b38), and before that on be947bf (`flow_v6`).
-- The top's IR drop, routing, LVS, port skew and clock-pin slew at sign-off
-  (the abac8d2 build), and the IR sum across the levels (2.553%, the
+- The top's IR drop, routing, DRC, LVS, port skew and clock-pin slew at
+  sign-off (the abac8d2 build), and the IR sum across the levels (2.553%, the
   layouts of 860aa62 and be947bf).
 - The outline of both levels (`make check-outline`) and the SLVT share.
 - Scan shift, four-state reset and the memory test on the final netlists of
@@ -119,8 +119,8 @@ Each sign-off failure has a row in signoff/pending with its figure.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
-- The top's DRC, power and IR sum, the check-sims and hand-off runs, and
-  flat timing in every mode have not been run on the abac8d2 build.
+- The IR sum across the levels, the check-sims and hand-off runs, and flat
+  timing in every mode have not been run on the abac8d2 build.
 - The release run (`make signoff` from a clean checkout through the top's
   ECO, sign-off, hand-off and own scripts) has not been made. Its last try
   took about 65 minutes for the slice and 3 hours for the top's flow, two
