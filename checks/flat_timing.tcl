@@ -27,6 +27,39 @@ proc read_text { path } {
   return $text
 }
 
+# Up to count nets of a SPEF file, spread evenly over it, as a list of name
+# and total capacitance in farads. Only the netlist's numbered nets (_123_)
+# are taken, since those never reach a port and so lie wholly in one file.
+proc spef_samples { path count } {
+  set file [open $path]
+  set unit ""
+  set names [dict create]
+  set nets {}
+  while { [gets $file line] >= 0 } {
+    if { [string match {\*C_UNIT *} $line] } {
+      lassign $line - value scale
+      set unit [expr { $value * [dict get {PF 1e-12 FF 1e-15 NF 1e-9 UF 1e-6} [string toupper $scale]] }]
+    } elseif { [regexp {^\*(\d+) (_\d+_)$} $line -> index name] } {
+      dict set names $index $name
+    } elseif { [regexp {^\*D_NET \*(\d+) (\S+)} $line -> index total] && [dict exists $names $index] } {
+      lappend nets [dict get $names $index] $total
+    }
+  }
+  close $file
+  if { $unit == "" } {
+    error "no *C_UNIT in $path"
+  }
+  set step [expr { max(1, [llength $nets] / 2 / $count) }]
+  set found {}
+  for { set i 0 } { $i < [llength $nets] / 2 && [llength $found] < 2 * $count } { incr i $step } {
+    lappend found [lindex $nets [expr { 2 * $i }]] [expr { [lindex $nets [expr { 2 * $i + 1 }]] * $unit }]
+  }
+  if { [llength $found] == 0 } {
+    error "no numbered net in $path"
+  }
+  return $found
+}
+
 if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
   set mode $::env(FLAT_MODE)
   set corner [expr { [info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?" }]
@@ -51,6 +84,7 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
       stop "missing or empty input $path"
     }
   }
+  set rows {}
   set report_dir $::env(FLAT_REPORT_DIR)
   set prefix $report_dir/${mode}_$corner
   file mkdir $report_dir
@@ -98,17 +132,6 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
       stop "no gse_slice instance in $::env(FLAT_TOP_NETLIST)"
     }
 
-    # parasitics
-    # The slice's file names its nets from the slice's own top, so it is read
-    # once for every copy, below that copy's instance.
-    proc read_parasitics { slices } {
-      read_spef $::env(FLAT_TOP_SPEF)
-      foreach slice $slices {
-        read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
-      }
-    }
-    read_parasitics $slices
-
     # budget reference of the top's own run
     # Sign-off counts the port budgets from the top's register nearest the
     # mean arrival of the top's registers. Here the slices' registers would
@@ -155,11 +178,49 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
     set_timing_derate -cell_delay -early 0.90 $memory_macros
     set_timing_derate -cell_delay -late 1.10 $memory_macros
 
-    # The port budgets asked for clock arrivals before set_load reached the
-    # output nets, so the parasitics are read again for those loads. The top's
-    # file alone would cut the nets that cross into a slice from the slice's
-    # part of them.
-    read_parasitics $slices
+    # parasitics
+    # They are read once, after the constraints, so that set_load reaches the
+    # output nets: the budgets come from the top's own run, so no arrival is
+    # asked for before. The slice's file names its nets from the slice's own
+    # top, so it is read once for every copy, below that copy's instance. A
+    # second read_spef -path of the same file adds each copy's capacitance to
+    # what the first read gave (seen: 27.2 fF for 13.4 on one slice net).
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach slice $slices {
+      read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+    }
+
+    # Sample nets of each file, with the total capacitance that the file gives
+    # them, against the wire capacitance that the session holds, in every
+    # slice copy: a net annotated twice, or not at all, differs.
+    set samples 0
+    set mismatched {}
+    array set no_keys {}
+    set scene [sta::parse_scene_or_default no_keys]
+    foreach {file paths} [list $::env(FLAT_TOP_SPEF) [list ""] \
+                            $::env(FLAT_SLICE_SPEF) [lmap slice $slices { get_full_name $slice }]] {
+      foreach {name farads} [spef_samples $file 40] {
+        foreach path $paths {
+          set name_path [expr { $path == "" ? $name : "$path/$name" }]
+          incr samples
+          set net [sta::find_net $name_path]
+          if { $net == "NULL" } {
+            lappend mismatched "$name_path: no such net"
+            continue
+          }
+          set held [$net wire_capacitance $scene max]
+          if { abs($held - $farads) > 0.001 * $farads + 1e-19 } {
+            lappend mismatched "$name_path: [format %.4f [expr { $held * 1e15 }]] fF held,\
+              [format %.4f [expr { $farads * 1e15 }]] fF in [file tail $file]"
+          }
+        }
+      }
+    }
+    lappend rows [list sample $samples [llength $mismatched] [lindex $mismatched 0]]
+    puts "flat $session: $samples sample nets checked against their SPEF, [llength $mismatched] differ"
+    foreach line [lrange $mismatched 0 9] {
+      puts "flat $session: sample $line"
+    }
 
     # scan multiplexers
     # Case analysis holds every scan flop's SE, but the Liberty also gives SI
@@ -182,7 +243,7 @@ if { [info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) != "" } {
     if { [llength $capture_off] } {
       set_disable_timing -from CLK -to D $capture_off
     }
-    set rows [list [list scan [llength $shift_off] [llength $capture_off] $scan_free]]
+    lappend rows [list scan [llength $shift_off] [llength $capture_off] $scan_free]
     puts "flat $session: scan flops with SE at 0 [llength $shift_off] (SI unchecked),\
           at 1 [llength $capture_off] (D unchecked), free $scan_free"
 
@@ -312,6 +373,7 @@ foreach mode $::env(FLAT_MODES) {
     set reference -
     set reference_pin -
     set ended 0
+    set sampled 0
     if { ![file readable $path] } {
       lappend reasons "no result, see ${mode}_$corner.log"
     } else {
@@ -319,6 +381,15 @@ foreach mode $::env(FLAT_MODES) {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
           scan {}
+          sample {
+            lassign $fields - checked differ first
+            if { $differ != 0 } {
+              lappend reasons "$differ of $checked sample nets hold another capacitance than their SPEF gives, first $first"
+            } elseif { $checked == 0 } {
+              lappend reasons "no sample net checked against its SPEF"
+            }
+            set sampled 1
+          }
           reference { lassign $fields - reference reference_pin }
           annotation {
             lassign $fields - loaded partial unconnected slices
@@ -342,6 +413,9 @@ foreach mode $::env(FLAT_MODES) {
           end { set ended 1 }
           default { lappend reasons "unparsed line in ${mode}_$corner.tsv: $line" }
         }
+      }
+      if { !$sampled } {
+        lappend reasons "no sample nets in ${mode}_$corner.tsv"
       }
       if { !$ended } {
         lappend reasons "${mode}_$corner.tsv is incomplete"

@@ -135,21 +135,25 @@ check-measure-faults:
 	@echo "own measurements fail on bad inputs as they should"
 
 # Flat timing on a slice SPEF with every capacitance a hundred times its size,
-# on one cut short after half its nets (it still reads without an error),
+# on one whose stated net totals are twice what its nets hold (the sample
+# check), on one cut short after half its nets (it still reads without an error),
 # without a slice SPEF, and without the top's constraints as read.
 flat_fault = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing \
 	FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(FAULT_DIR)/flat_$(1) $(or $(2),FLAT_SLICE_SPEF_DIR=$(FAULT_DIR)/$(1)) \
 	> $(FAULT_DIR)/flat_$(1).log 2>&1
 
 check-flat-faults:
-	mkdir -p $(FAULT_DIR)/capacitance $(FAULT_DIR)/truncated
+	mkdir -p $(FAULT_DIR)/capacitance $(FAULT_DIR)/truncated $(FAULT_DIR)/totals
 	rm -rf $(FAULT_DIR)/missing
 	sh tests/cases/measure_spef_damage.sh $(FLAT_SLICE_SPEF_DIR)/SS.spef $(FAULT_DIR)/capacitance/SS.spef
+	sh tests/cases/measure_spef_totals.sh $(FLAT_SLICE_SPEF_DIR)/SS.spef $(FAULT_DIR)/totals/SS.spef
 	sh tests/cases/measure_spef_truncate.sh $(FLAT_SLICE_SPEF_DIR)/SS.spef $(FAULT_DIR)/truncated/SS.spef
 	if $(call flat_fault,capacitance); then echo "flat timing passed a slice with a hundred times its capacitance"; exit 1; fi
 	grep -q "FLAT FAIL func SS: setup clk" $(FAULT_DIR)/flat_capacitance.log
 	if $(call flat_fault,truncated); then echo "flat timing passed a slice SPEF with half its nets"; exit 1; fi
 	grep -q "FLAT FAIL func SS: [1-9][0-9]* drivers without parasitics" $(FAULT_DIR)/flat_truncated.log
+	if $(call flat_fault,totals); then echo "flat timing passed a slice SPEF whose totals disagree with its nets"; exit 1; fi
+	grep -q "FLAT FAIL func SS: [1-9][0-9]* of [0-9]* sample nets hold another capacitance" $(FAULT_DIR)/flat_totals.log
 	if $(call flat_fault,missing); then echo "flat timing passed without a slice SPEF"; exit 1; fi
 	grep -q "FLAT FAIL func SS: missing or empty input" $(FAULT_DIR)/flat_missing.log
 	if $(call flat_fault,reference,FLAT_TOP_TIMING_DIR=$(FAULT_DIR)/reference); then \

@@ -64,9 +64,13 @@ Each session, in order:
 
 #. reads the Liberty files, with the sequential ones through a run-time copy
    (see Clock gates in shift mode),
-#. reads and links both netlists, and the SPEF files,
-#. sources ``constraints/gse/MODE.sdc``, sets the slice's memory derate, and
-   reads the SPEF files again,
+#. reads and links both netlists,
+#. reads the top's constraints as the top's own run read them
+   (``timing/MODE/CORNER/effective.sdc`` of its sign-off run) for the
+   register that its port budgets count from,
+#. sources ``constraints/gse/MODE.sdc`` and sets the slice's memory derate,
+#. reads the top's SPEF once and the slice's SPEF once for every copy, and
+   checks 40 numbered nets of each file against it (see Double reads below),
 #. disables the scan-flop check on the input that case analysis deselects,
 #. counts the drivers without parasitics,
 #. reports, for each path group and for setup and hold, the worst path
@@ -219,6 +223,52 @@ shift (37.9 ps at SS, 14.4 ps at FF), and so do the output setups on
 ``u_egress.primary[211]``, read the same as in the top's run. The port
 figures in the table count from this earlier reference. The top's own run,
 whose reference is the budgets' own, stays the measure for the ports.
+
+Double reads of the slice parasitics
+------------------------------------
+
+Until 52e3b38 the session read every SPEF file once before the constraints
+and once after them, so that set_load would reach the output nets. On the
+top of the abac8d2 build it then read func SS setup as -225.7 ps on 6,741
+slice endpoints, with 27.2 fF on the output of ``_82829_`` in slice 0, where
+the slice's own run holds 13.4 fF of wire. Small OpenSTA sessions of the
+two netlists with nothing but a clock (/tmp, not kept) gave:
+
+.. code-block:: text
+
+   reads of the slice's SPEF, each copy by read_spef -path      cap at _82829_/Y   wire cap of its net
+   once                                                          13.76 fF           13.41 fF
+   twice, nothing timed between                                  27.18 fF           26.83 fF
+   twice, top's SPEF left out                                    27.18 fF           26.83 fF
+   slice alone, plain read_spef twice                            13.76 fF           13.41 fF
+
+A second ``read_spef -path`` of the same file adds each net's capacitance to
+what the first read gave. The hand sessions of the last record had timed
+paths between the two reads, which fixes each net's reduced model before the
+second read, so they read 13.8 fF; the script, whose budgets now come from
+the top's run, asked for no arrival between its reads.
+
+The session now reads each file once, after the constraints (set_load is in
+them), and then checks 40 numbered nets (``_123_``, which never reach a
+port) of each file, spread over it: the wire capacitance that the session
+holds for each net, in every slice copy, must equal the total that the
+file's ``*D_NET`` line gives, within 0.1%. The table fails a session whose
+sample differs or is missing. Run on the same inputs:
+
+.. code-block:: text
+
+   flat func SS: 280 sample nets checked against their SPEF, 0 differ
+   flat func SS: setup clk worst -0.0013 ns at u_ingress.entry[47]$_DFF_P_/D, 3 failing endpoints
+   flat func SS: hold clk worst 0.0228 ns at u_ingress.entry[522]$_DFF_P_/D, 0 failing endpoints
+
+which agrees with the top's own run of that build (setup -1.1 ps on two
+ingress endpoints). A copy of the script that read the slice's file twice,
+as before, failed the sample check:
+
+.. code-block:: text
+
+   flat func SS: 280 sample nets checked against their SPEF, 240 differ
+   flat func SS: sample g_slice[0].u_slice/_00000_: 0.9092 fF held, 0.4546 fF in SS.spef
 
 Failing on a bad input
 ----------------------
