@@ -527,3 +527,47 @@ repeat the script's reads (the top's SPEF, the slice's SPEF for each copy,
 the mode's constraints, and both SPEF reads again) read 13.8 fF on that net
 and +106.3 ps on that path. The cause in the script was not found, and the
 flat figures of this build are not taken as results.
+
+The cause was a second ``read_spef -path`` of the slice's file, which adds
+each copy's capacitance to the first read's when no timing has been asked
+for in between (runs/flat-timing.rst, "Double reads of the slice
+parasitics"). With one read of each file after the constraints (db8688c)
+the same func SS session on the same inputs reads setup -1.3 ps at
+``u_ingress.entry[47]`` on 3 endpoints and hold +22.8 ps, in line with the
+top's own run.
+
+SLVT hold buffers in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's reroute is the longest step after the top's own detailed route,
+so two ways of getting the ``s_axis`` hold from the flow's own repair were
+tried on a copy of this build's placement (``topflow_try``, clock tree and
+repair only, 5 threads). A wrapper of the flow's repair kept every non-SLVT
+buffer out of hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair after the tree
+     - Hold buffers
+     - Hold WNS, flow's figure with its 10 ps margin
+     - Hold TNS
+   * - stock (this build)
+     - 8,450 RVT
+     - -26.5 ps at ``u_ingress.entry[35]``
+     - -6,110 ps
+   * - SLVT buffers only
+     - 18,043 SLVT
+     - -5.1 ps at ``u_ingress.entry[35]``
+     - -276 ps
+   * - stock, then a second pass with SLVT buffers only
+     - 8,450 RVT and 80 SLVT
+     - -26.5 ps at ``u_ingress.entry[35]``
+     - -5,513 ps
+
+SLVT buffers alone came close to closing the window, but at more than twice
+the buffers on a top whose detailed route is already its longest stage. A
+second pass after the stock repair changes nothing on the ``s_axis`` paths,
+because their RVT buffers have already used the setup budget. Neither was
+carried further or kept; the ECO's swap of those buffers to SLVT is what
+the stock repair cannot do.
