@@ -67,11 +67,16 @@ typical view, so their lib cells are derated by 10% at every corner. The top
 holds no macro of its own and has no such derate.
 
 The flow's SDC (``flow.sdc``) has the func periods and no case analysis.
-``scan_en``, ``test_mode`` and the memory test strap are timed as inputs with
-no outside delay, so that placement and repair build their fanout and also fix
-the shift paths (hold above all) and the collar paths. The flow reads a copy
-of the file from its results folder, so ``flow.sdc`` finds the files beside it
-through ``SDC_FILE`` when its own folder does not hold them.
+In the slice, ``scan_en``, ``test_mode`` and ``bist_mode`` are timed as inputs
+with no outside delay, so that placement and repair build their fanout and
+also fix the shift paths (hold above all) and the collar paths. At the top,
+``scan_en``, ``test_mode`` and ``mbist_en`` have a false path from their
+ports. ``mbist_en`` and ``test_mode`` are straps fixed in every sign-off mode,
+and ``scan_en`` timed at the core clock would ask for a tree to about 10,000
+flip-flops that no mode needs. Their nets are still buffered for slew and
+capacitance by the flow's repair. The flow reads a copy of the file from its
+results folder, so ``flow.sdc`` finds the files beside it through
+``SDC_FILE`` when its own folder does not hold them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -239,10 +244,11 @@ Each exception has its reason beside it in the SDC.
        after the request is first sampled, so a bound of one core period
        lets it settle first
 
-There is no other false path, multicycle path or clock group. The scan pins
-are timed in every mode rather than cut at the core clock, because their
-paths exist only once the chains are stitched, and an exception on them would
-match nothing before that.
+The sign-off modes have no other false path, multicycle path or clock
+group, and the top's ``flow.sdc`` adds only the three false paths from the
+test straps (see Modes). The scan pins are timed in every mode rather than cut
+at the core clock, because their paths exist only once the chains are
+stitched, and an exception on them would match nothing before that.
 
 The sign-off configuration lists the crossings that these bounds cover.
 

@@ -8,54 +8,37 @@ about a horizontal spine, which carries the top's own logic. The ports and
 their behaviour are given in the interface document and the constraints in the
 timing constraints document.
 
-The design is not signed off. The views in ``build/handoff`` were written from
-the top of commit 4dd0728 (work area ``build/topflow_full``, records
-runs/top-route.rst and runs/signoff-top.rst), which was routed on the slice of
-commit 7b3fbdd (runs/signoff-slice.rst, first run). The design has changed
-since those runs, and the changes below are not in the views. The next full
-build (``make signoff``) writes every view again, and its figures will replace
-those given here.
+These notes describe the abac8d2 build: both levels built by ``make signoff``
+from commit abac8d2, with the slice's timing ECO made again by the ECO script
+of commit 52e3b38. The figures come from four sources, named with each
+figure:
 
-.. list-table::
-   :header-rows: 1
+- the slice sign-off of the abac8d2 build, which ended with SIGNOFF PASS,
+- the top sign-off of the abac8d2 build, before its hold ECO, a full run that
+  ended with SIGNOFF FAIL, with slack, slew and mutants open (Known limits)
+  and the clocks check failing only on a pending row that had nothing left
+  under it,
+- the slice's views used by the top (``build/views/gse_slice``), and
+- readings of the final layouts and netlists of that build made for these
+  notes, each described where it is used.
 
-   * - Commit
-     - Change
-     - Effect on the views
-   * - 6b168c3
-     - Slice output registers beside their pins, a leaf buffer for each memory
-       clock pin
-     - Signed off as the slice's second run (runs/signoff-slice.rst), not yet
-       built into a top
-   * - 082a479
-     - Slice write data selected by the tile kind, ``slice_id`` removed from
-       the slice, ``test_mode`` holds every macro disabled
-     - The slice views still have the three ``slice_id`` pins, and their
-       ``test_mode`` drives nothing
-   * - 0c91d8e
-     - Power grid of both levels (Supply, below)
-     - The abstracts still carry the grid of 4dd0728 and 7b3fbdd as supply
-       pins
-   * - 6d3f2a8, 46f700e
-     - Top clock tree balances the port registers against their mean arrival,
-       long spine nets buffered for slew
-     - Not yet routed
+The top's hold ECO (``make top-eco-hold``) on that layout has not yet been
+signed off. It can move the top's timing, insertion delay and power figures by a few
+picoseconds or milliwatts. It does not change the outline, the pins, the grid
+or the bumps. The design is not signed off.
 
 Hand-off views
 --------------
 
-``make handoff`` copies and writes the views of both levels into
+``make handoff`` (flow/top.mk) writes the views of both levels into
 ``build/handoff/gse_slice`` and ``build/handoff/gse`` (``HANDOFF_DIR`` names
-another folder). It runs no flow step. The final databases of both levels must
-exist, in ``build/flow`` for the slice and ``build/topflow`` for the top, and
-sign-off of each level must have extracted its parasitics from that database
-in ``build/signoff/LEVEL`` (``HANDOFF_SIGNOFF`` names another folder). The
-target stops with a message when an extraction is missing or older than the
-database. The slice's abstract and Liberty views are written first by ``make
-slice-views`` when they are older than the slice's final database or than the
-script and constraints that write them. The slice's views are not written if
-a signal pin lies off M5 on the south edge or a supply pin off M6. ``make
-signoff`` runs ``make handoff`` after the top's sign-off.
+another folder). It runs no flow step. The final databases must exist, in
+``build/flow`` for the slice and ``build/topflow`` for the top, and sign-off of
+each level must have extracted its parasitics from that database into
+``build/signoff/LEVEL`` (``HANDOFF_SIGNOFF`` names another folder). The target
+stops with a message when an extraction is missing or older than the database.
+``make signoff`` runs ``make handoff`` after the top's sign-off, so the
+delivered top is the one after its hold ECO.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +57,9 @@ signoff`` runs ``make handoff`` after the top's sign-off.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C), libraries named ``LEVEL_CORNER``
-     - ``write_timing_model`` on the final database with its SPEF and
-       propagated clocks, one OpenROAD session for each corner
+     - ``write_timing_model`` on the final database with the flow's SPEF,
+       propagated clocks and the level's ``flow.sdc``, one OpenROAD session
+       for each corner (flow/scripts/views.tcl)
    * - ``LEVEL.v``
      - Final netlist, with the stitched scan chains and the clock tree
      - The flow's ``6_final.v``, copied
@@ -88,6 +72,14 @@ signoff`` runs ``make handoff`` after the top's sign-off.
        database with the slow SPEF and the tree built, one OpenROAD session
        for each mode (flow/scripts/handoff_sdc.tcl)
 
+The slice's abstract and Liberty views are the ones the top was built and
+signed off with. ``make slice-views`` writes them into
+``build/views/gse_slice`` when they are older than the slice's final database
+or than the script and constraints that write them, and ``make handoff``
+copies them. The slice's views are not written if a signal pin lies off M5 on
+the south edge or a supply pin off M6. The top's views are written by ``make
+handoff`` itself.
+
 A timing view is written in a session of its own for each corner, because
 with several corners loaded ``write_timing_model`` gives every view the slow
 corner's clock-to-output. The ports' driving cell is left out while the views
@@ -95,20 +87,21 @@ are written, so that the arcs do not include it.
 
 The project's own SDC files are not delivered, because they compute the port
 delays with ``at_mean_arrival`` from a file of the sign-off machine. The
-written SDC holds the result: every port delay names the register clock pin
-nearest the mean arrival of its clock at the slow corner as its
-``-reference_pin``. The written SDCs therefore hold only for the delivered
-netlist with its routed clock tree. The three SPEF files of a level are the
-same extraction, because the kit has one set of extraction rules.
+written SDC holds the result: every port delay names as its
+``-reference_pin`` the register clock pin nearest the mean arrival of its
+clock at the slow corner, and the session stops (FLW-966) if no port delay has
+one. The written SDCs therefore hold only for the delivered netlist with its
+routed clock tree. The three SPEF files of a level are the same extraction,
+because the kit has one set of extraction rules.
 
-``make check-handoff`` reads every view back, one OpenROAD session for the
-views of a level, one for each corner's SPEF and one for each mode's SDC. A
-view fails on any warning or error that the tools print while it is read, as
-well as on the checks below. The verdict is ``HANDOFF PASS all views`` only
-when each of the 24 views (twelve at each level) has printed its own PASS
-line. ``HANDOFF_CHECK_DIR`` names another folder to check, and ``make
-check-handoff-faults`` shows the check failing on a damaged copy of the
-slice's views.
+``make check-handoff`` (checks/handoff.mk, checks/handoff_views.tcl) reads
+every view back, in one OpenROAD session for the views of a level, one for
+each corner's SPEF and one for each mode's SDC. A view fails on any warning or
+error that the tools print while it is read, as well as on the checks below.
+The verdict is ``HANDOFF PASS all views`` only when each of the 24 views
+(twelve at each level) has printed its own PASS line. ``HANDOFF_CHECK_DIR``
+names another folder to check, and ``make check-handoff-faults`` runs the same
+reads on a damaged copy of the slice's views, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +129,8 @@ slice's views.
      - The file sources no other file, reads against the linked netlist
        without a warning and defines at least one clock
 
-All 20 views in ``build/handoff`` (top of 4dd0728, slice of 7b3fbdd) passed
-the read-back at commit 6c3f88c.
+The hand-off of the abac8d2 build has not been written, and its read-back has
+not been run.
 
 Outline and pins
 ----------------
@@ -149,34 +142,33 @@ Outline and pins
      - Die (um)
      - Core (x0 y0 x1 y1, um)
      - Signal layers
-     - Abstract obstructs
+     - Supply pins
    * - ``gse``
      - 560.736 x 319.680
      - 5.400 5.400 555.336 314.280
      - M2 to M7
-     - M1 to M9, from y = 0 to 314.65 um across the whole width
+     - M9 straps
    * - ``gse_slice``
      - 176.219 x 118.977
      - 2.160 2.160 174.042 116.640
      - M2 to M6
-     - M1 to M6 over x = 2.16 to 174.042 um, y = 0 to 117.077 um
+     - M6 straps
 
-Both outlines are frozen (specification, Outline and RTL freeze). M8 and M9
-carry only VDD and VSS. Chip-level wires cannot cross the block, except in the
-5.03 um strip along its north edge that the abstract leaves free.
+Both outlines are frozen (specification, Outline and RTL freeze) and pass
+``make check-outline`` in the abac8d2 build. The top uses every layer from M1
+to M9 over its core, with signals up to M7 and only VDD and VSS on M8 and M9,
+so no chip-level wire can cross the block.
 
 Top pins
 ~~~~~~~~
 
 Pins are 0.4 um deep from the die edge, as wide as their layer's minimum
 width, and snapped to their layer's tracks. The west and east pins are
-centred on the spine. Within each of these buses the data bits run in index
-order, with the handshake and sideband pins (``tvalid``, ``tready``,
-``tlast``, ``tdest``, ``tuser``) between the two halves of ``tdata``. The
-scan pins of the slices' chains stand on the south edge below their slice's
-column, under the slice's own scan pins, in name order; the other south pins
-are centred on the die in name order. The figures are from the abstract in
-``build/handoff/gse`` (top of 4dd0728), which had every south pin centred.
+centred on the spine (y = 159.84 um). Within each of these buses the data
+bits run in index order, with the handshake and sideband pins (``tvalid``,
+``tready``, ``tlast``, ``tdest``, ``tuser``) between the two halves of
+``tdata``. The figures are read from the final DEF of the top of the abac8d2
+build and give the extent of the pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +191,47 @@ are centred on the die in name order. The figures are from the abstract in
      - M4 and M6 alternating
      - 0.096 um (0.192 um on each layer)
      - y = 146.928 to 172.768
-   * - South
+   * - South, centre
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
-       ``mbist_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 55
+       ``mbist_*``, ``test_mode``, ``scan_en``, ``scan_in[12:13]``,
+       ``scan_out[12:13]``
+     - 31
      - M7
      - 0.256 um
-     - x = 273.472 to 287.264
+     - x = 276.544 to 284.192
+   * - South, below the west slice column
+     - ``scan_in`` and ``scan_out`` of chains 0, 1, 6 and 7
+     - 8
+     - M7
+     - 0.256 um
+     - x = 52.480 to 54.304
+   * - South, below the middle slice column
+     - ``scan_in`` and ``scan_out`` of chains 2, 3, 8 and 9
+     - 8
+     - M7
+     - 0.256 um
+     - x = 239.104 to 240.928
+   * - South, below the east slice column
+     - ``scan_in`` and ``scan_out`` of chains 4, 5, 10 and 11
+     - 8
+     - M7
+     - 0.256 um
+     - x = 425.728 to 427.552
 
-VDD and VSS pins are the M9 straps of the grid. In the abstract of 4dd0728
-they are 8 um straps under the bump columns. The grid built now gives 2 um
-straps instead (Supply).
+The south pins of each group stand in name order. The centre group is
+centred on the core, and each column group under the scan pins of its two
+slices, so that a chain crosses the lower row once on M7.
+
+VDD and VSS pins are the M9 straps of the grid, 2 um wide and 308.898 um long
+(y = 5.391 to 314.289 um): 92 VDD straps from x = 5.4 um and 91 VSS straps
+from x = 8.4 um, each net at a pitch of 6 um.
 
 Slice pins and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every slice pin is on the south edge, on M5, 0.024 x 0.240 um, one pin every
 three M5 tracks (0.144 um), in three groups 2 um apart. The abstract in
-``build/handoff/gse_slice`` (slice of 7b3fbdd) gives:
+``build/views/gse_slice`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +241,13 @@ three M5 tracks (0.144 um), in three groups 2 um apart. The abstract in
      - Pins
      - Extent (um)
    * - West
-     - ``bist_*``, ``cfg_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``, and ``slice_id`` in these views
-     - 54 (51 without ``slice_id``)
-     - x = 40.512 to 48.168
+     - ``bist_*``, ``cfg_*``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``test_mode``
+     - 51
+     - x = 40.944 to 48.168
    * - Middle
-     - ``in_*``, with ``clk`` (x = 87.888) and ``rst_n`` at the centre
+     - ``in_*``, with ``clk`` (x = 87.900) and ``rst_n`` (x = 88.044) at the
+       centre
      - 525
      - x = 50.304 to 125.784
    * - East
@@ -239,14 +255,19 @@ three M5 tracks (0.144 um), in three groups 2 um apart. The abstract in
      - 186
      - x = 127.920 to 154.584
 
-VDD and VSS pins are the slice's M6 straps across the core. The top's M7
-straps land on them, so M7 and above are free over the slice for the top.
+VDD and VSS pins are the slice's M6 straps, 0.416 um wide, running east to
+west across the core (x = 2.160 to 174.042 um), 84 for VDD and 85 for VSS,
+each net at a pitch of 1.35 um. The abstract obstructs M1 to M6 and the
+threshold-voltage layers over x = 2.160 to 174.042 um, y = 0 to 118.157 um.
+M7 and above are free over the slice for the top, whose M7 straps land on the
+slice's M6 pins.
 
 The top places its slices on a 0.432 x 0.54 um grid, so that the slices' M5
 pins stand on the top's tracks. The upper row keeps R0, with its pins facing
 south onto the spine. The lower row is mirrored (MX), with its pins facing
-north. The floorplan of the top run of 4dd0728 (``build/topflow_full``) gave
-a spine of 70.563 um (y = 124.377 to 194.940 um) and channels of 10.405 um:
+north. The spine is 70.563 um high (y = 124.377 to 194.940 um) and the
+channels between slices are 10.405 um wide. Placements from the final DEF of
+the top of the abac8d2 build:
 
 .. list-table::
    :header-rows: 1
@@ -271,98 +292,170 @@ Clocks
      - Port
      - Period in func and mbist
      - Period in shift
-     - Pin capacitance (slow view)
    * - ``clk``
      - ``clk``
      - 888.9 ps (1.125 GHz)
      - 10 ns
-     - 37.2 fF
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 37.0 fF
 
 The two clocks are asynchronous. The only paths between them are the reset
 synchronisers and the two four-phase handshakes of the register ring, each
 bounded by a maximum delay of 888.9 ps (timing constraints document,
-Exceptions). Uncertainty is 27 ps for setup and 8 ps for hold.
+Exceptions). Uncertainty is 27 ps for setup and 8 ps for hold. Both clock
+ports are driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The slice's insertion delay, from its ``clk`` pin to its registers, is given
-by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
-Liberty views in ``build/handoff/gse_slice`` (slice of 7b3fbdd, rising edge).
-The mean register arrival is from the sign-off run of the same slice
-(``build/signoff/gse_slice``, runs/signoff-slice.rst, first run). The
-slice's second run (6b168c3) gave a mean of 262 ps at SS, and its views have
-not been written. Every figure of this section will change with the next full
-build.
+The top's insertion delay is the clock arrival at its own registers, from the
+clock port, as the top sign-off of the abac8d2 build, before its hold ECO,
+lists it for each register clock pin (9,234 ``clk`` and 194 ``ring_clk``
+registers, func mode). The mean is the arrival that the port budgets count
+from.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Minimum
-     - Maximum
-     - Mean register arrival (sign-off)
-   * - slow (SS)
-     - 185.8 ps
-     - 318.9 ps
-     - 261.3 ps
-   * - typical (TT)
-     - 138.8 ps
-     - 254.6 ps
-     - 191.2 ps
-   * - fast (FF)
-     - 112.1 ps
-     - 218.6 ps
-     - 152.3 ps
+     - ``clk``, mean
+     - ``clk``, range
+     - ``ring_clk``, mean
+     - ``ring_clk``, range
+   * - SS
+     - 661.0 ps
+     - 613.8 to 712.7 ps
+     - 172.8 ps
+     - 168.8 to 181.7 ps
+   * - TT
+     - 495.5 ps
+     - 455.4 to 545.0 ps
+     - 128.7 ps
+     - 124.9 to 136.0 ps
+   * - FF
+     - 403.6 ps
+     - 367.8 to 453.0 ps
+     - 105.0 ps
+     - 101.3 to 111.4 ps
 
-The top's insertion delay is taken from its sign-off run (top of 4dd0728,
-``build/signoff/gse``), as the mean clock arrival over the port registers
-from the clock port. The earliest port register at SS,
-``u_egress.primary[151]``, was clocked at 695.4 ps, 57.8 ps ahead of the mean
-and over the 44.4 ps that the port skew may reach (``gse:clocks`` under Known
-limits).
+The slices' clock pins sit on the top's tree at the arrivals below, from an
+OpenSTA session on the top's final netlist with the SS, TT and FF parasitics
+of the same top sign-off, propagated clocks, the BUFx4 driver on the clock
+ports and no derate. The session is not sign-off, and its arrivals can differ
+from sign-off's by a few picoseconds (690.0 ps against sign-off's 682.7 ps
+at the top register ``bad_tiles[0]`` at SS).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Instance
      - SS
      - TT
      - FF
-   * - ``clk``
-     - 753.1 ps
-     - 579.2 ps
-     - 483.8 ps
-   * - ``ring_clk``
-     - 258.3 ps
-     - 204.8 ps
-     - 176.8 ps
+   * - ``g_slice[0].u_slice``
+     - 399.9 ps
+     - 301.8 ps
+     - 248.1 ps
+   * - ``g_slice[1].u_slice``
+     - 335.1 ps
+     - 269.9 ps
+     - 234.4 ps
+   * - ``g_slice[2].u_slice``
+     - 335.4 ps
+     - 257.4 ps
+     - 214.4 ps
+   * - ``g_slice[3].u_slice``
+     - 396.0 ps
+     - 302.0 ps
+     - 250.5 ps
+   * - ``g_slice[4].u_slice``
+     - 412.2 ps
+     - 310.4 ps
+     - 254.8 ps
+   * - ``g_slice[5].u_slice``
+     - 419.3 ps
+     - 337.2 ps
+     - 293.1 ps
 
-The top's Liberty views give 358.8 to 467.1 ps (slow), 297.5 to 373.3 ps
-(typical) and 262.6 to 323.4 ps (fast) as the clock tree paths of ``clk``.
-These end at the slices' clock pins and not at the registers: a timing
-session on the hand-off netlist and SPEF of the top (slow corner,
-propagated clocks, no derate) puts the slices' ``clk`` pins at 366.6 to
-467.1 ps and the top's 9,234 ``clk`` registers at 653.8 to 767.3 ps (mean
-711.7 ps). For ``ring_clk`` the views give 202.5 to 220.1 ps (slow), 170.7
-to 185.6 ps (typical) and 153.0 to 166.4 ps (fast), and the same session
-puts the 194 ``ring_clk`` registers at 207.8 to 220.1 ps. The session had no
-driving cell on the clock ports and no derate, and its arrivals are lower
-than sign-off's.
+Each slice adds its own insertion delay from its ``clk`` pin to its 7,292
+registers. The mean and range are from the slice sign-off of the abac8d2
+build, and the clock tree path arcs (rising edge) from the slice's Liberty
+views in ``build/views/gse_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival
+     - Register range
+     - Liberty ``min_clock_tree_path``
+     - Liberty ``max_clock_tree_path``
+     - ``clk`` pin capacitance
+   * - SS
+     - 266.8 ps
+     - 250.5 to 313.9 ps
+     - 216.6 ps
+     - 310.0 ps
+     - 8.99 fF
+   * - TT
+     - 195.2 ps
+     - 181.1 to 240.4 ps
+     - 160.6 ps
+     - 243.0 ps
+     - 9.18 fF
+   * - FF
+     - 155.3 ps
+     - 141.9 to 200.2 ps
+     - 128.3 ps
+     - 205.2 ps
+     - 9.45 fF
+
+A slice's registers are therefore clocked at the arrival at its pin plus the
+slice's own delay, for the mean register of ``g_slice[0].u_slice`` at SS about
+399.9 + 266.8 = 666.7 ps, against 661.0 ps for the top's registers.
+
+The port registers of each level lie close to their own mean arrival. The
+sign-off runs give the largest distance (port skew) against sign-off's limit
+of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``gse``, ``clk``
+     - 1,053
+     - 37.6 ps
+     - 27.7 ps
+     - 24.9 ps
+     - Top sign-off of the abac8d2 build, before its hold ECO
+   * - ``gse``, ``ring_clk``
+     - 73
+     - 4.7 ps
+     - 3.4 ps
+     - 2.8 ps
+     - Same
+   * - ``gse_slice``, ``clk``
+     - 764
+     - 19.8 ps
+     - 19.3 ps
+     - 19.3 ps
+     - Slice sign-off of the abac8d2 build
 
 Port budgets
 ~~~~~~~~~~~~
 
 A budget is the part of the cycle that lies outside the block, counted from
-the mean clock arrival at the top's registers (the table above). The minimum
-outside delay of every port is 0, so the block meets hold at its ports on its
-own. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
-30 fF.
+the mean clock arrival at the top's registers (the first table above). The
+minimum outside delay of every port is 0, so the block meets hold at its ports
+on its own. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+carries 30 fF.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +493,7 @@ own. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
      - static, held by case analysis in each mode
      - all
 
-The slices' own budgets (550 ps, 5.0 ns for scan in shift) lie inside the
+The slices' own budgets (550 ps, and 5.0 ns for scan in shift) lie inside the
 block and are given in the timing constraints document (Port budgets).
 
 Resets
@@ -408,8 +501,8 @@ Resets
 
 Both resets are asynchronous inputs, active low, each taken through a
 two-stage synchroniser into its own clock, after which they act
-synchronously. Their clocks must therefore run while they are asserted. The
-order of the two resets is free.
+synchronously. Their clocks must run while they are asserted. The order of
+the two resets is free.
 
 .. list-table::
    :header-rows: 1
@@ -421,25 +514,28 @@ order of the two resets is free.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ``s_axis_tready`` falls at the first ``clk`` edge after the
-       synchroniser's second stage samples ``rst_n`` low, and the core
-       enters reset one edge later. The core reset reaches each slice
-       through the spine's register stages, and each slice enters reset one
-       cycle after its port. Tiles in flight are lost
-     - Each slice writes zeros to its accumulation and normalization banks
-       (64 cycles) and returns four credits. ``s_axis_tready`` rises once
-       every slice's credit counter holds four credits and the configuration
-       has arrived from the ring
+       synchroniser's second stage samples ``rst_n`` low, and the core logic
+       enters reset one edge later. The core reset reaches slices 0, 1, 3
+       and 4 through one spine register stage and slices 2 and 5 through
+       two, and each slice registers it once more, so the slices enter reset
+       two or three cycles after the core logic. Tiles in flight are lost
+     - The slices leave reset two or three cycles after the core logic. Each
+       slice returns its four credits and writes zeros to its accumulation
+       and normalization banks (64 cycles). ``s_axis_tready`` rises once
+       every credit counter holds four credits and a configuration has
+       arrived from the ring after the core reset ended
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - The ring node, its staged and committed configurations and its status
-       copies return to their reset values. ``ring_out_valid`` is low
+       copies return to their reset values. ``ring_out_valid`` is low. A
+       frame cut by the reset passes on with its remaining bytes unchanged
      - The ring node sends the default configuration to the core. Traffic
        continues, and each slice takes the defaults at its next tile
 
-After both resets the ingress opens only once the ring node has left reset
-and sent its defaults, whichever reset ends first. The memory test outputs
-are low in reset. The interface document (Resets) gives the full effect of
-each reset.
+The minimum lengths are the specification's. After both resets the ingress
+opens only once the ring node has left reset and sent its defaults, whichever
+reset ends first. The memory test outputs are low in reset. The interface
+document (Resets) gives the full effect of each reset.
 
 Register ring
 -------------
@@ -449,13 +545,15 @@ The register ring node ``gse_ring_node`` stands in the spine and runs on
 daisy-chained ring: ``ring_in`` and ``ring_in_valid`` pass to ``ring_out``
 and ``ring_out_valid`` through one register stage, and the node answers to
 address 0x20. A frame is four bytes on consecutive cycles. The frame format
-and the registers are given in the interface document (Register ring).
+and the registers are given in the interface document (Register ring). The
+ring pins stand in the south centre group, with 4.5 ns of the 10 ns cycle
+outside.
 
 Configuration and status cross between ``ring_clk`` and ``clk`` by four-phase
 handshakes. A write to CONFIG_COMMIT (0x07) sends the staged configuration to
 the core, and each slice adopts it at its next tile. The status registers
 (BAD_TILES, DROPPED_BEATS, MBIST_STATUS and the fail map) are copies that lag
-the core by a few ring cycles. Scan chain 13 holds the top's ``ring_clk``
+the core by a few ring cycles. Scan chain 13 holds the top's 194 ``ring_clk``
 registers.
 
 Test
@@ -464,12 +562,12 @@ Test
 Scan
 ~~~~
 
-Every register is a scan flip-flop (SDFHx1). It has only a QN output, so the
-chains invert. The chains were stitched after global placement and no chain
-changes clock, so none has a lockup latch. The figures below are those of the
-final netlists of the top of 4dd0728 and the slice of 7b3fbdd, which the scan
-shift simulation (``make check-sims``, runs/signoff-top.rst) shifted clean
-through every bit.
+Every register is a scan flip-flop (SDFHx1), which has only a QN output, so
+each stage inverts. The chains were stitched after global placement, and no
+chain changes clock, so none has a lockup latch. The lengths below were
+traced through the final netlists of the abac8d2 build (the top's before its
+hold ECO, which adds no register) with checks/scan_chains.py. In every chain
+the number of inversions is even, so a bit leaves the chain as it entered.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +579,8 @@ through every bit.
    * - 0 to 11
      - ``clk``
      - 3,646
-     - Chains 2i and 2i + 1 run through slice ``g_slice[i].u_slice``
+     - Chains 2i and 2i + 1 are chains 0 and 1 of slice
+       ``g_slice[i].u_slice``, with no register of the top
    * - 12
      - ``clk``
      - 9,234
@@ -489,42 +588,37 @@ through every bit.
    * - 13
      - ``ring_clk``
      - 194
-     - The ring node
+     - The top's ``ring_clk`` registers
 
 Chains shift at 100 MHz (10 ns on both clocks) with ``scan_en`` and
 ``test_mode`` high and ``mbist_en`` low. ``scan_en`` opens every clock gate.
 Capture is timed by the func mode, with ``scan_en`` low. ``test_mode`` must
 stay high through shift and capture: it holds every memory macro of every
-slice disabled, so that scan neither writes nor reads them. This holds from
-commit 082a479 on. In the views of 7b3fbdd the slice's ``test_mode`` still
-drives nothing, and the macros are not held.
+slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
+``test_mode`` are held by case analysis in every sign-off mode and have no
+port budget, so their delay to the flip-flops and macros is not timed. The
+scan shift simulation (``make check-sims``) has not been run on the netlists
+of the abac8d2 build.
 
 Memory test
 ~~~~~~~~~~~
 
 ``mbist_en`` is a static strap. It is set with the engine idle and before
-``rst_n`` is released, and the test starts at the release. The core then runs
-March C- over all 72 macros in parallel, and ``mbist_done`` rises within
-3,000 cycles and stays high. ``mbist_fail`` is valid with ``mbist_done`` and
-is the OR of the fail map. While ``mbist_en`` is high, ``s_axis_tready``
-stays low and the memories' contents are overwritten, so a core reset with
-``mbist_en`` low must follow before traffic. The status and the map of
-failing macros can also be read over the ring (MBIST_STATUS at 0x0A,
-MBIST_MAP0 to 11 at 0x10 to 0x1B).
+``rst_n`` is released, and the test starts when the core reset ends. After 16
+settling cycles the core runs March C- over all 72 macros in parallel, and
+``mbist_done`` rises within the specification's 3,000 cycles and stays high.
+``mbist_fail`` is valid with ``mbist_done`` and is the OR of the fail map.
+While ``mbist_en`` is high, ``s_axis_tready`` stays low and the memories'
+contents are overwritten, so a core reset with ``mbist_en`` low must follow
+before traffic. The status and the map of failing macros can also be read
+over the ring (MBIST_STATUS at 0x0A, MBIST_MAP0 to 11 at 0x10 to 0x1B).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cycles to ``mbist_done``
-     - Source
-   * - RTL testbench, ``+test=mbist``
-     - 2,560
-     - Top sign-off of 4dd0728, runs/signoff.csv
-   * - Final netlists of the top of 4dd0728 and the slice of 7b3fbdd, all
-       macros passing, planted faults caught
-     - 2,526
-     - ``make check-sims``, runs/signoff-top.rst
+The testbench's memory test run on the RTL took 2,560 cycles to
+``mbist_done`` in the top sign-off of the abac8d2 build, before its hold ECO.
+That sign-off's gate-level check passed the memory test run and the run with
+planted macro faults on the top's synthesised and final netlists, with the
+slices as their RTL. The memory test on the final netlists of both levels (``make
+check-sims``) has not been run on this build.
 
 Supply
 ------
@@ -541,17 +635,14 @@ feed points (``power.sources``), which flow/gse/sources.tcl writes in the
 top's floorplan: on each M9 strap of the bump's own net that passes under its
 pad, four points along the strap, spread over the pad's height. ``make
 top-sources`` copies them into signoff/gse.sources.toml, and ``make signoff``
-does so on every run. The committed file was written from the floorplan of
-4dd0728, where each pad covered one 8 um strap of its net (156 VDD and 152
-VSS points). On the grid built now each pad covers at least two straps of its
-net, so the file will change at the next run.
+does so on every run. In the abac8d2 build each pad covers two or three M9
+straps of its net, which gives 424 VDD and 400 VSS feed points.
 
 Grid
 ~~~~
 
-The grid built now (flow/gse/pdn.tcl, flow/gse_slice/pdn.tcl, commit
-0c91d8e) has not yet been routed or signed off. Widths and pitches are in um,
-and the pitch runs from one strap of a net to the next strap of the same net.
+Widths and pitches are in um, and the pitch runs from one strap of a net to
+the next strap of the same net (flow/gse/pdn.tcl, flow/gse_slice/pdn.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -590,19 +681,14 @@ and the pitch runs from one strap of a net to the next strap of the same net.
      - 0.018 rails at 0.54
      - Standard-cell rows
 
-The views of 4dd0728 and 7b3fbdd carry the earlier grid: 8 um M9 straps under
-the bump columns, 2 um M8 straps at 12.5 um, M7 at 5.4 um, and slice M6 pin
-straps 0.288 um wide at 2.7 um. runs/ir-breakdown.rst gives the drop of each
-layer of the earlier grid and of the steps towards the present one.
-
 Power and drop
 ~~~~~~~~~~~~~~
 
 The peak workload is the testbench's sustained splat run with all slices
-working and the ingress at full rate. Its power is taken at TT, with the SRAMs
-modelled at 2.5 mW for each 256x64, 1.5 mW for each 64x64 and 1.0 mW for each
-32x46 macro at full rate (the slice's sign-off configuration). Every drop
-figure rests on that model and is an estimate.
+working and the ingress at full rate. Its power is taken at TT, with 2.5 mW
+added for each 256x64, 1.5 mW for each 64x64 and 1.0 mW for each 32x46 macro
+as the memory model at full rate (the slice's sign-off configuration). Every
+drop figure rests on that model and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -611,19 +697,17 @@ figure rests on that model and is an estimate.
      - Value
      - Run
    * - Block power, sustained run, TT
-     - 641.2 mW
-     - Top sign-off of 4dd0728 (``build/signoff/gse``), each slice counted at
-       its own run's 100.6 mW
+     - 641.0 mW, of which 602.2 mW in the six slices (each counted at its
+       own run's power), or about 0.92 A at 0.7 V
+     - Top sign-off of the abac8d2 build, before its hold ECO
    * - Slice power, sustained splat run, TT
-     - 100.6 mW, 82.3 mW of it in the memory model
-     - Slice sign-off of 7b3fbdd (runs/signoff-slice.rst, first run)
-   * - Slice power, sustained splat run, TT
-     - 100.0 mW
-     - Slice sign-off of 6b168c3 (runs/signoff-slice.rst, second run)
+     - 100.4 mW, of which 82.3 mW in the memory macros with their model
+     - Slice sign-off of the abac8d2 build
 
-The drops of the two levels add, so the limit of 3% at 1.25 times the
-workload is shared between them at the workload's own power (specification,
-Power grid). The sum is checked at 1.25 times.
+The drops of the two levels add, so the specification's limit of 3% at 1.25
+times the workload (21 mV of 0.7 V) is shared between them at the workload's
+own power: 1.8% for the top and 0.6% for the slice (specification, Power
+grid). The top is fed at the bump points and each slice over its M6 pins.
 
 .. list-table::
    :header-rows: 1
@@ -635,33 +719,23 @@ Power grid). The sum is checked at 1.25 times.
      - Run
    * - ``gse``, fed at the bumps
      - 1.8%
-     - 3.748%
-     - 3.592%
-     - Sign-off ``--only ir`` of the top of 4dd0728 with the bumps as
-       ``power.sources`` (``build/signoff/gse.ir``, runs/ir-levels.rst),
-       earlier grid
+     - 1.520% (10.6 mV, at ``g_slice[3].u_slice``)
+     - 1.445% (10.1 mV, at ``g_slice[2].u_slice``)
+     - Top sign-off of the abac8d2 build, before its hold ECO
    * - ``gse_slice``
      - 0.6%
-     - 0.573%
-     - 0.510%
-     - Slice sign-off of 7b3fbdd and of 6b168c3 (runs/signoff-slice.rst),
-       earlier slice grid
+     - 0.511% (3.58 mV, at ``u_nb1.u_macro``)
+     - 0.445% (3.12 mV, at ``u_nb1.u_macro``)
+     - Slice sign-off of the abac8d2 build
    * - Sum of both at 1.25 times the workload
      - 3.0%
-     - 5.401%
-     - 5.128%
-     - ``make check-ir-levels`` on the top's bump-fed run and the slice of
-       7b3fbdd (runs/ir-levels.rst)
+     - 2.539%
+     - 2.363%
+     - The two runs above, added and scaled as ``make check-ir-levels``
+       does. The check itself has not been run on this build
 
-The grid built now has no sign-off figure yet. An OpenROAD analysis of VDD
-on the placed top of 4dd0728 at the workload's power (runs/ir-breakdown.rst),
-with the present top grid and slice M6 pins 0.288 um wide at 1.35 um (the
-built pins are 0.416 um wide), gave 11.12 mV (1.59%) at the slice pins, against
-24.24 mV (3.46%) for the earlier grid on the final database. The same
-analysis read 24.2 mV where sign-off read 26.2 mV on the earlier grid. VSS,
-the slice's own drop under its new M6 straps and the sum across the levels
-were not measured on the present grid. The drop maps of each rail at 1.25
-times the workload, on the earlier grid, are in runs/ir/.
+The drop maps of each rail at 1.25 times the workload have not been made for
+this build.
 
 Known limits
 ------------
@@ -672,68 +746,57 @@ Known limits
 - ``write_timing_model`` leaves out the SDC's derates, so the arcs of both
   levels' Liberty views carry neither the 5% on-chip variation nor the
   memories' 10%.
-- The top's typical view was written with the slice's slow view, because the
+- The top's typical view is written with the slice's slow view, because the
   top's flow configuration gives it no typical slice library. Its arcs through
   the slices (scan chains 0 to 11) are therefore at the slice's slow corner.
-- The top's Liberty views give the ``clk`` clock tree paths to the slices'
-  clock pins (at most 467.1 ps at the slow corner), while the top's
-  registers are clocked 653.8 to 767.3 ps after the port (Insertion delay).
-  The sign-off arrivals should be used instead.
-- Every IR figure is an estimate resting on the SRAM power model.
-- The port delays of the hand-off SDCs count from one register clock pin
-  of each clock, chosen at the slow corner. At the fast corner that
-  register's arrival can differ from the mean of all registers. Any change
-  to the clock tree needs the SDCs written again (``make handoff``).
-- The views are those of the top of 4dd0728 on the slice of 7b3fbdd, older
-  than the changes listed at the start of this document.
+- The insertion delays in Clocks are sign-off's and the session's figures.
+  The top's Liberty views of this build have not been written, so their
+  clock tree path arcs are not compared with them here.
+- Every IR figure is an estimate resting on the memory power model.
+- The port delays of the hand-off SDCs count from one register clock pin of
+  each clock, chosen at the slow corner. At the fast corner that register's
+  arrival can differ from the mean of all registers. Any change to the clock
+  tree needs the SDCs written again (``make handoff``).
+- The top's timing, insertion delay and power figures are from its layout
+  before the hold ECO.
 
-Every sign-off failure stands in signoff/pending under its row:
+The design is not signed off. The top's hold ECO has not been signed off, and
+the release run (``make signoff`` from a clean checkout through the top's ECO,
+its sign-off, the hand-off and the project's own checks) has not been made.
+On the abac8d2 build the hand-off views and their read-back, the final-netlist
+simulations (``make check-sims``), the IR sum across the levels and flat
+timing in every mode have not been run. Every sign-off miss stands in
+signoff/pending under its row:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
-   * - ``gse:mutants``
-     - 23 of 30 mutants of the top caught (76.7%) against 85%. Three
-       survivors leave the normalizer's output unchanged over a full sweep
-       and four change no port under the specification, but the tool's proof
-       on the full top does not finish
-   * - ``gse_slice:slack``
-     - The slice of 6b168c3 misses setup by 21.7 ps at SS on nine write-data
-       pins of ``u_sb2``. The RTL change of 082a479 aims at it and has not
-       yet been routed
    * - ``gse:slack``
-     - Hold -36.3 ps at FF on 525 ``s_axis`` inputs into the clock-gated
-       ingress entry registers, and setup -4.2 ps on 4 egress endpoints. The
-       port-register balance of 6d3f2a8 aims at the hold and has not yet been
-       routed
+     - Before the hold ECO, hold -2.3 ps at FF on 15 ``s_axis`` inputs into
+       ``u_ingress.entry`` (-15.8 ps in all), and setup -1.1 ps at SS on 2
+       endpoints (``u_ingress.skid_valid`` to ``stage_data[0][434]``). The 5%
+       derates act on the whole clock latency, because the input budget's
+       reference register gets no common-path credit. ``make top-eco-hold``
+       repairs both from sign-off's own slack with SLVT swaps and SLVT
+       buffers, and estimates every endpoint within its margins
    * - ``gse:electrical``
-     - 46 pins over the 0.32 ns slew limit at SS, worst 0.494 ns, on long
-       spine nets. The long-net buffering of 46f700e aims at them and has not
-       yet been routed
-   * - ``gse:clocks``
-     - Port skew 57.8 ps at SS against 44.4 ps, with the egress registers
-       early against the mean
-   * - ``gse:ir``
-     - The top's drop fed at the bumps, 3.748% (VDD) and 3.592% (VSS)
-       against its 1.8% share, on the earlier grid
-   * - ``gse:routing``
-     - One M3 corner-spacing violation between ``clknet_leaf_102_clk_regs``
-       and ``net16193``
+     - Before the hold ECO, one pin over the 0.32 ns slew limit:
+       ``place14124/A`` at 0.393 ns (SS) and 0.342 ns (FF). The ECO swaps the
+       drivers of pins over 0.30 ns to SLVT
+   * - ``gse:mutants``
+     - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
+       survivors, three are proved equivalent at the normalizer, two are
+       equivalent at the ports, and two breach the clock-gate and
+       bundled-data rules without changing a port. The tool's proof on the
+       full top does not finish, so it keeps them
    * - ``flat-timing``
-     - Flat hold -60.0 ps at SS and -50.7 ps at FF on the ``s_axis`` paths,
-       setup -59.9 ps on ``scan_in`` paths timed in func only in the flat
-       session, and 3,905 drivers without parasitics
-   * - ``ir-levels``
-     - The drop summed across the levels, 5.401% (VDD) and 5.128% (VSS) at
-       1.25 times the workload against 3.0%
-   * - ``top-slice``
-     - The top was built and signed off on the slice of 7b3fbdd, and the
-       slice of 6b168c3 has not been built into a top
-   * - ``gse:drc``
-     - 43 M9.W.5 markers on the 8 um M9 straps against the deck's 2 um
-       maximum width, which the grid of 0c91d8e replaces but no DRC run has
-       checked, and the M3.S.6 marker of the routing violation
-   * - ``gse:levels``
-     - The slice's report read at the top (its run of 7b3fbdd) says FAIL
+     - Flat timing of the top with six copies of its slice read func SS setup
+       -225.7 ps on 6,741 slice endpoints and func FF hold -3.8 ps on 18
+       slice lane registers, because the check read each slice SPEF twice
+       and doubled every slice net's capacitance. With the check corrected to
+       read each file once, func SS reads setup -1.3 ps on 3 endpoints at
+       ``u_ingress.entry`` and hold +22.8 ps (run record Flat timing across the
+       hierarchy, Double reads of the slice parasitics). The other modes and
+       corners have not been run again

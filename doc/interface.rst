@@ -156,7 +156,7 @@ Top-level ports
      - clk, ring_clk
      - Scan chain outputs
 
-Scan chains 2i and 2i+1 run through slice ``u_slice[i]``. Chain
+Scan chains 2i and 2i+1 run through slice ``g_slice[i].u_slice``. Chain
 2 x NUM_SLICES holds the top's ``clk`` registers and chain 2 x NUM_SLICES + 1
 its ``ring_clk`` registers. The RTL declares the scan ports and ties the top's
 own ``scan_out`` bits low; the chains are stitched after placement.
