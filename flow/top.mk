@@ -139,4 +139,21 @@ top-eco-hold:
 	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing/func \
 	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=0.003 \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=3 ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN)
-	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { $(call top_run,gse) do-6_report do-gds; }
+	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { status=0; \
+	  if grep -q "violation type" $(TOP_REPORTS)/eco_hold_drc.rpt; then $(MAKE) --no-print-directory top-eco-ndr-route || status=1; fi; \
+	  $(call top_run,gse) do-6_report do-gds && exit $$status; }
+
+# Markers that the hold ECO's route left: the nets of each lose their wires,
+# clock root nets their non-default rule as well, and are routed again
+# (flow/scripts/eco_ndr.tcl). top-eco-ndr writes the final report and GDS too.
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/gse/base
+.PHONY: top-eco-ndr top-eco-ndr-route
+top-eco-ndr-route:
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_hold.odb
+	$(call top_run,gse) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_ndr.tcl RUN_LOG_NAME_STEM=eco_ndr \
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill_hold.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb ECO_DRC_REPORT=$(TOP_REPORTS)/eco_hold_drc.rpt
+	if grep -q "violation type" $(TOP_REPORTS)/eco_ndr_drc.rpt; then \
+	  echo "the ECO route left markers: $$(grep -c 'violation type' $(TOP_REPORTS)/eco_ndr_drc.rpt)"; exit 1; fi
+
+top-eco-ndr: top-eco-ndr-route
+	$(call top_run,gse) do-6_report do-gds

@@ -76,6 +76,11 @@ export CTS_PORT_CLOCK = clk
 export CTS_PORT_TOLERANCE_PS = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
+# Clock root nets are routed without the tree builder's double spacing: in
+# the abac8d2 build the last markers of the top's route, and 301 of the 463
+# that its hold ECO left, lay on them (flow/scripts/cts_repair.tcl).
+export CTS_CLOCK_NDR = 0
+
 # routing
 # M7 is the only layer over the slices; the global router sees it only with
 # M8 in its range (flow/scripts/grt_over_blocks.tcl)

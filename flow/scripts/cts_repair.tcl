@@ -84,6 +84,21 @@ if { [info exists ::env(CTS_FAR_SINK_UM)] } {
   far_sinks_rehome $::env(CTS_FAR_SINK_UM)
 }
 
+# clock nets at the default width and spacing
+# The tree builder gives each root net double spacing. In the top's crowded
+# egress and ingress register blocks the router spent its last iterations on
+# these nets, and after an ECO left hundreds of markers on them.
+if { [info exists ::env(CTS_CLOCK_NDR)] && !$::env(CTS_CLOCK_NDR) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 973 "$cleared clock nets lose the tree builder's non-default rule"
+}
+
 global_connect
 detailed_placement
 

@@ -305,36 +305,8 @@ utl::info FLW 987 "hold ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 source [file dirname [info script]]/drt_layers.tcl
 
-# On the top of 860aa62 the router stopped 27 minutes in with DRT-1231 (a pin
-# without access point) on u_egress...pixels[61]/D, whose net the ECO had not
-# touched. Such a net loses its wires too, and the route starts again.
-set tries 0
-while { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1 } message] } {
-  incr tries
-  # The error carries only its number; the pin is in the run's log.
-  set pin_name ""
-  if { [string match *DRT-1231* $message] && [info exists ::env(LOG_DIR)] \
-         && [file exists $::env(LOG_DIR)/eco_hold.log] } {
-    set file [open $::env(LOG_DIR)/eco_hold.log]
-    foreach line [split [read $file] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $file
-  }
-  if { $tries > 3 || $pin_name == "" } {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-  if { $inst == "NULL" || [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] == "NULL" } {
-    error $message
-  }
-  set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::warn FLW 990 "hold ECO: DRT-1231 on $pin_name; the wires of [$net getName] are removed and the route starts again"
-}
+source [file dirname [info script]]/drt_retry.tcl
+route_with_retry $::env(REPORTS_DIR)/eco_hold_drc.rpt eco_hold.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
