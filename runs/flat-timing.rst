@@ -12,6 +12,43 @@ variation. The inputs come from make variables (``FLAT_TOP_NETLIST``,
 ``FLAT_SLOW_LIBS``, ``FLAT_FAST_LIBS``), which default to the two levels'
 sign-off outputs in ``build/signoff``.
 
+Top of the abac8d2 build, before its hold ECO
+---------------------------------------------
+
+Run with db8688c on the top's full sign-off run before its ECO (a copy in
+``build/signoff_pre_eco/gse``) and the slice's sign-off run
+(``build/signoff/gse_slice``), ``MEASURE_THREADS=3``, 16 minutes:
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS       -0.0013      3   -0.0011    0.0029    0.0228      0    0.0192    0.0298       0
+   func   FF        0.1284      0    0.1288    0.1632   -0.0020     15   -0.0023    0.0088       0
+   shift  SS        4.9449      0    0.4718    4.7183    0.0192      0    0.0192    0.0298       0
+   shift  FF        5.1291      0    0.6339    4.8246   -0.0077      2   -0.0023    0.0088       0
+   mbist  SS       -0.0013      3   -0.0011    0.0056    0.0228      0    0.0192    0.0298       0
+   mbist  FF        0.1284      0    0.1288    0.1632   -0.0020     15   -0.0023    0.0088       0
+   FLAT TIMING FAIL: 5 of 6 sessions, slack in ns
+
+Every session checked its 280 sample nets against their SPEF without a
+difference, and every loaded driver was annotated. Setup at SS and hold at
+FF in func and mbist fall on the same ingress endpoints as in the top's own
+run, and within 0.3 ps of its figures. Inside the slices no path fails in
+any mode.
+
+The two shift misses at FF are top-level paths into slice 5:
+``scan_in[10]`` to ``u_accumulate.gen_lane[0].u_lane.hold_sum[15]/SI``
+(-7.7 ps) and a second scan input to ``u_input.buffer[99]/SI`` (-5.3 ps).
+The top's own run reads the first at the slice's ``scan_in[0]`` pin through
+the slice's fast Liberty view as +17.3 ps. The view carries no on-chip
+variation (write_timing_model leaves the derates out), while the flat
+session derates by 5% the slice's own 178 ps of clock path, from its pin to
+the register, and the 68 ps of hold buffers inside the slice, and sees slice
+5's clock pin at 46 ps of slew. The view is therefore optimistic for hold at
+the slice's inputs, here by 25 ps.
+The top's hold repair reads the views, so these two paths need margin at
+the top that the views do not show. Not yet acted on.
+
 Top of 860aa62 on the slice of be947bf
 --------------------------------------
 
