@@ -571,3 +571,57 @@ second pass after the stock repair changes nothing on the ``s_axis`` paths,
 because their RVT buffers have already used the setup budget. Neither was
 carried further or kept; the ECO's swap of those buffers to SLVT is what
 the stock repair cannot do.
+
+Routed hold ECO on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco-hold`` ran on the copy ``topflow_eco`` (10 threads) from the
+full sign-off run above, and chose what the dry run had chosen:
+
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 44 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0985] hold ECO: 180 buffers swapped to SLVT, 88 SLVT buffers added
+   [INFO FLW-0991] setup ECO: 11 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 0
+   [INFO FLW-0987] hold ECO: 44 nets routed again
+   [WARNING FLW-0990] hold ECO: DRT-1231 on u_egress...g_quarter\[0\].pixels\[26\]$_DFF_P_/SE; the wires of net16083 are removed and the route starts again
+
+The detailed route took 20 minutes for iteration 0 (678 markers) and 21
+for iteration 1 (466), then stopped with DRT-1231 on a scan-enable pin of
+the egress, whose net the ECO had not touched; the retry removed that net's
+wires and started again. The second route fell to 463 markers by its fourth
+iteration and then stayed there until its 64th, each iteration taking no
+time, since the router no longer worked on them:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3
+   Metal Spacing      164    286      0      0
+   Short                0     11      1      1
+
+301 of the 463 markers lay on root nets of the gated clocks
+(``clknet_0_u_egress...gated_clk``, ``clknet_0_u_ingress.entry_clk``),
+which the tree builder routes with double spacing, in the egress register
+block at x = 480 to 520 um and the ingress at x = 260 to 280 um. The same
+nets held the last six markers of the top's own route, on which its last
+three iterations spent 10 minutes each on one thread.
+
+The new stage ``make top-eco-ndr`` (flow/scripts/eco_ndr.tcl) reads the
+route's markers, takes the non-default rule off each clock net among them
+and removes the wires of every marker net, then routes again. On the ECO's
+database it named 193 nets, took the rule off 96 and routed 191 again:
+
+.. code-block:: text
+
+   [INFO FLW-0996] ECO route: 193 marker nets, 96 lose their non-default rule, 191 are routed again
+   [INFO DRT-0199]   Number of violations = 817.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+in 27.5 minutes at 12 threads. ``make top-eco-hold`` now runs this stage
+whenever its own route leaves markers, and fails when markers remain after
+it. The top's flow itself now takes the rule off every clock net after the
+tree (``CTS_CLOCK_NDR = 0``, flow/scripts/cts_repair.tcl), which no run has
+built yet.
