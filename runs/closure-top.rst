@@ -625,3 +625,70 @@ whenever its own route leaves markers, and fails when markers remain after
 it. The top's flow itself now takes the rule off every clock net after the
 tree (``CTS_CLOCK_NDR = 0``, flow/scripts/cts_repair.tcl), which no run has
 built yet.
+
+Sign-off after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top of ``topflow_eco`` was signed off in full with ``--record`` (14
+threads, 39 minutes, 2,361 s of it to the end of DRC):
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/SS: 1 pins over; worst place14124/A 0.3781 ns (at most 0.32)
+   FAIL  slack        fail pending/*: nothing fails under the pending row gse:slack: remove the row
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL gse (not signed off): 26 passed; failed: slack; open: mutants, electrical
+
+Slack failed only on its pending row, which was removed: every mode and
+corner meets setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - abac8d2 build, before the ECO
+     - after the hold ECO and the marker stage
+   * - Setup, worst (SS)
+     - -1.1 ps, 2 endpoints
+     - +1.5 ps
+   * - Hold, worst (FF)
+     - -2.3 ps, 15 endpoints
+     - +2.4 ps
+   * - Slew over 0.32 ns (SS)
+     - 1 pin, 0.393 ns
+     - 1 pin, 0.378 ns
+   * - Port skew (SS), clock-pin slew (TT)
+     - 37.6 ps, met
+     - 35.6 ps, 41.0 ps
+   * - IR drop, VDD / VSS
+     - 1.520% / 1.445%
+     - 1.52% / 1.45%
+   * - DRC, routing, LVS
+     - clean
+     - clean
+   * - Cell area
+     - 9,278 um2
+     - 9,285 um2
+   * - SLVT share (``make check-slvt``)
+     - 8.56%
+     - 8.97%
+   * - Power (TT, workload)
+     - 641.0 mW
+     - 641.1 mW
+
+Taking the rule off 96 clock root nets left the clock checks passing. The
+remaining slew pin, ``place14124/A``, is driven by ``place14126``, a BUFx3
+that the ECO swapped to SLVT for 15 ps; a larger driver changes the
+placement and needs one more routed ECO, which was not made in this run.
+
+On the final layouts of this build the own scripts gave: ``make check-sims``
+PASS (scan shift of 14 chains, four-state reset, memory test over the 72
+macros in 2,526 cycles, and the damaged inputs failing), ``make
+check-ir-levels`` PASS (2.539% VDD and 2.363% VSS at 1.25 times the
+workload, against 3%), ``make check-outline`` and ``make check-slvt`` PASS,
+``make handoff`` with ``make check-handoff`` PASS on every view and
+``check-handoff-faults`` failing on its damaged copy, and ``make
+check-flat-timing`` FAIL on shift FF only (runs/flat-timing.rst).

@@ -12,6 +12,31 @@ variation. The inputs come from make variables (``FLAT_TOP_NETLIST``,
 ``FLAT_SLOW_LIBS``, ``FLAT_FAST_LIBS``), which default to the two levels'
 sign-off outputs in ``build/signoff``.
 
+Top of the abac8d2 build after its hold ECO
+-------------------------------------------
+
+Run with the default paths (``build/signoff/gse``, the top's full sign-off
+run after its hold ECO and marker stage, and ``build/signoff/gse_slice``),
+``MEASURE_THREADS=3``:
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0008      0    0.0015    0.0029    0.0125      0    0.0119    0.0298       0
+   func   FF        0.1278      0    0.1282    0.1632    0.0024      0    0.0024    0.0088       0
+   shift  SS        4.9447      0    0.4718    4.7183    0.0148      0    0.0119    0.0298       0
+   shift  FF        5.1288      0    0.6339    4.8246   -0.0063      2    0.0024    0.0088       0
+   mbist  SS        0.0008      0    0.0015    0.0056    0.0125      0    0.0119    0.0298       0
+   mbist  FF        0.1278      0    0.1282    0.1632    0.0024      0    0.0024    0.0088       0
+   FLAT TIMING FAIL: 1 of 6 sessions, slack in ns
+
+Every session checked its 280 sample nets without a difference. The ECO
+closed the ingress misses in flat timing as in the top's own run (setup
++0.8 ps flat against +1.5 ps, hold +2.4 ps in both). The two shift-mode scan
+inputs into slice 5 described below still miss, by 6.3 and 3.9 ps, since
+the ECO worked from the top's own slack, which reads them through the
+slice's view.
+
 Top of the abac8d2 build, before its hold ECO
 ---------------------------------------------
 
@@ -264,7 +289,7 @@ whose reference is the budgets' own, stays the measure for the ports.
 Double reads of the slice parasitics
 ------------------------------------
 
-Until 52e3b38 the session read every SPEF file once before the constraints
+Up to 52e3b38 the session read every SPEF file once before the constraints
 and once after them, so that set_load would reach the output nets. On the
 top of the abac8d2 build it then read func SS setup as -225.7 ps on 6,741
 slice endpoints, with 27.2 fF on the output of ``_82829_`` in slice 0, where

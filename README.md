@@ -9,28 +9,36 @@ returns 256-bit beats of eight pixels. A register ring on its own 100 MHz clock
 configures it. It is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as six
 hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
-![routed top of the abac8d2 build](runs/gse_final.png)
+![routed top of the abac8d2 build after its hold ECO](runs/gse_final.png)
 
-The slice is signed off; the top is not. The figures below name the run that
-made each. The current ones come from `make signoff` started in a clean clone
-of abac8d2 with an empty build folder, whose slice ECO was made again with
-the fix of 52e3b38 (runs/closure-slice.rst, runs/closure-top.rst). That run
-was stopped after the top's GDS and did not reach the top's ECO, the
-hand-off or the own scripts; the release run has not been made.
+The slice is signed off. The top misses by one pin of slew and by the
+mutant bar; its timing now passes at every corner. The figures below name
+the run that made each. They come from `make signoff` started in a clean
+clone of abac8d2 with an empty build folder, stopped after the top's GDS,
+then carried on by hand on the same build folder: the slice's swap ECO made
+again with the fix of 52e3b38, the top's hold ECO (`make top-eco-hold`) and
+its marker stage (`make top-eco-ndr`, 6169aaa) in a copy of the top
+(`topflow_eco`), and the own scripts of db8688c and later on both levels
+(runs/closure-slice.rst, runs/closure-top.rst). The release run, one `make
+signoff` from a clean checkout to the end, has not been made.
 
 - The slice on the frozen outline (176.219 x 118.977 um) ended its full
   sign-off run with SIGNOFF PASS: setup +2.9 ps, hold +8.8 ps, worst slew
-  0.256 ns, IR drop 0.511%, DRC and LVS clean. Its first run failed with 14
-  open nets, which the swap ECO had cut (fixed in 52e3b38).
-- The top, built on that slice's views, misses by little in its full
-  sign-off run: hold -2.3 ps at FF on 15 `s_axis` inputs, setup -1.1 ps at
-  SS on 2 endpoints and one pin at 0.393 ns of slew. Clock-pin slew, IR
-  drop (1.52%), routing, LVS and DRC pass. The hold and setup ECO (`make top-eco-hold`)
-  estimates every endpoint within its margins; its routed result is not yet
-  built.
-- Both outlines pass `make check-outline`.
-- Flat timing of this build gives figures that cannot be right (slice nets
-  read with about twice their capacitance); the cause in the script is open.
+  0.256 ns, IR drop 0.511%, DRC and LVS clean.
+- The top, built on that slice's views, ended its full sign-off run after
+  the hold ECO with SIGNOFF FAIL on one pin of slew (place14124/A at 0.378
+  ns against 0.32) and on the mutant bar; slack failed only on its stale
+  pending row, since setup (+1.5 ps at SS) and hold (+2.4 ps at FF) pass in
+  every mode. Clocks, IR drop (1.52%), routing, LVS and DRC pass.
+- The hold ECO's route left 463 markers on double-spaced clock root nets;
+  the marker stage took that rule off and routed them clean in 28 minutes.
+- Flat timing now agrees with each level's own run (a double SPEF read had
+  doubled the slices' capacitance). On the top before its ECO it shows,
+  besides the ingress misses that the ECO closed, two shift-mode scan inputs
+  into slice 5 that miss hold at FF by 7.7 and 5.3 ps, which the slice's
+  Liberty view (no derates) reads as passing.
+- Memory test, scan shift, four-state reset, the IR sum and the hand-off
+  read-back pass on the final layouts of this build.
 - The top's mutants stay below the bar: no remaining survivor can be caught
   by a test that the sign-off bench may run (runs/mutants.rst).
 
@@ -54,22 +62,22 @@ hand-off or the own scripts; the release run has not been made.
 | Slice IR drop | <= 0.6% (the slice's share) | 0.511% | same |
 | Slice routing, DRC, LVS, equivalence, gate-level runs, crossings | clean | clean | same |
 | Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate) | same |
-| Top setup, extracted, SS | >= 0 | -1.1 ps on 2 endpoints (func, mbist) | runs/closure-top.rst, top sign-off of the abac8d2 build, before its ECO |
-| Top hold, extracted | >= 0 | -2.3 ps (FF) on 15 `s_axis` input paths | same |
-| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | met | same |
-| Top signal slew | <= 320 ps | 393 ps, 1 pin at SS | same |
+| Top setup, extracted, SS | >= 0 | +1.5 ps (func, mbist) | top sign-off of the abac8d2 build after its hold ECO (runs/closure-top.rst) |
+| Top hold, extracted | >= 0 | +2.4 ps (FF) | same |
+| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 35.6 ps, 41.0 ps | same |
+| Top signal slew | <= 320 ps | 378 ps, 1 pin at SS (open) | same |
 | Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.52% VDD, 1.45% VSS | same |
 | Top routing | clean | clean | same |
-| Top DRC | clean | clean (judged rules) | runs/closure-top.rst, top sign-off of the abac8d2 build |
-| Top power, sustained run, TT | none | 641.0 mW | same |
+| Top DRC | clean | clean (judged rules) | same |
+| Top power, sustained run, TT | none | 641.1 mW | same |
 | Top global-route overflow | 0 | 0 (16.45% used, M7 1.2%) | runs/closure-top.rst, the abac8d2 build |
-| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.553% (VDD), 2.464% (VSS) | runs/ir-levels.rst, `make check-ir-levels` on both sign-off runs |
-| Flat timing, both levels | >= 0 | fails: func SS setup -225.7 ps and FF hold -3.8 ps inside the slices, figures not trusted (slice nets read with about twice their capacitance) | runs/closure-top.rst, the abac8d2 build, checks of 52e3b38 |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.363% (VSS) | `make check-ir-levels` on both sign-off runs of the abac8d2 build, the top after its ECO; maps in runs/ir/ |
+| Flat timing, both levels, 3 modes at SS and FF | >= 0 | 5 of 6 sessions pass; shift FF hold -6.3 ps on 2 scan inputs into slice 5 (open) | runs/flat-timing.rst, `make check-flat-timing` of db8688c on the abac8d2 build after the top's ECO |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | same |
-| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims` on the netlists of be947bf and 860aa62 |
+| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims` on the final netlists of the abac8d2 build, the top after its ECO |
 | Scan shift and four-state reset, final netlists of both levels | every bit, no unknown control output | pass, pass | same |
-| SLVT share | <= 25% | slice 11.2%, top 8.6% | `make check-slvt`, the abac8d2 build |
+| SLVT share | <= 25% | slice 11.2%, top 9.0% | `make check-slvt`, the abac8d2 build, the top after its ECO |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 (338,749 with slices of 48,857 cells); the slice is far from its planned
@@ -78,8 +86,8 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 ## Closed
 
 - Specification (doc/specification.rst), interface (doc/interface.rst),
-  constraints (doc/constraints.rst), integration notes (doc/integration.rst)
-  and the review table (doc/design_review.rst).
+  constraints (doc/constraints.rst), integration notes (doc/integration.rst,
+  now of the abac8d2 build) and the review table (doc/design_review.rst).
 - Bit-exact reference model and self-checking testbench, passing on the RTL;
   the memory models share one fault-selection package.
 - Full RTL of both levels, lint-clean. RTL frozen at c71e9fa, with one change
@@ -87,21 +95,21 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   freeze"): the slice's write-data select, `slice_id` removed and
   `test_mode` disabling the macros.
 - Constraints by mode (func, shift, mbist) at both levels; the hand-off
-  writes them out self-contained, with the SPEF of each corner, and
-  `make check-handoff` reads every view back.
+  writes them out self-contained, with the SPEF of each corner.
 - Floorplan, pins, macros, power grid, scan, clock trees, routing and GDS at
-  both levels, as scripts in flow/, with a timing ECO stage on the routed
-  database (`make slice-eco`, `make top-eco`).
+  both levels, as scripts in flow/, with ECO stages on the routed database
+  (`make slice-eco`, `make top-eco-hold`, `make top-eco-ndr`).
 - The slice: SIGNOFF PASS on the frozen outline (the abac8d2 build, swap
-  ECO of 52e3b38), and before that on be947bf (`flow_v6`).
-- The top's IR drop, routing, DRC, LVS, port skew and clock-pin slew at
-  sign-off (the abac8d2 build), and the IR sum across the levels (2.553%, the
-  layouts of 860aa62 and be947bf).
-- The outline of both levels (`make check-outline`) and the SLVT share.
+  ECO of 52e3b38).
+- The top's slack at every mode and corner, IR drop, routing, DRC, LVS, port
+  skew and clock-pin slew at sign-off (the abac8d2 build after its hold ECO).
+- The IR sum across the levels, the outline of both levels (`make
+  check-outline`) and the SLVT share, on the abac8d2 build.
 - Scan shift, four-state reset and the memory test on the final netlists of
   both levels (`make check-sims`), and the hand-off views written by `make
-  handoff` and read back by `make check-handoff` (24 views, all PASS), both
-  on the layouts of be947bf and 860aa62.
+  handoff` and read back by `make check-handoff` (all views PASS, and
+  `check-handoff-faults` fails on its damaged copy), on the abac8d2 build
+  after the top's ECO.
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
   (`make check-rtl-rules`, in CI).
 
@@ -109,22 +117,22 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
-- Top: hold -2.3 ps at FF on 15 `s_axis` inputs, setup -1.1 ps at SS on 2
-  endpoints and one pin at 0.393 ns of slew, before its ECO. `make
-  top-eco-hold` repairs all three classes from sign-off's own slack; its
-  routed result has not been built (runs/closure-top.rst).
-- Flat timing reads the slice's nets with about twice their capacitance in
-  the build of abac8d2, which separate sessions with the same reads do not;
-  its figures are not trusted until the cause is found.
+- Top slew: place14124/A at 0.378 ns at SS against 0.32 after the ECO's
+  SLVT swap of its driver. A larger driver needs another routed ECO.
+- Flat timing: shift-mode hold at FF on two scan inputs into slice 5, -6.3
+  ps after the ECO. The slice's Liberty views carry no derates, so the top's
+  own run reads these paths as passing (+17.3 ps before the ECO) and its
+  repairs never see them.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
-- The IR sum across the levels, the check-sims and hand-off runs, and flat
-  timing in every mode have not been run on the abac8d2 build.
-- The release run (`make signoff` from a clean checkout through the top's
-  ECO, sign-off, hand-off and own scripts) has not been made. Its last try
-  took about 65 minutes for the slice and 3 hours for the top's flow, two
-  hours of it in detailed routing.
+- The release run (`make signoff` from a clean checkout to the end) has not
+  been made. Its parts took about 65 minutes for the slice, 3 hours for the
+  top's flow (2 of them in detailed routing), 1.5 hours for the hold ECO and
+  its marker stage, and 39 minutes for the top's sign-off at 14 threads. The
+  top's flow now routes its clock roots without double spacing
+  (`CTS_CLOCK_NDR = 0`), which aims at the slow last iterations of both
+  routes and has not been built.
 
 ## Use
 
@@ -134,13 +142,14 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, and 30.3 minutes while it routed the top with 10 threads. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, and 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
 | `make top-congestion`, `make top-images` | The top's global-route congestion map and layout pictures |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make check-handoff` | Reads every hand-off view back against the netlist and the kit, one PASS or FAIL line a view (`HANDOFF_CHECK_DIR` names another folder); `check-handoff-faults` shows it failing on a damaged copy |
+| `make top-eco-hold`, `make top-eco-ndr` | The top's hold, setup and slew ECO from a sign-off run's own slack, and the route of the markers it leaves |
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`, `check-handoff`). Several hours. |
 
 `build/` holds every result and may be a link to a cache folder. runs/ keeps
