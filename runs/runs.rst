@@ -305,3 +305,14 @@ figure the run did not produce.
      - 67,996 placed
      - 9,278 (cells)
      - closure-top.rst
+   * - top after its hold ECO and marker stage (abac8d2 build, topflow_eco)
+     - abac8d2, ECO stages of 6169aaa
+     - sign-off (full, recorded)
+     - +1.5 (SS, propagated)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 (judged rules)
+     - 68,084 placed
+     - 9,285 (cells)
+     - closure-top.rst
