@@ -692,3 +692,20 @@ workload, against 3%), ``make check-outline`` and ``make check-slvt`` PASS,
 ``make handoff`` with ``make check-handoff`` PASS on every view and
 ``check-handoff-faults`` failing on its damaged copy, and ``make
 check-flat-timing`` FAIL on shift FF only (runs/flat-timing.rst).
+
+The last slew pin
+~~~~~~~~~~~~~~~~~
+
+A dry run of the hold ECO on the final layout, from the sign-off run after
+the ECO, found no hold endpoint under its 2 ps margin. A trial version of
+it that upsized buffers whose loads stay over the 300 ps target estimated:
+
+.. code-block:: text
+
+   place14126  BUFx3 SLVT  -> BUFx12f SLVT  worst load slew 317.1 ps
+   place14857  BUFx10 SLVT -> BUFx12f SLVT  worst load slew 304.3 ps
+
+Even the largest buffer leaves ``place14124/A`` at 317 ps against the 320 ps
+limit, so the slew sits in the wire, not in the driver: the net needs a
+buffer part way along it. The trial was not kept, and no routed ECO was
+made for the pin.
