@@ -10,22 +10,30 @@ timing constraints document.
 
 These notes describe the abac8d2 build: both levels built by ``make signoff``
 from commit abac8d2, with the slice's timing ECO made again by the ECO script
-of commit 52e3b38. The figures come from four sources, named with each
-figure:
+of commit 52e3b38, and the top's hold ECO (``make top-eco-hold``) and marker
+stage (``make top-eco-ndr``) made on a copy of the top's routed database.
+The ECO swapped 180 hold-path buffers to SLVT, added 88 SLVT buffers, and
+made 11 setup and 3 slew swaps. The marker stage then took the double-spacing
+rule off 96 clock root nets and routed 191 nets again. The outline, the pins,
+the grid and the bumps are those of the layout before the ECO.
+
+The figures come from these sources, named with each figure:
 
 - the slice sign-off of the abac8d2 build, which ended with SIGNOFF PASS,
-- the top sign-off of the abac8d2 build, before its hold ECO, a full run that
-  ended with SIGNOFF FAIL, with slack, slew and mutants open (Known limits)
-  and the clocks check failing only on a pending row that had nothing left
-  under it,
-- the slice's views used by the top (``build/views/gse_slice``), and
+- the top sign-off of the abac8d2 build after its hold ECO, a full run that
+  met setup (+1.5 ps at SS) and hold (+2.4 ps at FF) in every mode and
+  ended with SIGNOFF FAIL on one pin of slew and on mutants (Known limits),
+  and on a pending row of slack with nothing left under it, since removed,
+- the hand-off views of both levels (``build/handoff``), and the slice's
+  views used by the top (``build/views/gse_slice``), which are the same files,
+- the project's own checks on the final layouts and netlists of that build
+  (``make check-handoff``, ``make check-sims``, ``make check-ir-levels``,
+  ``make check-outline``, ``make check-slvt`` and ``make
+  check-flat-timing``), and
 - readings of the final layouts and netlists of that build made for these
   notes, each described where it is used.
 
-The top's hold ECO (``make top-eco-hold``) on that layout has not yet been
-signed off. It can move the top's timing, insertion delay and power figures by a few
-picoseconds or milliwatts. It does not change the outline, the pins, the grid
-or the bumps. The design is not signed off.
+The design is not signed off.
 
 Hand-off views
 --------------
@@ -129,8 +137,9 @@ reads on a damaged copy of the slice's views, which must fail.
      - The file sources no other file, reads against the linked netlist
        without a warning and defines at least one clock
 
-The hand-off of the abac8d2 build has not been written, and its read-back has
-not been run.
+On the abac8d2 build, with the top after its hold ECO, ``make handoff`` wrote
+the views of both levels and ``make check-handoff`` printed ``HANDOFF PASS all
+views``. ``make check-handoff-faults`` failed on its damaged copy.
 
 Outline and pins
 ----------------
@@ -155,9 +164,13 @@ Outline and pins
      - M6 straps
 
 Both outlines are frozen (specification, Outline and RTL freeze) and pass
-``make check-outline`` in the abac8d2 build. The top uses every layer from M1
-to M9 over its core, with signals up to M7 and only VDD and VSS on M8 and M9,
-so no chip-level wire can cross the block.
+``make check-outline`` in the abac8d2 build, with the top after its hold ECO.
+The top uses every layer from M1 to M9 over its core, with signals up to M7
+and only VDD and VSS on M8 and M9, so no chip-level wire can cross the block.
+The top's abstract in ``build/handoff/gse`` obstructs M1 to M9 and the
+threshold-voltage layers over the full width of the die, from y = 0 to
+314.303 um. The 5.377 um strip along the north edge, outside the core, is not
+obstructed, and the final DEF of the top after its hold ECO has no wire in it.
 
 Top pins
 ~~~~~~~~
@@ -311,7 +324,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The top's insertion delay is the clock arrival at its own registers, from the
-clock port, as the top sign-off of the abac8d2 build, before its hold ECO,
+clock port, as the top sign-off of the abac8d2 build after its hold ECO
 lists it for each register clock pin (9,234 ``clk`` and 194 ``ring_clk``
 registers, func mode). The mean is the arrival that the port budgets count
 from.
@@ -325,27 +338,58 @@ from.
      - ``ring_clk``, mean
      - ``ring_clk``, range
    * - SS
-     - 661.0 ps
-     - 613.8 to 712.7 ps
-     - 172.8 ps
-     - 168.8 to 181.7 ps
+     - 664.5 ps
+     - 616.6 to 714.3 ps
+     - 174.5 ps
+     - 170.3 to 183.4 ps
    * - TT
-     - 495.5 ps
-     - 455.4 to 545.0 ps
-     - 128.7 ps
-     - 124.9 to 136.0 ps
+     - 498.1 ps
+     - 456.6 to 546.8 ps
+     - 129.9 ps
+     - 125.9 to 137.2 ps
    * - FF
-     - 403.6 ps
-     - 367.8 to 453.0 ps
-     - 105.0 ps
-     - 101.3 to 111.4 ps
+     - 405.6 ps
+     - 368.4 to 454.3 ps
+     - 105.8 ps
+     - 102.0 to 112.3 ps
+
+The top's Liberty views in ``build/handoff/gse`` give the clock tree path
+arcs below (rising edge). The ``clk`` pin capacitance is 18.41 fF (slow),
+18.60 fF (typical) and 18.90 fF (fast), and the ``ring_clk`` pin capacitance
+18.79 fF, 18.88 fF and 19.03 fF. The ``clk`` arcs do not agree with the
+register arrivals above (Known limits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``clk``, ``min_clock_tree_path``
+     - ``clk``, ``max_clock_tree_path``
+     - ``ring_clk``, ``min_clock_tree_path``
+     - ``ring_clk``, ``max_clock_tree_path``
+   * - ``gse_slow``
+     - 292.5 ps
+     - 384.6 ps
+     - 132.8 ps
+     - 150.8 ps
+   * - ``gse_typical``
+     - 428.5 ps
+     - 317.2 ps
+     - 104.3 ps
+     - 119.1 ps
+   * - ``gse_fast``
+     - 197.8 ps
+     - 280.6 ps
+     - 88.1 ps
+     - 101.1 ps
 
 The slices' clock pins sit on the top's tree at the arrivals below, from an
-OpenSTA session on the top's final netlist with the SS, TT and FF parasitics
-of the same top sign-off, propagated clocks, the BUFx4 driver on the clock
-ports and no derate. The session is not sign-off, and its arrivals can differ
-from sign-off's by a few picoseconds (690.0 ps against sign-off's 682.7 ps
-at the top register ``bad_tiles[0]`` at SS).
+OpenSTA session on the final database of the top sign-off of the abac8d2
+build after its hold ECO, with that run's SS, TT and FF parasitics,
+propagated clocks, the BUFx4 driver on the clock ports and no derate. The
+session is not sign-off, and its arrivals can differ from sign-off's by a few
+picoseconds (691.6 ps against sign-off's 684.3 ps at the top register
+``bad_tiles[0]`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -355,34 +399,34 @@ at the top register ``bad_tiles[0]`` at SS).
      - TT
      - FF
    * - ``g_slice[0].u_slice``
-     - 399.9 ps
-     - 301.8 ps
-     - 248.1 ps
+     - 401.3 ps
+     - 302.9 ps
+     - 248.9 ps
    * - ``g_slice[1].u_slice``
-     - 335.1 ps
-     - 269.9 ps
-     - 234.4 ps
+     - 334.5 ps
+     - 269.0 ps
+     - 233.4 ps
    * - ``g_slice[2].u_slice``
-     - 335.4 ps
-     - 257.4 ps
-     - 214.4 ps
+     - 336.3 ps
+     - 258.0 ps
+     - 214.7 ps
    * - ``g_slice[3].u_slice``
-     - 396.0 ps
-     - 302.0 ps
-     - 250.5 ps
+     - 397.5 ps
+     - 303.0 ps
+     - 251.3 ps
    * - ``g_slice[4].u_slice``
-     - 412.2 ps
-     - 310.4 ps
-     - 254.8 ps
+     - 413.5 ps
+     - 311.4 ps
+     - 255.5 ps
    * - ``g_slice[5].u_slice``
-     - 419.3 ps
-     - 337.2 ps
-     - 293.1 ps
+     - 420.8 ps
+     - 338.2 ps
+     - 293.9 ps
 
 Each slice adds its own insertion delay from its ``clk`` pin to its 7,292
 registers. The mean and range are from the slice sign-off of the abac8d2
-build, and the clock tree path arcs (rising edge) from the slice's Liberty
-views in ``build/views/gse_slice``.
+build, and the clock tree path arcs (rising edge) and pin capacitance from
+the slice's Liberty views in ``build/views/gse_slice``.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +458,7 @@ views in ``build/views/gse_slice``.
 
 A slice's registers are therefore clocked at the arrival at its pin plus the
 slice's own delay, for the mean register of ``g_slice[0].u_slice`` at SS about
-399.9 + 266.8 = 666.7 ps, against 661.0 ps for the top's registers.
+401.3 + 266.8 = 668.1 ps, against 664.5 ps for the top's registers.
 
 The port registers of each level lie close to their own mean arrival. The
 sign-off runs give the largest distance (port skew) against sign-off's limit
@@ -431,14 +475,14 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - Run
    * - ``gse``, ``clk``
      - 1,053
-     - 37.6 ps
-     - 27.7 ps
-     - 24.9 ps
-     - Top sign-off of the abac8d2 build, before its hold ECO
+     - 35.6 ps
+     - 26.2 ps
+     - 23.2 ps
+     - Top sign-off of the abac8d2 build after its hold ECO
    * - ``gse``, ``ring_clk``
      - 73
      - 4.7 ps
-     - 3.4 ps
+     - 3.5 ps
      - 2.8 ps
      - Same
    * - ``gse_slice``, ``clk``
@@ -447,6 +491,10 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - 19.3 ps
      - 19.3 ps
      - Slice sign-off of the abac8d2 build
+
+The top sign-off of the abac8d2 build after its hold ECO reads at most
+41.0 ps of slew at the top's register clock pins (TT), against sign-off's
+limit of 60 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -565,9 +613,10 @@ Scan
 Every register is a scan flip-flop (SDFHx1), which has only a QN output, so
 each stage inverts. The chains were stitched after global placement, and no
 chain changes clock, so none has a lockup latch. The lengths below were
-traced through the final netlists of the abac8d2 build (the top's before its
-hold ECO, which adds no register) with checks/scan_chains.py. In every chain
-the number of inversions is even, so a bit leaves the chain as it entered.
+traced by ``make check-sims`` (checks/scan_chains.py) through the final
+netlists of the abac8d2 build, with the top after its hold ECO. In every
+chain the number of inversions is even, so a bit leaves the chain as it
+entered.
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +645,13 @@ Capture is timed by the func mode, with ``scan_en`` low. ``test_mode`` must
 stay high through shift and capture: it holds every memory macro of every
 slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
 ``test_mode`` are held by case analysis in every sign-off mode and have no
-port budget, so their delay to the flip-flops and macros is not timed. The
-scan shift simulation (``make check-sims``) has not been run on the netlists
-of the abac8d2 build.
+port budget, so their delay to the flip-flops and macros is not timed.
+
+``make check-sims`` on the final netlists of the abac8d2 build shifted every
+chain of both levels at 10 ns (7,356 cycles for the slice, 18,532 for the
+top) and found no wrong bit, and its four-state simulation found no control
+output unknown in the 1,500 ``clk`` cycles after reset at either level. The
+same target fails on its damaged netlists.
 
 Memory test
 ~~~~~~~~~~~
@@ -614,11 +667,13 @@ before traffic. The status and the map of failing macros can also be read
 over the ring (MBIST_STATUS at 0x0A, MBIST_MAP0 to 11 at 0x10 to 0x1B).
 
 The testbench's memory test run on the RTL took 2,560 cycles to
-``mbist_done`` in the top sign-off of the abac8d2 build, before its hold ECO.
+``mbist_done`` in the top sign-off of the abac8d2 build after its hold ECO.
 That sign-off's gate-level check passed the memory test run and the run with
 planted macro faults on the top's synthesised and final netlists, with the
-slices as their RTL. The memory test on the final netlists of both levels (``make
-check-sims``) has not been run on this build.
+slices as their RTL. In the memory test of ``make check-sims`` on the final
+netlists of both levels of that build, ``mbist_done`` rose after 2,526
+cycles over the 72 macros with ``mbist_fail`` low, and with planted macro
+faults ``mbist_fail`` was high.
 
 Supply
 ------
@@ -697,12 +752,16 @@ drop figure rests on that model and is an estimate.
      - Value
      - Run
    * - Block power, sustained run, TT
-     - 641.0 mW, of which 602.2 mW in the six slices (each counted at its
+     - 641.1 mW, of which 602.2 mW in the six slices (each counted at its
        own run's power), or about 0.92 A at 0.7 V
-     - Top sign-off of the abac8d2 build, before its hold ECO
+     - Top sign-off of the abac8d2 build after its hold ECO
    * - Slice power, sustained splat run, TT
      - 100.4 mW, of which 82.3 mW in the memory macros with their model
      - Slice sign-off of the abac8d2 build
+   * - SLVT share of cells, against the specification's 25%
+     - 11.21% in the slice, 8.97% in the top
+     - ``make check-slvt`` on the abac8d2 build, with the top after its hold
+       ECO
 
 The drops of the two levels add, so the specification's limit of 3% at 1.25
 times the workload (21 mV of 0.7 V) is shared between them at the workload's
@@ -721,7 +780,7 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
      - 1.8%
      - 1.520% (10.6 mV, at ``g_slice[3].u_slice``)
      - 1.445% (10.1 mV, at ``g_slice[2].u_slice``)
-     - Top sign-off of the abac8d2 build, before its hold ECO
+     - Top sign-off of the abac8d2 build after its hold ECO
    * - ``gse_slice``
      - 0.6%
      - 0.511% (3.58 mV, at ``u_nb1.u_macro``)
@@ -731,11 +790,13 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
      - 3.0%
      - 2.539%
      - 2.363%
-     - The two runs above, added and scaled as ``make check-ir-levels``
-       does. The check itself has not been run on this build
+     - ``make check-ir-levels`` on the two runs above (IR LEVELS PASS)
 
-The drop maps of each rail at 1.25 times the workload have not been made for
-this build.
+The sum before scaling is 2.031% for VDD and 1.891% for VSS. ``make
+check-ir-levels`` also draws a map of each rail of each level at 1.25 times
+the workload, from the power per instance of the two sign-off runs above. The
+maps are kept as runs/ir/gse_VDD.png, gse_VSS.png, gse_slice_VDD.png and
+gse_slice_VSS.png. They rest on the memory power model and are estimates.
 
 Known limits
 ------------
@@ -745,46 +806,47 @@ Known limits
   corner of the slice uses it, and the SDC derates its delays by 10%.
 - ``write_timing_model`` leaves out the SDC's derates, so the arcs of both
   levels' Liberty views carry neither the 5% on-chip variation nor the
-  memories' 10%.
+  memories' 10%. Hold at a slice's inputs, read through the slice's views, is
+  therefore optimistic. In the top sign-off of the abac8d2 build after its
+  hold ECO, two shift-mode scan inputs into slice 5 pass hold at FF through
+  the slice's fast view, while ``make check-flat-timing``, which times the
+  slice's own netlist with the derates, finds them missing by 6.3 ps
+  (``scan_in[10]`` to ``u_accumulate.gen_lane[0].u_lane.hold_sum[15]/SI``)
+  and 3.9 ps (a scan input to ``u_input.buffer[99]/SI``). The view reads
+  these paths about 25 ps more favourably than the flat session. Every other
+  flat session of that check (func and mbist at SS and FF, shift at SS)
+  passes.
 - The top's typical view is written with the slice's slow view, because the
   top's flow configuration gives it no typical slice library. Its arcs through
   the slices (scan chains 0 to 11) are therefore at the slice's slow corner.
-- The insertion delays in Clocks are sign-off's and the session's figures.
-  The top's Liberty views of this build have not been written, so their
-  clock tree path arcs are not compared with them here.
+- The ``clk`` clock tree path arcs of the top's Liberty views lie far below
+  the register arrivals that the top's sign-off lists (292.5 to 384.6 ps in
+  the slow view against 616.6 to 714.3 ps at SS), and in the typical view
+  the minimum arc exceeds the maximum. The cause has not been analysed. The
+  top's insertion delay is given by the register arrivals in Clocks, not by
+  these arcs.
 - Every IR figure is an estimate resting on the memory power model.
 - The port delays of the hand-off SDCs count from one register clock pin of
   each clock, chosen at the slow corner. At the fast corner that register's
   arrival can differ from the mean of all registers. Any change to the clock
   tree needs the SDCs written again (``make handoff``).
-- The top's timing, insertion delay and power figures are from its layout
-  before the hold ECO.
 
-The design is not signed off. The top's hold ECO has not been signed off, and
-the release run (``make signoff`` from a clean checkout through the top's ECO,
-its sign-off, the hand-off and the project's own checks) has not been made.
-On the abac8d2 build the hand-off views and their read-back, the final-netlist
-simulations (``make check-sims``), the IR sum across the levels and flat
-timing in every mode have not been run. Every sign-off miss stands in
-signoff/pending under its row:
+The design is not signed off. The release run (``make signoff`` from a clean
+checkout through the top's ECO, its sign-off, the hand-off and the project's
+own checks) has not been made. Every sign-off miss stands in signoff/pending
+under its row:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
-   * - ``gse:slack``
-     - Before the hold ECO, hold -2.3 ps at FF on 15 ``s_axis`` inputs into
-       ``u_ingress.entry`` (-15.8 ps in all), and setup -1.1 ps at SS on 2
-       endpoints (``u_ingress.skid_valid`` to ``stage_data[0][434]``). The 5%
-       derates act on the whole clock latency, because the input budget's
-       reference register gets no common-path credit. ``make top-eco-hold``
-       repairs both from sign-off's own slack with SLVT swaps and SLVT
-       buffers, and estimates every endpoint within its margins
    * - ``gse:electrical``
-     - Before the hold ECO, one pin over the 0.32 ns slew limit:
-       ``place14124/A`` at 0.393 ns (SS) and 0.342 ns (FF). The ECO swaps the
-       drivers of pins over 0.30 ns to SLVT
+     - In the top after its hold ECO, ``place14124/A`` is over the 0.32 ns
+       slew limit at 0.378 ns (SS), 0.352 ns (TT) and 0.339 ns (FF).
+       The ECO swapped its driver (``place14126``, BUFx3) to SLVT. A larger
+       driver needs a placement change and one more routed ECO, which has not
+       been made
    * - ``gse:mutants``
      - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
        survivors, three are proved equivalent at the normalizer, two are
@@ -792,11 +854,6 @@ signoff/pending under its row:
        bundled-data rules without changing a port. The tool's proof on the
        full top does not finish, so it keeps them
    * - ``flat-timing``
-     - Flat timing of the top with six copies of its slice read func SS setup
-       -225.7 ps on 6,741 slice endpoints and func FF hold -3.8 ps on 18
-       slice lane registers, because the check read each slice SPEF twice
-       and doubled every slice net's capacitance. With the check corrected to
-       read each file once, func SS reads setup -1.3 ps on 3 endpoints at
-       ``u_ingress.entry`` and hold +22.8 ps (run record Flat timing across the
-       hierarchy, Double reads of the slice parasitics). The other modes and
-       corners have not been run again
+     - In flat timing of the top after its hold ECO with six copies of its
+       slice, shift at FF misses hold by 6.3 ps on two scan inputs into
+       slice 5 (Known limits). The paths have not been repaired
