@@ -123,6 +123,12 @@ Each sign-off failure has a row in signoff/pending with its figure.
   ps after the ECO. The slice's Liberty views carry no derates, so the top's
   own run reads these paths as passing (+17.3 ps before the ECO) and its
   repairs never see them.
+- The top's own Liberty views (`make handoff`) disagree with its sign-off:
+  at SS their `clk` clock-tree arcs are 292.5 ps (min) and 384.6 ps (max)
+  where sign-off clocks the top's registers at 616.6 to 714.3 ps, and in the
+  typical view the min arc exceeds the max. The cause is not found; the
+  integration notes give the insertion delay from the register arrivals
+  (doc/integration.rst, "Known limits").
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
