@@ -33,10 +33,10 @@ signoff` from a clean checkout to the end, has not been made.
 - The hold ECO's route left 463 markers on double-spaced clock root nets;
   the marker stage took that rule off and routed them clean in 28 minutes.
 - Flat timing now agrees with each level's own run (a double SPEF read had
-  doubled the slices' capacitance). On the top before its ECO it shows,
-  besides the ingress misses that the ECO closed, two shift-mode scan inputs
-  into slice 5 that miss hold at FF by 7.7 and 5.3 ps, which the slice's
-  Liberty view (no derates) reads as passing.
+  doubled the slices' capacitance). After the top's ECO five of its six
+  sessions pass; in shift at FF two scan inputs into slice 5 miss hold by
+  6.3 and 3.9 ps, which the top reads through the slice's Liberty view (no
+  derates) as passing.
 - Memory test, scan shift, four-state reset, the IR sum and the hand-off
   read-back pass on the final layouts of this build.
 - The top's mutants stay below the bar: no remaining survivor can be caught
