@@ -134,13 +134,28 @@ $(STAMPS)/top-flow: $(STAMPS)/slice-build
 	$(MAKE) top-sources
 	$(stamp)
 
+# The top's ECO runs a second round, from a timing-only sign-off of the
+# first round's layout, unless the first round's log says that it left no
+# endpoint estimated outside the margins; a log without that line counts as
+# one that left some. The decision is a file, so that make -n runs nothing.
+ECO_HOLD_LOG = $(TOP_WORK)/logs/asap7/gse/base/eco_hold.log
+ECO_SECOND = $(BUILD)/eco_second_gse
 $(STAMPS)/top-build: $(STAMPS)/top-flow
 	$(call eco_restart,gse,$(TOP_RESULTS),top_run)
 	$(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco/gse || true
-	rm -f $(BUILD)/eco_failed_gse
+	rm -f $(BUILD)/eco_failed_gse $(ECO_SECOND)
 	$(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco) || \
 	  { echo "top hold ECO failed: the top is signed off without it"; touch $(BUILD)/eco_failed_gse; }
+	[ -e $(BUILD)/eco_failed_gse ] || grep -q "endpoints estimated outside the margins: 0$$" $(ECO_HOLD_LOG) || touch $(ECO_SECOND)
+	$(MAKE) top-eco-second
 	$(stamp)
+
+.PHONY: top-eco-second
+top-eco-second:
+	[ ! -e $(ECO_SECOND) ] || cp $(ECO_HOLD_LOG) $(TOP_WORK)/logs/asap7/gse/base/eco_hold_round1.log
+	[ ! -e $(ECO_SECOND) ] || $(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2/gse || true
+	[ ! -e $(ECO_SECOND) ] || $(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco2) ECO_HOLD_INPUT=6_1_fill.odb || \
+	  { echo "top hold ECO, second round, failed: the top is signed off without it"; touch $(BUILD)/eco_failed_gse; }
 
 $(STAMPS)/signoff-top: $(STAMPS)/signoff-slice $(STAMPS)/top-build
 	$(SIGNOFF) run signoff/gse.toml -j $(SIGNOFF_CORES) --record || true

@@ -141,14 +141,22 @@ ECO_HOLD_DRY_RUN ?= 0
 ECO_HOLD_MAX_SLEW ?= 300
 # the buffer that splits a net whose far pins stay over the slew limit
 ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
+# SLVT hold buffers for each endpoint at most. With 3, the ECO of the ec78e7f
+# build left 60 s_axis endpoints estimated under the hold margin (sign-off
+# then gave -5.1 ps on 51), each with 30 to 40 ps of setup still in hand at
+# SS, where one of these buffers costs about 18 ps; a buffer that would take
+# setup under its margin is taken out again (flow/scripts/eco_hold.tcl).
+ECO_HOLD_MAX_ADDED ?= 8
+# setup that each endpoint keeps at SS (ns)
+ECO_HOLD_SETUP_MARGIN ?= 0.003
 .PHONY: top-eco-hold
 top-eco-hold:
 	cp -n $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_route.odb
 	$(call top_run,gse) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 	ECO_ODB=$(TOP_RESULTS)/$(ECO_HOLD_INPUT) ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
 	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing/func \
-	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=0.003 \
-	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=3 ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN)
+	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=$(ECO_HOLD_MAX_ADDED) ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN)
 	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { status=0; \
 	  if grep -q "violation type" $(TOP_REPORTS)/eco_hold_drc.rpt; then $(MAKE) --no-print-directory top-eco-ndr-route || status=1; fi; \
 	  $(call top_run,gse) do-6_report do-gds && exit $$status; }

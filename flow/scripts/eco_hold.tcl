@@ -169,6 +169,27 @@ if { [llength $cell] < 1 } {
 set cell [lindex $cell 0]
 set swapped 0
 set added 0
+set undone 0
+
+# takes out a buffer that insert_buffer put in front of pin: the pin goes
+# back on the buffer's input net, and the buffer and its output net go
+proc eco_undo_buffer { buffer_name pin } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $buffer_name]
+  if { $inst == "NULL" } {
+    utl::error FLW 979 "no buffer $buffer_name to take out"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $in_net == "NULL" || $out_net == "NULL" || [$iterm getNet] != $out_net } {
+    utl::error FLW 978 "buffer $buffer_name does not drive [get_full_name $pin]"
+  }
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  $iterm connect $in_net
+  odb::dbNet_destroy $out_net
+}
 set left $ports
 set index 0
 foreach entry $failing {
@@ -196,7 +217,11 @@ foreach entry $failing {
     }
   }
 
-  # SLVT buffers in front of the endpoint until it holds
+  # SLVT buffers in front of the endpoint until it holds. A buffer that
+  # takes the endpoint's setup under its margin is taken out again, and the
+  # endpoint gets no more. Until then such a buffer stayed in: in the ECO of
+  # the ec78e7f build u_ingress.entry[71] kept an estimated 2.9 ps of setup
+  # against a margin of 3.
   set count 0
   lassign [eco_estimate $name] hold setup
   while { $hold < $hold_margin && $count < $::env(ECO_MAX_ADDED) } {
@@ -205,19 +230,24 @@ foreach entry $failing {
     set buffer_name "eco_hold_${index}_$count"
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location $location -buffer_name $buffer_name -net_name "${buffer_name}_net"
-    incr count
-    incr added
-    lassign [eco_estimate $name] hold setup
-    if { $setup < $setup_margin } {
+    lassign [eco_estimate $name] hold_with setup_with
+    if { $setup_with < $setup_margin } {
+      eco_undo_buffer $buffer_name $pin
+      incr undone
+      lassign [eco_estimate $name] hold setup
       break
     }
+    set hold $hold_with
+    set setup $setup_with
+    incr count
+    incr added
   }
   if { $hold < $hold_margin || $setup < $setup_margin } {
     lappend left [format "%s hold %.4f setup %.4f" $name $hold $setup]
   }
   incr index
 }
-utl::info FLW 985 "hold ECO: $swapped buffers swapped to SLVT, $added SLVT buffers added"
+utl::info FLW 985 "hold ECO: $swapped buffers swapped to SLVT, $added SLVT buffers added, $undone taken out again for setup"
 
 # setup misses at the slow corner
 # Cells of the endpoint's worst path take their SLVT flavour, from the
