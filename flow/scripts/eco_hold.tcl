@@ -171,19 +171,21 @@ set swapped 0
 set added 0
 set undone 0
 
-# takes out a buffer that insert_buffer put in front of pin: the pin goes
-# back on the buffer's input net, and the buffer and its output net go
+# takes out the buffer that insert_buffer just put in front of pin: the pin
+# goes back on the buffer's input net, and the buffer and its output net go.
+# The buffer is found as the driver of the pin's net, since insert_buffer may
+# add a number to the name that it is given.
 proc eco_undo_buffer { buffer_name pin } {
-  set block [ord::get_db_block]
-  set inst [$block findInst $buffer_name]
-  if { $inst == "NULL" } {
-    utl::error FLW 979 "no buffer $buffer_name to take out"
-  }
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
   set iterm [sta::sta_to_db_pin $pin]
-  if { $in_net == "NULL" || $out_net == "NULL" || [$iterm getNet] != $out_net } {
-    utl::error FLW 978 "buffer $buffer_name does not drive [get_full_name $pin]"
+  set out_net [$iterm getNet]
+  set driver [expr { $out_net == "NULL" ? "NULL" : [$out_net getFirstOutput] }]
+  if { $driver == "NULL" || [string first $buffer_name [[$driver getInst] getName]] != 0 } {
+    utl::error FLW 979 "no buffer $buffer_name in front of [get_full_name $pin] to take out"
+  }
+  set inst [$driver getInst]
+  set in_net [[$inst findITerm A] getNet]
+  if { $in_net == "NULL" || [llength [$out_net getITerms]] != 2 } {
+    utl::error FLW 978 "buffer [$inst getName] does not drive [get_full_name $pin] alone"
   }
   $iterm disconnect
   odb::dbInst_destroy $inst
