@@ -17,14 +17,23 @@ foreach library $libraries {
 }
 read_db $odb_file
 
-# constraints without the ports' driving cell
+# constraints without the ports' driving cell and load
 # write_timing_model would count the driving cell of the clock port into every
-# arc, about 25 ps, so the call is dropped while the slice's SDC is read.
-rename set_driving_cell sta_set_driving_cell
-proc set_driving_cell { args } { }
+# arc, about 25 ps, and the SDC's output load into every clock-to-output arc on
+# top of the table's own load index: with set_load 30 the slice's slow view
+# gave dr_data[96] 428 ps (fall) at 1.44 fF, where the session reached the
+# pin in 363 ps with no load, so the top read hold at its spine registers up
+# to 80 ps better than flat timing did. Both calls are dropped while the SDC
+# is read.
+foreach command {set_driving_cell set_load} {
+  rename $command sta_$command
+  proc $command { args } { }
+}
 source $::env(VIEW_SDC)
-rename set_driving_cell {}
-rename sta_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename sta_$command $command
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics and clocks of the stage
