@@ -250,7 +250,12 @@ proc view_clock_tree_range { clock_port } {
   # earliest and latest arrival of each edge: rise_min rise_max fall_min fall_max
   set range {{} {} {} {}}
   set arrivals {}
+  # a hardened block's view has timing checks, so all_registers lists its
+  # clock pin as well: it is counted below, with the block's own tree
   foreach pin [all_registers -clock $clocks -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
     lappend arrivals [list $pin 0 0]
   }
   if { [info exists ::env(VIEW_BLOCK_LIB)] } {
