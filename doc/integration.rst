@@ -8,30 +8,56 @@ about a horizontal spine, which carries the top's own logic. The ports and
 their behaviour are given in the interface document and the constraints in the
 timing constraints document.
 
-These notes describe the abac8d2 build: both levels built by ``make signoff``
-from commit abac8d2, with the slice's timing ECO made again by the ECO script
-of commit 52e3b38, and the top's hold ECO (``make top-eco-hold``) and marker
-stage (``make top-eco-ndr``) made on a copy of the top's routed database.
-The ECO swapped 180 hold-path buffers to SLVT, added 88 SLVT buffers, and
-made 11 setup and 3 slew swaps. The marker stage then took the double-spacing
-rule off 96 clock root nets and routed 191 nets again. The outline, the pins,
-the grid and the bumps are those of the layout before the ECO.
+These notes describe two runs.
+
+The release build of ec78e7f is one ``make signoff`` from a clean clone of
+commit ec78e7f with an empty build folder. It built the slice and made its
+timing ECO (4 cells swapped within their footprints), signed the slice off
+with SIGNOFF PASS, wrote the slice's views and built the top on them. It then
+made one round of the top's hold and slew ECO, which swapped 2,213 hold-path
+buffers to SLVT, added 1,237 SLVT buffers, swapped 23 cells to SLVT for setup
+and 4 slew drivers to SLVT, and routed 432 nets again. The top's full sign-off
+after that round ended with SIGNOFF FAIL on hold at FF (-5.1 ps on 51
+``s_axis`` inputs), on a pending row of slew with nothing left under it, and
+with the mutants open.
+
+The second ECO round (bf904ef) on the release build continues that build at
+commit bf904ef, which makes ``make signoff`` run the top's hold ECO a second
+time when the first round leaves endpoints outside its margins. It keeps the
+release build's slice (the flow, the views and the slice sign-off are the
+same files) and runs the second round on the release build's top, from that
+top's full sign-off. The round found 86 endpoints under its 2 ps hold margin
+at FF, swapped 115 buffers to SLVT, added 117 SLVT buffers and routed 86 nets
+again. It adds and swaps buffers on the paths into those endpoints, and
+places its buffers with every other cell held in place. The
+top is then signed off again, ``make handoff`` writes the views and the
+project's own checks run on the final layouts and netlists. The delivered
+hand-off is that of the second ECO round.
 
 The figures come from these sources, named with each figure:
 
-- the slice sign-off of the abac8d2 build, which ended with SIGNOFF PASS,
-- the top sign-off of the abac8d2 build after its hold ECO, a full run that
-  met setup (+1.5 ps at SS) and hold (+2.4 ps at FF) in every mode and
-  ended with SIGNOFF FAIL on one pin of slew and on mutants (Known limits),
-  and on a pending row of slack with nothing left under it, since removed,
-- the hand-off views of both levels (``build/handoff``), and the slice's
-  views used by the top (``build/views/gse_slice``), which are the same files,
-- the project's own checks on the final layouts and netlists of that build
-  (``make check-handoff``, ``make check-sims``, ``make check-ir-levels``,
-  ``make check-outline``, ``make check-slvt`` and ``make
-  check-flat-timing``), and
-- readings of the final layouts and netlists of that build made for these
-  notes, each described where it is used.
+- the slice sign-off of the release build of ec78e7f, which ended with
+  SIGNOFF PASS,
+- the slice's views of the release build of ec78e7f
+  (``build/views/gse_slice``), with which the top was built and signed off
+  in both runs, and which the hand-off copies unchanged,
+- the final layout of the top of the release build of ec78e7f and its full
+  sign-off after the first ECO round, for the pins, the outline, the
+  placements, the grid, the bumps and the clock tree, which the second round
+  does not change,
+- the top sign-off of the second ECO round (bf904ef) on the release build,
+  which had not ended when these notes were written, so that the top's
+  figures that rest on its final database are those of the top sign-off of
+  the release build of ec78e7f, before the second ECO round, named so where
+  they are used,
+- the hand-off views of both levels written by the release build of
+  ec78e7f (``build/handoff``), before the second ECO round,
+- the project's own checks on the final layouts and netlists of the release
+  build of ec78e7f, before the second ECO round (``make check-handoff``,
+  ``make check-sims``, ``make check-ir-levels``, ``make check-outline``,
+  ``make check-slvt`` and ``make check-flat-timing``), and
+- readings of the final layouts, netlists and views of these runs made for
+  these notes, each described where it is used.
 
 The design is not signed off.
 
@@ -46,7 +72,7 @@ each level must have extracted its parasitics from that database into
 ``build/signoff/LEVEL`` (``HANDOFF_SIGNOFF`` names another folder). The target
 stops with a message when an extraction is missing or older than the database.
 ``make signoff`` runs ``make handoff`` after the top's sign-off, so the
-delivered top is the one after its hold ECO.
+delivered top is the one after its last hold ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +117,8 @@ handoff`` itself.
 A timing view is written in a session of its own for each corner, because
 with several corners loaded ``write_timing_model`` gives every view the slow
 corner's clock-to-output. The ports' driving cell is left out while the views
-are written, so that the arcs do not include it. Since 0765900, 6a4ee80 and
-0a559d0 the script also (runs/slice-views.rst):
+are written, so that the arcs do not include it. Since 0765900, 6a4ee80,
+0a559d0 and 6e69697 the script also (runs/slice-views.rst):
 
 - adds to each input's setup and hold constraints the difference that the
   SDC's derates make to its worst slack, since ``write_timing_model`` leaves
@@ -104,10 +130,13 @@ are written, so that the arcs do not include it. Since 0765900, 6a4ee80 and
   that a top that gives the pin a slower edge fails sign-off's slew check;
 - sets each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path``
   to the earliest and latest arrival over every register that the clock
-  reaches, the hardened blocks' registers included through their own views.
+  reaches, the hardened blocks' registers included through their own views,
+  in a session without derates. Views written before the clock tree is built
+  keep the tool's own arcs, because ideal clocks give no register arrival
+  worth carrying.
 
-The view tables below come from the abac8d2 build, whose views were written
-before these changes.
+The slice's views and the top's views of the release build of ec78e7f were
+both written with these changes.
 
 The project's own SDC files are not delivered, because they compute the port
 delays with ``at_mean_arrival`` from a file of the sign-off machine. The
@@ -153,9 +182,11 @@ reads on a damaged copy of the slice's views, which must fail.
      - The file sources no other file, reads against the linked netlist
        without a warning and defines at least one clock
 
-On the abac8d2 build, with the top after its hold ECO, ``make handoff`` wrote
-the views of both levels and ``make check-handoff`` printed ``HANDOFF PASS all
-views``. ``make check-handoff-faults`` failed on its damaged copy.
+The hand-off of the second ECO round had not been written when these notes
+were. In the release build of ec78e7f, before the second ECO round, ``make
+handoff`` wrote the views of both levels and ``make check-handoff`` printed
+``HANDOFF PASS all views``. ``make check-handoff-faults`` was not run in
+either run.
 
 Outline and pins
 ----------------
@@ -180,13 +211,14 @@ Outline and pins
      - M6 straps
 
 Both outlines are frozen (specification, Outline and RTL freeze) and pass
-``make check-outline`` in the abac8d2 build, with the top after its hold ECO.
-The top uses every layer from M1 to M9 over its core, with signals up to M7
+``make check-outline`` in the release build of ec78e7f. The top uses every
+layer from M1 to M9 over its core, with signals up to M7
 and only VDD and VSS on M8 and M9, so no chip-level wire can cross the block.
-The top's abstract in ``build/handoff/gse`` obstructs M1 to M9 and the
-threshold-voltage layers over the full width of the die, from y = 0 to
-314.303 um. The 5.377 um strip along the north edge, outside the core, is not
-obstructed, and the final DEF of the top after its hold ECO has no wire in it.
+The top's abstract of the release build of ec78e7f, before the second ECO
+round, obstructs M1 to M9 and the threshold-voltage layers over the full
+width of the die, from y = 0 to 314.303 um. The 5.377 um strip along the north
+edge, outside the core, is not obstructed, and the final DEF of the top of
+that build has no wire in it.
 
 Top pins
 ~~~~~~~~
@@ -196,8 +228,8 @@ width, and snapped to their layer's tracks. The west and east pins are
 centred on the spine (y = 159.84 um). Within each of these buses the data
 bits run in index order, with the handshake and sideband pins (``tvalid``,
 ``tready``, ``tlast``, ``tdest``, ``tuser``) between the two halves of
-``tdata``. The figures are read from the final DEF of the top of the abac8d2
-build and give the extent of the pin shapes.
+``tdata``. The figures are read from the final DEF of the top of the release
+build of ec78e7f and give the extent of the pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +328,7 @@ pins stand on the top's tracks. The upper row keeps R0, with its pins facing
 south onto the spine. The lower row is mirrored (MX), with its pins facing
 north. The spine is 70.563 um high (y = 124.377 to 194.940 um) and the
 channels between slices are 10.405 um wide. Placements from the final DEF of
-the top of the abac8d2 build:
+the top of the release build of ec78e7f:
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +372,10 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The top's insertion delay is the clock arrival at its own registers, from the
-clock port, as the top sign-off of the abac8d2 build after its hold ECO
-lists it for each register clock pin (9,234 ``clk`` and 194 ``ring_clk``
-registers, func mode). The mean is the arrival that the port budgets count
-from.
+clock port, as the top sign-off of the release build of ec78e7f lists it for
+each register clock pin (9,234 ``clk`` and 194 ``ring_clk`` registers, func
+mode). The mean is the arrival that the port budgets count from. The second
+ECO round had not been signed off when these notes were written.
 
 .. list-table::
    :header-rows: 1
@@ -354,26 +386,26 @@ from.
      - ``ring_clk``, mean
      - ``ring_clk``, range
    * - SS
-     - 664.5 ps
-     - 616.6 to 714.3 ps
-     - 174.5 ps
-     - 170.3 to 183.4 ps
+     - 703.0 ps
+     - 665.0 to 768.0 ps
+     - 188.3 ps
+     - 184.0 to 192.8 ps
    * - TT
-     - 498.1 ps
-     - 456.6 to 546.8 ps
-     - 129.9 ps
-     - 125.9 to 137.2 ps
+     - 527.2 ps
+     - 493.9 to 587.8 ps
+     - 140.3 ps
+     - 136.4 to 144.0 ps
    * - FF
-     - 405.6 ps
-     - 368.4 to 454.3 ps
-     - 105.8 ps
-     - 102.0 to 112.3 ps
+     - 429.9 ps
+     - 399.6 to 488.7 ps
+     - 114.9 ps
+     - 111.1 to 118.3 ps
 
-The top's Liberty views in ``build/handoff/gse`` give the clock tree path
-arcs below (rising edge). The ``clk`` pin capacitance is 18.41 fF (slow),
-18.60 fF (typical) and 18.90 fF (fast), and the ``ring_clk`` pin capacitance
-18.79 fF, 18.88 fF and 19.03 fF. The ``clk`` arcs do not agree with the
-register arrivals above (Known limits).
+The top's Liberty views of the release build of ec78e7f, before the second
+ECO round, give the clock tree path arcs below (rising edge). The ``clk`` pin
+capacitance is 23.73 fF (slow), 23.92 fF (typical) and 24.22 fF (fast), and
+the ``ring_clk`` pin capacitance 20.83 fF, 20.93 fF and 21.08 fF. Each clock
+pin carries a ``max_transition`` of 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -384,28 +416,33 @@ register arrivals above (Known limits).
      - ``ring_clk``, ``min_clock_tree_path``
      - ``ring_clk``, ``max_clock_tree_path``
    * - ``gse_slow``
-     - 292.5 ps
-     - 384.6 ps
-     - 132.8 ps
-     - 150.8 ps
+     - 304.3 ps
+     - 739.5 ps
+     - 146.5 ps
+     - 160.4 ps
    * - ``gse_typical``
-     - 428.5 ps
-     - 317.2 ps
-     - 104.3 ps
-     - 119.1 ps
+     - 239.5 ps
+     - 576.8 ps
+     - 115.2 ps
+     - 126.6 ps
    * - ``gse_fast``
-     - 197.8 ps
-     - 280.6 ps
-     - 88.1 ps
-     - 101.1 ps
+     - 203.1 ps
+     - 490.3 ps
+     - 97.4 ps
+     - 107.7 ps
+
+The minimum ``clk`` arc is the arrival at a slice's clock pin, not at a
+register (Known limits).
 
 The slices' clock pins sit on the top's tree at the arrivals below, from an
-OpenSTA session on the final database of the top sign-off of the abac8d2
-build after its hold ECO, with that run's SS, TT and FF parasitics,
-propagated clocks, the BUFx4 driver on the clock ports and no derate. The
-session is not sign-off, and its arrivals can differ from sign-off's by a few
-picoseconds (691.6 ps against sign-off's 684.3 ps at the top register
-``bad_tiles[0]`` at SS).
+OpenSTA session on the final netlist of the top sign-off of the release build
+of ec78e7f, with that run's SS, TT and FF parasitics, the slice's views,
+propagated clocks, the BUFx4 driver on the clock ports and no derate
+(latest rising arrival). The session is not sign-off, and its arrivals can
+differ from sign-off's by a few picoseconds (702.2 ps against sign-off's
+695.3 ps at the top register ``bad_tiles[0]`` at SS). It reads 15.5 to 22.2
+ps of slew at the slices' clock pins at SS, under the 30 ps edge at which the
+slice's views are taken.
 
 .. list-table::
    :header-rows: 1
@@ -415,34 +452,35 @@ picoseconds (691.6 ps against sign-off's 684.3 ps at the top register
      - TT
      - FF
    * - ``g_slice[0].u_slice``
-     - 401.3 ps
-     - 302.9 ps
-     - 248.9 ps
+     - 404.0 ps
+     - 304.4 ps
+     - 250.0 ps
    * - ``g_slice[1].u_slice``
-     - 334.5 ps
-     - 269.0 ps
-     - 233.4 ps
+     - 386.1 ps
+     - 302.2 ps
+     - 257.6 ps
    * - ``g_slice[2].u_slice``
-     - 336.3 ps
-     - 258.0 ps
-     - 214.7 ps
+     - 349.6 ps
+     - 266.2 ps
+     - 221.0 ps
    * - ``g_slice[3].u_slice``
-     - 397.5 ps
-     - 303.0 ps
-     - 251.3 ps
+     - 396.5 ps
+     - 300.2 ps
+     - 247.7 ps
    * - ``g_slice[4].u_slice``
-     - 413.5 ps
-     - 311.4 ps
-     - 255.5 ps
+     - 457.7 ps
+     - 342.9 ps
+     - 280.2 ps
    * - ``g_slice[5].u_slice``
-     - 420.8 ps
-     - 338.2 ps
-     - 293.9 ps
+     - 450.5 ps
+     - 347.8 ps
+     - 292.6 ps
 
 Each slice adds its own insertion delay from its ``clk`` pin to its 7,292
-registers. The mean and range are from the slice sign-off of the abac8d2
-build, and the clock tree path arcs (rising edge) and pin capacitance from
-the slice's Liberty views in ``build/views/gse_slice``.
+registers. The mean and range are from the slice sign-off of the release
+build of ec78e7f, and the clock tree path arcs (rising edge) and pin
+capacitance from the slice's Liberty views of that build in
+``build/views/gse_slice``.
 
 .. list-table::
    :header-rows: 1
@@ -456,25 +494,26 @@ the slice's Liberty views in ``build/views/gse_slice``.
    * - SS
      - 266.8 ps
      - 250.5 to 313.9 ps
-     - 216.6 ps
-     - 310.0 ps
+     - 225.8 ps
+     - 319.1 ps
      - 8.99 fF
    * - TT
      - 195.2 ps
      - 181.1 to 240.4 ps
-     - 160.6 ps
-     - 243.0 ps
+     - 168.2 ps
+     - 250.7 ps
      - 9.18 fF
    * - FF
      - 155.3 ps
      - 141.9 to 200.2 ps
-     - 128.3 ps
-     - 205.2 ps
+     - 134.2 ps
+     - 211.4 ps
      - 9.45 fF
 
 A slice's registers are therefore clocked at the arrival at its pin plus the
-slice's own delay, for the mean register of ``g_slice[0].u_slice`` at SS about
-401.3 + 266.8 = 668.1 ps, against 664.5 ps for the top's registers.
+slice's own delay. For the mean register at SS this is 349.6 + 266.8 =
+616.4 ps in ``g_slice[2].u_slice`` and 457.7 + 266.8 = 724.5 ps in
+``g_slice[4].u_slice``, against 703.0 ps for the top's registers.
 
 The port registers of each level lie close to their own mean arrival. The
 sign-off runs give the largest distance (port skew) against sign-off's limit
@@ -491,26 +530,28 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - Run
    * - ``gse``, ``clk``
      - 1,053
-     - 35.6 ps
-     - 26.2 ps
-     - 23.2 ps
-     - Top sign-off of the abac8d2 build after its hold ECO
+     - 43.8 ps
+     - 38.2 ps
+     - 35.0 ps
+     - Top sign-off of the release build of ec78e7f, before the second ECO
+       round
    * - ``gse``, ``ring_clk``
      - 73
-     - 4.7 ps
-     - 3.5 ps
-     - 2.8 ps
+     - 4.4 ps
+     - 3.8 ps
+     - 3.4 ps
      - Same
    * - ``gse_slice``, ``clk``
      - 764
      - 19.8 ps
      - 19.3 ps
      - 19.3 ps
-     - Slice sign-off of the abac8d2 build
+     - Slice sign-off of the release build of ec78e7f
 
-The top sign-off of the abac8d2 build after its hold ECO reads at most
-41.0 ps of slew at the top's register clock pins (TT), against sign-off's
-limit of 60 ps.
+The top sign-off of the release build of ec78e7f, before the second ECO
+round, reads at most 39.0 ps of slew at the top's register clock pins (TT),
+and the slice sign-off of that build 30.7 ps at the slice's, against
+sign-off's limit of 60 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -630,8 +671,8 @@ Every register is a scan flip-flop (SDFHx1), which has only a QN output, so
 each stage inverts. The chains were stitched after global placement, and no
 chain changes clock, so none has a lockup latch. The lengths below were
 traced by ``make check-sims`` (checks/scan_chains.py) through the final
-netlists of the abac8d2 build, with the top after its hold ECO. In every
-chain the number of inversions is even, so a bit leaves the chain as it
+netlists of the release build of ec78e7f, before the second ECO round. In
+every chain the number of inversions is even, so a bit leaves the chain as it
 entered.
 
 .. list-table::
@@ -663,11 +704,12 @@ slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
 ``test_mode`` are held by case analysis in every sign-off mode and have no
 port budget, so their delay to the flip-flops and macros is not timed.
 
-``make check-sims`` on the final netlists of the abac8d2 build shifted every
-chain of both levels at 10 ns (7,356 cycles for the slice, 18,532 for the
-top) and found no wrong bit, and its four-state simulation found no control
-output unknown in the 1,500 ``clk`` cycles after reset at either level. The
-same target fails on its damaged netlists.
+``make check-sims`` on the final netlists of the release build of ec78e7f,
+before the second ECO round, shifted every chain of both levels at 10 ns
+(7,356 cycles for the slice, 18,532 for the top) and found no wrong bit, and
+its four-state simulation found no control output unknown in the 1,500
+``clk`` cycles after reset at either level. The same target failed on its
+damaged netlists, as it must.
 
 Memory test
 ~~~~~~~~~~~
@@ -683,13 +725,13 @@ before traffic. The status and the map of failing macros can also be read
 over the ring (MBIST_STATUS at 0x0A, MBIST_MAP0 to 11 at 0x10 to 0x1B).
 
 The testbench's memory test run on the RTL took 2,560 cycles to
-``mbist_done`` in the top sign-off of the abac8d2 build after its hold ECO.
-That sign-off's gate-level check passed the memory test run and the run with
-planted macro faults on the top's synthesised and final netlists, with the
-slices as their RTL. In the memory test of ``make check-sims`` on the final
-netlists of both levels of that build, ``mbist_done`` rose after 2,526
-cycles over the 72 macros with ``mbist_fail`` low, and with planted macro
-faults ``mbist_fail`` was high.
+``mbist_done`` in the top sign-off of the release build of ec78e7f, before
+the second ECO round. That sign-off's gate-level check passed the memory
+test run and the run with planted macro faults on the top's synthesised and
+final netlists, with the slices as their RTL. In the memory test of ``make
+check-sims`` on the final netlists of both levels of that build,
+``mbist_done`` rose after 2,526 cycles over the 72 macros with
+``mbist_fail`` low, and with planted macro faults ``mbist_fail`` was high.
 
 Supply
 ------
@@ -706,8 +748,8 @@ feed points (``power.sources``), which flow/gse/sources.tcl writes in the
 top's floorplan: on each M9 strap of the bump's own net that passes under its
 pad, four points along the strap, spread over the pad's height. ``make
 top-sources`` copies them into signoff/gse.sources.toml, and ``make signoff``
-does so on every run. In the abac8d2 build each pad covers two or three M9
-straps of its net, which gives 424 VDD and 400 VSS feed points.
+does so on every run. In the release build of ec78e7f each pad covers two or
+three M9 straps of its net, which gives 424 VDD and 400 VSS feed points.
 
 Grid
 ~~~~
@@ -768,16 +810,17 @@ drop figure rests on that model and is an estimate.
      - Value
      - Run
    * - Block power, sustained run, TT
-     - 641.1 mW, of which 602.2 mW in the six slices (each counted at its
+     - 640.7 mW, of which 602.2 mW in the six slices (each counted at its
        own run's power), or about 0.92 A at 0.7 V
-     - Top sign-off of the abac8d2 build after its hold ECO
+     - Top sign-off of the release build of ec78e7f, before the second ECO
+       round
    * - Slice power, sustained splat run, TT
      - 100.4 mW, of which 82.3 mW in the memory macros with their model
-     - Slice sign-off of the abac8d2 build
+     - Slice sign-off of the release build of ec78e7f
    * - SLVT share of cells, against the specification's 25%
-     - 11.21% in the slice, 8.97% in the top
-     - ``make check-slvt`` on the abac8d2 build, with the top after its hold
-       ECO
+     - 11.21% in the slice, 14.23% in the top
+     - ``make check-slvt`` on the release build of ec78e7f, before the
+       second ECO round
 
 The drops of the two levels add, so the specification's limit of 3% at 1.25
 times the workload (21 mV of 0.7 V) is shared between them at the workload's
@@ -796,12 +839,13 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
      - 1.8%
      - 1.520% (10.6 mV, at ``g_slice[3].u_slice``)
      - 1.445% (10.1 mV, at ``g_slice[2].u_slice``)
-     - Top sign-off of the abac8d2 build after its hold ECO
+     - Top sign-off of the release build of ec78e7f, before the second ECO
+       round
    * - ``gse_slice``
      - 0.6%
      - 0.511% (3.58 mV, at ``u_nb1.u_macro``)
      - 0.445% (3.12 mV, at ``u_nb1.u_macro``)
-     - Slice sign-off of the abac8d2 build
+     - Slice sign-off of the release build of ec78e7f
    * - Sum of both at 1.25 times the workload
      - 3.0%
      - 2.539%
@@ -810,71 +854,35 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
 
 The sum before scaling is 2.031% for VDD and 1.891% for VSS. ``make
 check-ir-levels`` also draws a map of each rail of each level at 1.25 times
-the workload, from the power per instance of the two sign-off runs above. The
-maps are kept as runs/ir/gse_VDD.png, gse_VSS.png, gse_slice_VDD.png and
-gse_slice_VSS.png. They rest on the memory power model and are estimates.
+the workload, from the power per instance of the two sign-off runs above,
+into ``build/checks/ir_maps``. The maps kept in runs/ir come from an earlier
+build and were not drawn again from these runs. Every map rests on the
+memory power model and is an estimate.
 
 Known limits
 ------------
 
-- The memory macros (``fakeram_256x64``, ``fakeregfile_64x64``,
-  ``fakeregfile_32x46``) have a timing view at the typical corner only. Every
-  corner of the slice uses it, and the SDC derates its delays by 10%.
-- In the abac8d2 build, ``write_timing_model`` left out the SDC's derates,
-  so the constraints of both levels' Liberty views carried neither the 5%
-  on-chip variation nor the memories' 10%, and the slice's views assumed an
-  ideal clock edge where the top gave slice 5's clock pin 137.7 ps. Hold at
-  a slice's inputs, read through the slice's views, was therefore
-  optimistic. In the top sign-off of that build after its hold ECO, two
-  shift-mode scan inputs into slice 5 pass hold at FF through the slice's
-  fast view (+18.7 ps), while ``make check-flat-timing``, which times the
-  slice's own netlist with the derates, finds them missing by 6.3 ps
-  (``scan_in[10]`` to ``u_accumulate.gen_lane[0].u_lane.hold_sum[15]/SI``)
-  and 3.9 ps (a scan input to ``u_input.buffer[99]/SI``). Every other flat
-  session of that check passes. The views of 0765900 carry the derates
-  (the same path then reads +7.5 ps through the view), and the top of
-  6a4ee80 buffers the slices' clock wires and its views assume a 30 ps
-  edge; no routed top has yet been built with both.
-- The views' setup and hold constraints are scalars, taken at the 30 ps
-  clock edge and an ideal data edge. A top whose edge at a slice's clock pin
-  differs from 30 ps is read about 0.2 ps of hold per ps of difference away
-  from its flat timing, which ``make check-flat-timing`` measures.
-- The top's typical view is written with the slice's slow view, because the
-  top's flow configuration gives it no typical slice library. Its arcs through
-  the slices (scan chains 0 to 11) are therefore at the slice's slow corner.
-- The ``clk`` clock tree path arcs of the top's Liberty views of the abac8d2
-  build lie far below the register arrivals that the top's sign-off lists
-  (292.5 to 384.6 ps in the slow view against 616.6 to 714.3 ps at SS), and
-  in the typical view the minimum arc exceeds the maximum:
-  ``write_timing_model`` counted only the top's own registers. Since
-  0a559d0 the views set these arcs from every register that the clock
-  reaches, the slices' registers through the slices' views; written that
-  way from the same top (/var/cache/vtest, not delivered) the slow view
-  gives 295.5 to 706.7 ps (rising edge). The delivered views of the abac8d2
-  build still carry the old arcs, and the register arrivals in Clocks are
-  the measure of the top's insertion delay there.
-- Every IR figure is an estimate resting on the memory power model.
-- The port delays of the hand-off SDCs count from one register clock pin of
-  each clock, chosen at the slow corner. At the fast corner that register's
-  arrival can differ from the mean of all registers. Any change to the clock
-  tree needs the SDCs written again (``make handoff``).
-
-The design is not signed off. The release run (``make signoff`` from a clean
-checkout through the top's ECO, its sign-off, the hand-off and the project's
-own checks) has not been made. Every sign-off miss stands in signoff/pending
-under its row:
+The design is not signed off. The slice of the release build of ec78e7f is
+signed off. The second ECO round had not ended when these notes were
+written. The top sign-off of the release build of ec78e7f, before that
+round, ended with SIGNOFF FAIL, and ``make check-flat-timing`` of that build
+failed. The items below are open in that build.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
+   * - Hold at FF, no row
+     - The top misses hold at FF by 5.1 ps on 51 ``s_axis`` inputs into the
+       ingress entry registers (``s_axis_tdata[511]`` to
+       ``u_ingress.entry[511]``), in func, shift and mbist. The first ECO
+       round added at most three buffers to an endpoint. The second round
+       takes these endpoints up
    * - ``gse:electrical``
-     - In the top after its hold ECO, ``place14124/A`` is over the 0.32 ns
-       slew limit at 0.378 ns (SS), 0.352 ns (TT) and 0.339 ns (FF).
-       The ECO swapped its driver (``place14126``, BUFx3) to SLVT. A larger
-       driver needs a placement change and one more routed ECO, which has not
-       been made
+     - Sign-off fails the row because nothing fails under it. Slew passes at
+       every corner (0.299 ns at most against 0.32 ns), and commit 9c64905
+       removes the row
    * - ``gse:mutants``
      - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
        survivors, three are proved equivalent at the normalizer, two are
@@ -882,6 +890,64 @@ under its row:
        bundled-data rules without changing a port. The tool's proof on the
        full top does not finish, so it keeps them
    * - ``flat-timing``
-     - In flat timing of the top after its hold ECO with six copies of its
-       slice, shift at FF misses hold by 6.3 ps on two scan inputs into
-       slice 5 (Known limits). The paths have not been repaired
+     - Flat timing misses hold in func and mbist at SS and FF (below)
+
+``make check-flat-timing`` times the top's final netlist with six copies of
+the slice's own netlist, each with its own parasitics, with the derates, in
+each mode at SS and FF. On the release build of ec78e7f, before the second
+ECO round, shift passes at both corners, and func and mbist miss hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold, flat
+     - Failing endpoints
+     - Worst hold, the top's own run
+   * - SS
+     - -40.8 ps (``g_row[0].u_drain_spine.merged[0][96]``)
+     - 142 (137 ``g_row[0].u_drain_spine.merged[0]``, 5 ``u_ingress.back``)
+     - +15.1 ps
+   * - FF
+     - -28.9 ps (``g_row[0].u_drain_spine.merged[0][268]``)
+     - 216 (151 ``g_row[0].u_drain_spine.merged[0]``, 51
+       ``u_ingress.entry``, 14 ``u_ingress.back``)
+     - -5.1 ps
+
+The drain-spine misses are paths from a slice's drain output register into
+the top's merge register, which the top's own run times through the slice's
+views and passes. On the worst path at SS the slice's register
+(``g_slice[1].u_slice/u_drain.dr_data[96]``) is clocked at 598.4 ps and the
+top's register at 755.0 ps. The cause of the difference between the flat
+session and the views has not been read, and the paths have not been
+repaired.
+
+The following limits hold for the views and figures of both runs:
+
+- The memory macros (``fakeram_256x64``, ``fakeregfile_64x64``,
+  ``fakeregfile_32x46``) have a timing view at the typical corner only. Every
+  corner of the slice uses it, and the SDC derates its delays by 10%.
+- The views' setup and hold constraints are scalars, taken at the 30 ps
+  clock edge and an ideal data edge. A top whose edge at a slice's clock pin
+  differs from 30 ps is read about 0.2 ps of hold per ps of difference away
+  from its flat timing, which ``make check-flat-timing`` measures.
+- The top's typical view is written with the slice's slow view, because the
+  top's flow configuration gives it no typical slice library. Its arcs through
+  the slices (scan chains 0 to 11) are therefore at the slice's slow corner.
+- The clock tree path arcs of the top's views count from the clock port
+  without its driving cell and without derates, while sign-off's register
+  arrivals (Clocks) are taken with the BUFx4 driver.
+- The ``min_clock_tree_path`` of ``clk`` in the top's views is the arrival at
+  the earliest slice clock pin (``g_slice[2].u_slice``), not at a register,
+  because the view script takes each slice's ``clk`` pin, which the timer
+  lists among the registers, as a register of its own as well as through
+  the slice's view. An OpenSTA session on the final netlist of the release
+  build of ec78e7f without the port driver reads 301.8 ps at that pin at SS
+  and 201.9 ps at FF, against 304.3 ps and 203.1 ps in the views of that
+  build. The slice's registers lie the slice's own ``min_clock_tree_path``
+  (225.8 ps in the slow view) later than its pin.
+- Every IR figure is an estimate resting on the memory power model.
+- The port delays of the hand-off SDCs count from one register clock pin of
+  each clock, chosen at the slow corner. At the fast corner that register's
+  arrival can differ from the mean of all registers. Any change to the clock
+  tree needs the SDCs written again (``make handoff``).
