@@ -25,14 +25,16 @@ The second ECO round (bf904ef) on the release build continues that build at
 commit bf904ef, which makes ``make signoff`` run the top's hold ECO a second
 time when the first round leaves endpoints outside its margins. It keeps the
 release build's slice (the flow, the views and the slice sign-off are the
-same files) and runs the second round on the release build's top, from that
+same files) and ran the second round on the release build's top, from that
 top's full sign-off. The round found 86 endpoints under its 2 ps hold margin
-at FF, swapped 115 buffers to SLVT, added 117 SLVT buffers and routed 86 nets
-again. It adds and swaps buffers on the paths into those endpoints, and
-places its buffers with every other cell held in place. The
-top is then signed off again, ``make handoff`` writes the views and the
-project's own checks run on the final layouts and netlists. The delivered
-hand-off is that of the second ECO round.
+at FF, swapped 115 buffers on their paths to SLVT, added 117 SLVT buffers
+with every other cell held in place, and routed 86 nets again. Apart from
+filler and decap cells, the final DEFs of the two runs differ only in these
+buffers. Both have the same pins, slice placements and grid, every clock net
+keeps its wires, and no cell of the release build moved. The top was then
+signed off again, ``make handoff`` wrote the views and the project's own
+checks ran on the final layouts and netlists. The delivered hand-off is that
+of the second ECO round.
 
 The figures come from these sources, named with each figure:
 
@@ -41,25 +43,23 @@ The figures come from these sources, named with each figure:
 - the slice's views of the release build of ec78e7f
   (``build/views/gse_slice``), with which the top was built and signed off
   in both runs, and which the hand-off copies unchanged,
-- the final layout of the top of the release build of ec78e7f and its full
-  sign-off after the first ECO round, for the pins, the outline, the
-  placements, the grid, the bumps and the clock tree, which the second round
-  does not change,
+- the final layout of the top of the release build of ec78e7f, for the
+  pins, the placements and the bumps, which the second round does not
+  change,
 - the top sign-off of the second ECO round (bf904ef) on the release build,
-  which had not ended when these notes were written, so that the top's
-  figures that rest on its final database are those of the top sign-off of
-  the release build of ec78e7f, before the second ECO round, named so where
-  they are used,
-- the hand-off views of both levels written by the release build of
-  ec78e7f (``build/handoff``), before the second ECO round,
-- the project's own checks on the final layouts and netlists of the release
-  build of ec78e7f, before the second ECO round (``make check-handoff``,
-  ``make check-sims``, ``make check-ir-levels``, ``make check-outline``,
-  ``make check-slvt`` and ``make check-flat-timing``), and
+  a full run that met setup (+4.1 ps at SS) and hold (+1.9 ps at FF) in
+  every mode and ended with SIGNOFF OPEN, on the mutants alone (Known
+  limits),
+- the hand-off views of both levels written by the second ECO round
+  (bf904ef) on the release build (``build/handoff``),
+- the project's own checks on the final layouts and netlists of the second
+  ECO round (bf904ef) on the release build (``make check-handoff``, ``make
+  check-sims``, ``make check-ir-levels``, ``make check-outline``, ``make
+  check-slvt`` and ``make check-flat-timing``), and
 - readings of the final layouts, netlists and views of these runs made for
   these notes, each described where it is used.
 
-The design is not signed off.
+The slice is signed off. The top is not, so the design is not signed off.
 
 Hand-off views
 --------------
@@ -132,11 +132,12 @@ are written, so that the arcs do not include it. Since 0765900, 6a4ee80,
   to the earliest and latest arrival over every register that the clock
   reaches, the hardened blocks' registers included through their own views,
   in a session without derates. Views written before the clock tree is built
-  keep the tool's own arcs, because ideal clocks give no register arrival
-  worth carrying.
+  keep the tool's own arcs, because with ideal clocks the register arrivals
+  do not describe a tree.
 
-The slice's views and the top's views of the release build of ec78e7f were
-both written with these changes.
+The slice's views of the release build of ec78e7f and the top's views of the
+second ECO round (bf904ef) on the release build were both written with these
+changes.
 
 The project's own SDC files are not delivered, because they compute the port
 delays with ``at_mean_arrival`` from a file of the sign-off machine. The
@@ -182,11 +183,11 @@ reads on a damaged copy of the slice's views, which must fail.
      - The file sources no other file, reads against the linked netlist
        without a warning and defines at least one clock
 
-The hand-off of the second ECO round had not been written when these notes
-were. In the release build of ec78e7f, before the second ECO round, ``make
-handoff`` wrote the views of both levels and ``make check-handoff`` printed
-``HANDOFF PASS all views``. ``make check-handoff-faults`` was not run in
-either run.
+In the second ECO round (bf904ef) on the release build, ``make handoff``
+wrote the views of both levels and ``make check-handoff`` printed ``HANDOFF
+PASS all views``. The slice's hand-off files are identical to those of the
+release build of ec78e7f. ``make check-handoff-faults`` was not run in either
+run.
 
 Outline and pins
 ----------------
@@ -211,14 +212,14 @@ Outline and pins
      - M6 straps
 
 Both outlines are frozen (specification, Outline and RTL freeze) and pass
-``make check-outline`` in the release build of ec78e7f. The top uses every
-layer from M1 to M9 over its core, with signals up to M7
-and only VDD and VSS on M8 and M9, so no chip-level wire can cross the block.
-The top's abstract of the release build of ec78e7f, before the second ECO
-round, obstructs M1 to M9 and the threshold-voltage layers over the full
-width of the die, from y = 0 to 314.303 um. The 5.377 um strip along the north
-edge, outside the core, is not obstructed, and the final DEF of the top of
-that build has no wire in it.
+``make check-outline`` in both runs. The top uses every layer from M1 to M9
+over its core, with signals up to M7 and only VDD and VSS on M8 and M9, so no
+chip-level wire can cross the block. The top's abstract in
+``build/handoff/gse`` of the second ECO round (bf904ef) on the release build
+obstructs M1 to M9 and the threshold-voltage layers over the full width of
+the die, from y = 0 to 314.303 um. The 5.377 um strip along the north edge,
+outside the core, is not obstructed, and the final DEF of the top of that
+run has no wire in it.
 
 Top pins
 ~~~~~~~~
@@ -372,10 +373,12 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The top's insertion delay is the clock arrival at its own registers, from the
-clock port, as the top sign-off of the release build of ec78e7f lists it for
-each register clock pin (9,234 ``clk`` and 194 ``ring_clk`` registers, func
-mode). The mean is the arrival that the port budgets count from. The second
-ECO round had not been signed off when these notes were written.
+clock port, as the top sign-off of the second ECO round (bf904ef) on the
+release build lists it for each register clock pin (9,234 ``clk`` and 194
+``ring_clk`` registers, func mode). The top sign-off of the release build of
+ec78e7f lists the same arrivals to 0.1 ps, since the second ECO round left
+the clock nets as they were. The mean is the arrival that the port budgets
+count from.
 
 .. list-table::
    :header-rows: 1
@@ -401,11 +404,13 @@ ECO round had not been signed off when these notes were written.
      - 114.9 ps
      - 111.1 to 118.3 ps
 
-The top's Liberty views of the release build of ec78e7f, before the second
-ECO round, give the clock tree path arcs below (rising edge). The ``clk`` pin
+The top's Liberty views in ``build/handoff/gse`` of the second ECO round
+(bf904ef) on the release build give the clock tree path arcs below (rising
+edge), the same as the views of the release build of ec78e7f. The ``clk`` pin
 capacitance is 23.73 fF (slow), 23.92 fF (typical) and 24.22 fF (fast), and
 the ``ring_clk`` pin capacitance 20.83 fF, 20.93 fF and 21.08 fF. Each clock
-pin carries a ``max_transition`` of 60 ps.
+pin carries a ``max_transition`` of 60 ps. The minimum ``clk`` arc is the
+arrival at a slice's clock pin, not at a register (Known limits).
 
 .. list-table::
    :header-rows: 1
@@ -431,18 +436,16 @@ pin carries a ``max_transition`` of 60 ps.
      - 97.4 ps
      - 107.7 ps
 
-The minimum ``clk`` arc is the arrival at a slice's clock pin, not at a
-register (Known limits).
-
 The slices' clock pins sit on the top's tree at the arrivals below, from an
-OpenSTA session on the final netlist of the top sign-off of the release build
-of ec78e7f, with that run's SS, TT and FF parasitics, the slice's views,
-propagated clocks, the BUFx4 driver on the clock ports and no derate
-(latest rising arrival). The session is not sign-off, and its arrivals can
-differ from sign-off's by a few picoseconds (702.2 ps against sign-off's
-695.3 ps at the top register ``bad_tiles[0]`` at SS). It reads 15.5 to 22.2
-ps of slew at the slices' clock pins at SS, under the 30 ps edge at which the
-slice's views are taken.
+OpenSTA session on the final netlist of the top sign-off of the second ECO
+round (bf904ef) on the release build, with that run's SS, TT and FF
+parasitics, the slice's views, propagated clocks, the BUFx4 driver on the
+clock ports and no derate (latest rising arrival). The same session on the
+release build of ec78e7f gives the same arrivals. The session is not
+sign-off, and its arrivals can differ from sign-off's by a few picoseconds
+(702.2 ps against sign-off's 695.3 ps at the top register ``bad_tiles[0]``
+at SS). It reads 15.5 to 22.2 ps of slew at the slices' clock pins at SS,
+under the 30 ps edge at which the slice's views are taken.
 
 .. list-table::
    :header-rows: 1
@@ -533,8 +536,7 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - 43.8 ps
      - 38.2 ps
      - 35.0 ps
-     - Top sign-off of the release build of ec78e7f, before the second ECO
-       round
+     - Top sign-off of the second ECO round (bf904ef) on the release build
    * - ``gse``, ``ring_clk``
      - 73
      - 4.4 ps
@@ -548,10 +550,10 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - 19.3 ps
      - Slice sign-off of the release build of ec78e7f
 
-The top sign-off of the release build of ec78e7f, before the second ECO
-round, reads at most 39.0 ps of slew at the top's register clock pins (TT),
-and the slice sign-off of that build 30.7 ps at the slice's, against
-sign-off's limit of 60 ps.
+The top sign-off of the second ECO round (bf904ef) on the release build
+reads at most 39.0 ps of slew at the top's register clock pins (TT), and the
+slice sign-off of the release build of ec78e7f 30.7 ps at the slice's,
+against sign-off's limit of 60 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -671,9 +673,9 @@ Every register is a scan flip-flop (SDFHx1), which has only a QN output, so
 each stage inverts. The chains were stitched after global placement, and no
 chain changes clock, so none has a lockup latch. The lengths below were
 traced by ``make check-sims`` (checks/scan_chains.py) through the final
-netlists of the release build of ec78e7f, before the second ECO round. In
-every chain the number of inversions is even, so a bit leaves the chain as it
-entered.
+netlists of the second ECO round (bf904ef) on the release build, as in the
+release build of ec78e7f. In every chain the number of inversions is even,
+so a bit leaves the chain as it entered.
 
 .. list-table::
    :header-rows: 1
@@ -704,12 +706,12 @@ slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
 ``test_mode`` are held by case analysis in every sign-off mode and have no
 port budget, so their delay to the flip-flops and macros is not timed.
 
-``make check-sims`` on the final netlists of the release build of ec78e7f,
-before the second ECO round, shifted every chain of both levels at 10 ns
-(7,356 cycles for the slice, 18,532 for the top) and found no wrong bit, and
-its four-state simulation found no control output unknown in the 1,500
-``clk`` cycles after reset at either level. The same target failed on its
-damaged netlists, as it must.
+``make check-sims`` on the final netlists of the second ECO round (bf904ef)
+on the release build shifted every chain of both levels at 10 ns (7,356
+cycles for the slice, 18,532 for the top) and found no wrong bit, and its
+four-state simulation found no control output unknown in the 1,500 ``clk``
+cycles after reset at either level. The same target failed on its damaged
+netlists, as it must.
 
 Memory test
 ~~~~~~~~~~~
@@ -725,11 +727,11 @@ before traffic. The status and the map of failing macros can also be read
 over the ring (MBIST_STATUS at 0x0A, MBIST_MAP0 to 11 at 0x10 to 0x1B).
 
 The testbench's memory test run on the RTL took 2,560 cycles to
-``mbist_done`` in the top sign-off of the release build of ec78e7f, before
-the second ECO round. That sign-off's gate-level check passed the memory
-test run and the run with planted macro faults on the top's synthesised and
-final netlists, with the slices as their RTL. In the memory test of ``make
-check-sims`` on the final netlists of both levels of that build,
+``mbist_done`` in the top sign-off of the second ECO round (bf904ef) on the
+release build. That sign-off's gate-level check passed the memory test run
+and the run with planted macro faults on the top's synthesised and final
+netlists, with the slices as their RTL. In the memory test of ``make
+check-sims`` on the final netlists of both levels of that round,
 ``mbist_done`` rose after 2,526 cycles over the 72 macros with
 ``mbist_fail`` low, and with planted macro faults ``mbist_fail`` was high.
 
@@ -810,17 +812,16 @@ drop figure rests on that model and is an estimate.
      - Value
      - Run
    * - Block power, sustained run, TT
-     - 640.7 mW, of which 602.2 mW in the six slices (each counted at its
+     - 640.8 mW, of which 602.2 mW in the six slices (each counted at its
        own run's power), or about 0.92 A at 0.7 V
-     - Top sign-off of the release build of ec78e7f, before the second ECO
-       round
+     - Top sign-off of the second ECO round (bf904ef) on the release build
    * - Slice power, sustained splat run, TT
      - 100.4 mW, of which 82.3 mW in the memory macros with their model
      - Slice sign-off of the release build of ec78e7f
    * - SLVT share of cells, against the specification's 25%
-     - 11.21% in the slice, 14.23% in the top
-     - ``make check-slvt`` on the release build of ec78e7f, before the
-       second ECO round
+     - 11.21% in the slice, 14.56% in the top
+     - ``make check-slvt`` on the second ECO round (bf904ef) on the
+       release build
 
 The drops of the two levels add, so the specification's limit of 3% at 1.25
 times the workload (21 mV of 0.7 V) is shared between them at the workload's
@@ -839,8 +840,7 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
      - 1.8%
      - 1.520% (10.6 mV, at ``g_slice[3].u_slice``)
      - 1.445% (10.1 mV, at ``g_slice[2].u_slice``)
-     - Top sign-off of the release build of ec78e7f, before the second ECO
-       round
+     - Top sign-off of the second ECO round (bf904ef) on the release build
    * - ``gse_slice``
      - 0.6%
      - 0.511% (3.58 mV, at ``u_nb1.u_macro``)
@@ -863,26 +863,20 @@ Known limits
 ------------
 
 The design is not signed off. The slice of the release build of ec78e7f is
-signed off. The second ECO round had not ended when these notes were
-written. The top sign-off of the release build of ec78e7f, before that
-round, ended with SIGNOFF FAIL, and ``make check-flat-timing`` of that build
-failed. The items below are open in that build.
+signed off. The top sign-off of the second ECO round (bf904ef) on the release
+build passes every check but the mutants and ends with SIGNOFF OPEN, and
+``make check-flat-timing`` of that run fails. The top sign-off of the
+release build of ec78e7f had failed on hold at FF (-5.1 ps on 51 ``s_axis``
+inputs), which the second ECO round repaired (+1.9 ps), and on a pending row
+of slew with nothing left under it, which bf904ef removes. Both open items
+of the second ECO round (bf904ef) on the release build stand in
+signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
-   * - Hold at FF, no row
-     - The top misses hold at FF by 5.1 ps on 51 ``s_axis`` inputs into the
-       ingress entry registers (``s_axis_tdata[511]`` to
-       ``u_ingress.entry[511]``), in func, shift and mbist. The first ECO
-       round added at most three buffers to an endpoint. The second round
-       takes these endpoints up
-   * - ``gse:electrical``
-     - Sign-off fails the row because nothing fails under it. Slew passes at
-       every corner (0.299 ns at most against 0.32 ns), and commit 9c64905
-       removes the row
    * - ``gse:mutants``
      - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
        survivors, three are proved equivalent at the normalizer, two are
@@ -890,12 +884,15 @@ failed. The items below are open in that build.
        bundled-data rules without changing a port. The tool's proof on the
        full top does not finish, so it keeps them
    * - ``flat-timing``
-     - Flat timing misses hold in func and mbist at SS and FF (below)
+     - Flat timing misses hold in func and mbist at SS (-40.8 ps) and FF
+       (-28.9 ps) on paths from the upper row's slices into the drain spine
+       (below). The paths have not been repaired
 
 ``make check-flat-timing`` times the top's final netlist with six copies of
 the slice's own netlist, each with its own parasitics, with the derates, in
-each mode at SS and FF. On the release build of ec78e7f, before the second
-ECO round, shift passes at both corners, and func and mbist miss hold:
+each mode at SS and FF. On the second ECO round (bf904ef) on the release
+build, shift passes at both corners, and func and mbist miss hold with the
+same figures:
 
 .. list-table::
    :header-rows: 1
@@ -903,24 +900,30 @@ ECO round, shift passes at both corners, and func and mbist miss hold:
    * - Corner
      - Worst hold, flat
      - Failing endpoints
-     - Worst hold, the top's own run
+     - Worst hold anywhere, the top's own run
    * - SS
      - -40.8 ps (``g_row[0].u_drain_spine.merged[0][96]``)
-     - 142 (137 ``g_row[0].u_drain_spine.merged[0]``, 5 ``u_ingress.back``)
-     - +15.1 ps
+     - 142 (137 at ``g_row[0].u_drain_spine.merged[0]``, 5 at
+       ``u_ingress.back``)
+     - +15.8 ps
    * - FF
      - -28.9 ps (``g_row[0].u_drain_spine.merged[0][268]``)
-     - 216 (151 ``g_row[0].u_drain_spine.merged[0]``, 51
-       ``u_ingress.entry``, 14 ``u_ingress.back``)
-     - -5.1 ps
+     - 165 (151 at ``g_row[0].u_drain_spine.merged[0]``, 14 at
+       ``u_ingress.back``)
+     - +1.9 ps
 
-The drain-spine misses are paths from a slice's drain output register into
-the top's merge register, which the top's own run times through the slice's
-views and passes. On the worst path at SS the slice's register
-(``g_slice[1].u_slice/u_drain.dr_data[96]``) is clocked at 598.4 ps and the
-top's register at 755.0 ps. The cause of the difference between the flat
-session and the views has not been read, and the paths have not been
-repaired.
+Every drain-spine miss is at a merge register of the upper row. The worst
+paths start at a slice's drain output register, which the top's own run
+times through the slice's views. At SS the path from
+``g_slice[1].u_slice/u_drain.dr_data[96]`` reads -40.8 ps flat, with the
+slice's register clocked at 598.4 ps and the top's at 755.0 ps, and +37.6 ps
+in the top's own run. At FF the path from
+``g_slice[2].u_slice/u_drain.dr_data[87]`` reads -28.9 ps flat (353.2 ps
+against 470.8 ps) and +15.4 ps in the top's own run. The cause of the
+difference between the flat sessions and the views has not been read, and
+the paths have not been repaired. The same check on the release build of
+ec78e7f gives the same misses and 51 more at FF on the ``s_axis`` inputs
+that the second ECO round repaired.
 
 The following limits hold for the views and figures of both runs:
 
@@ -941,11 +944,11 @@ The following limits hold for the views and figures of both runs:
   the earliest slice clock pin (``g_slice[2].u_slice``), not at a register,
   because the view script takes each slice's ``clk`` pin, which the timer
   lists among the registers, as a register of its own as well as through
-  the slice's view. An OpenSTA session on the final netlist of the release
-  build of ec78e7f without the port driver reads 301.8 ps at that pin at SS
-  and 201.9 ps at FF, against 304.3 ps and 203.1 ps in the views of that
-  build. The slice's registers lie the slice's own ``min_clock_tree_path``
-  (225.8 ps in the slow view) later than its pin.
+  the slice's view. An OpenSTA session on the final netlist of the second
+  ECO round (bf904ef) on the release build without the port driver reads
+  301.8 ps at that pin at SS and 201.9 ps at FF, against 304.3 ps and 203.1
+  ps in the views of that round. The slice's registers lie the slice's own
+  ``min_clock_tree_path`` (225.8 ps in the slow view) later than its pin.
 - Every IR figure is an estimate resting on the memory power model.
 - The port delays of the hand-off SDCs count from one register clock pin of
   each clock, chosen at the slow corner. At the fast corner that register's
