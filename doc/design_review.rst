@@ -87,9 +87,10 @@ First review
      - A macro takes part only below its depth; the memory test runs on the
        final netlists of both levels together.
      - ``mbist``, ``mbist_fault``; the gate-level memory test on the final
-       netlists of both levels of the abac8d2 build, the top after its hold
-       ECO, 2,526 cycles, and failing with planted faults (``make
-       check-gate-bist``, part of ``make check-sims``)
+       netlists of both levels, the release build's slice and its top after
+       the second ECO round (bf904ef), 2,526 cycles, and failing with
+       planted faults (``make check-gate-bist``, part of ``make
+       check-sims``; runs/release.rst)
    * - R9
      - medium
      - Mode clock gates closed in reset left gated valid bits unreset, giving
@@ -120,11 +121,11 @@ First review
        (runs/closure-slice.rst). The top of 4dd0728 fed at its bumps dropped
        3.748% against 1.8%. The breakdown by layer (runs/ir-breakdown.rst)
        led to 2 um M8 and M9 straps at the deck's limits, M7 at 2.7 um and
-       the slice's M6 pins at 1.35 um. Sign-off of the top of the abac8d2
-       build after its hold ECO, fed at the bumps: 1.52% (VDD) and 1.45%
-       (VSS); summed with the slice of the same build at 1.25 times the
-       workload, 2.539% and 2.363% against 3.0% (``make check-ir-levels``,
-       maps in runs/ir/)
+       the slice's M6 pins at 1.35 um. Sign-off of the top after the
+       second ECO round on the release build, fed at the bumps: 1.520%
+       (VDD) and 1.445% (VSS); summed with the slice of the same build at
+       1.25 times the workload, 2.539% and 2.363% against 3.0% (``make
+       check-ir-levels``, maps in runs/ir/)
    * - R13
      - medium
      - One drain bus per slice needed about 1,760 wires at the spine's worst
@@ -173,10 +174,11 @@ Second review
      - Ready and the skid registers are clocked from an early tap of the tree
        near the ingress, with a stated maximum latency; the port budgets count
        from the mean clock arrival.
-     - Sign-off of the top of the abac8d2 build after its hold ECO: setup
-       and hold met on every port path in every mode, the ``s_axis_tready``
-       output +41.9 ps at SS with the built tree and its latency, the
-       ``s_axis`` inputs' hold +2.7 ps at FF (runs/closure-top.rst)
+     - Sign-off of the top after the second ECO round on the release
+       build: setup and hold met on every port path in every mode, the
+       ``s_axis_tready`` output +39.3 ps at SS with the built tree and its
+       latency, the ``s_axis`` inputs' hold +1.9 ps at FF
+       (runs/release.rst)
    * - S4
      - medium
      - A sample position outside the 32x32 window had no defined result, and
@@ -191,4 +193,5 @@ Second review
      - The first stage feeds only the second; the second clears ready and
        feeds a third stage that resets the core.
      - ``resets``; sign-off crossings on the final netlists, passed at both
-       levels (the abac8d2 build, the top after its hold ECO)
+       levels (the release build's slice, and its top after the second ECO
+       round)

@@ -409,8 +409,9 @@ The top's Liberty views in ``build/handoff/gse`` of the second ECO round
 edge), the same as the views of the release build of ec78e7f. The ``clk`` pin
 capacitance is 23.73 fF (slow), 23.92 fF (typical) and 24.22 fF (fast), and
 the ``ring_clk`` pin capacitance 20.83 fF, 20.93 fF and 21.08 fF. Each clock
-pin carries a ``max_transition`` of 60 ps. The minimum ``clk`` arc is the
-arrival at a slice's clock pin, not at a register (Known limits).
+pin carries a ``max_transition`` of 60 ps. The minimum ``clk`` arc of these
+views is the arrival at a slice's clock pin, not at a register (Known
+limits).
 
 .. list-table::
    :header-rows: 1
@@ -855,9 +856,10 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
 The sum before scaling is 2.031% for VDD and 1.891% for VSS. ``make
 check-ir-levels`` also draws a map of each rail of each level at 1.25 times
 the workload, from the power per instance of the two sign-off runs above,
-into ``build/checks/ir_maps``. The maps kept in runs/ir come from an earlier
-build and were not drawn again from these runs. Every map rests on the
-memory power model and is an estimate.
+into ``build/checks/ir_maps``. The maps in runs/ir are those of the second
+ECO round (bf904ef) on the release build, with the slice of the release
+build; runs/ir-levels.rst gives each map's worst drop and its place. Every
+map rests on the memory power model and is an estimate.
 
 Known limits
 ------------
@@ -886,7 +888,8 @@ signoff/pending:
    * - ``flat-timing``
      - Flat timing misses hold in func and mbist at SS (-40.8 ps) and FF
        (-28.9 ps) on paths from the upper row's slices into the drain spine
-       (below). The paths have not been repaired
+       and into the ingress's return registers (below). The cause is in the
+       slice's views; the paths have not been repaired
 
 ``make check-flat-timing`` times the top's final netlist with six copies of
 the slice's own netlist, each with its own parasitics, with the derates, in
@@ -919,11 +922,19 @@ times through the slice's views. At SS the path from
 slice's register clocked at 598.4 ps and the top's at 755.0 ps, and +37.6 ps
 in the top's own run. At FF the path from
 ``g_slice[2].u_slice/u_drain.dr_data[87]`` reads -28.9 ps flat (353.2 ps
-against 470.8 ps) and +15.4 ps in the top's own run. The cause of the
-difference between the flat sessions and the views has not been read, and
-the paths have not been repaired. The same check on the release build of
-ec78e7f gives the same misses and 51 more at FF on the ``s_axis`` inputs
-that the second ECO round repaired.
+against 470.8 ps) and +15.4 ps in the top's own run. The difference lies in
+the slice's views: the slice's SDC puts 30 fF on every output (``set_load``),
+and ``write_timing_model`` counted that load into every clock-to-output arc
+on top of the load index of the table. At SS the slow view gives
+``dr_data[96]`` 428.1 ps (fall) at 1.44 fF, where the slice reaches its pin
+363.0 ps after its clock pin with no load (runs/release.rst), so the top
+reads these paths about 60 to 80 ps late and its flow and ECO repaired none
+of them. Since 065604c the views leave the SDC's load and driving cell out;
+no top has yet been built on such views. The ``u_ingress.back`` registers
+take the slices' credit, bad-sample and memory-test returns. The same check
+on the release build of ec78e7f gives the same misses at SS, 216 at FF, and
+51 more at FF on the ``s_axis`` inputs that the second ECO round
+repaired.
 
 The following limits hold for the views and figures of both runs:
 
@@ -940,11 +951,16 @@ The following limits hold for the views and figures of both runs:
 - The clock tree path arcs of the top's views count from the clock port
   without its driving cell and without derates, while sign-off's register
   arrivals (Clocks) are taken with the BUFx4 driver.
+- The delivered views of both levels were written before 065604c, so
+  their clock-to-output arcs hold the SDC's 30 fF output load (above): they
+  read late by about 60 to 80 ps at SS on light loads, which is optimistic
+  for hold and pessimistic for setup at the chip level.
 - The ``min_clock_tree_path`` of ``clk`` in the top's views is the arrival at
   the earliest slice clock pin (``g_slice[2].u_slice``), not at a register,
-  because the view script takes each slice's ``clk`` pin, which the timer
+  because the view script took each slice's ``clk`` pin, which the timer
   lists among the registers, as a register of its own as well as through
-  the slice's view. An OpenSTA session on the final netlist of the second
+  the slice's view. Since f624828 a block's pin counts only through its view
+  (530.0 ps at SS on the same top, written outside the hand-off). An OpenSTA session on the final netlist of the second
   ECO round (bf904ef) on the release build without the port driver reads
   301.8 ps at that pin at SS and 201.9 ps at FF, against 304.3 ps and 203.1
   ps in the views of that round. The slice's registers lie the slice's own

@@ -1,11 +1,58 @@
 IR drop across the levels
 =========================
 
-``make check-ir-levels`` (checks/ir_levels.tcl, checks/ir_map.tcl) on the
-sign-off runs of the top of 860aa62 (``topflow_v6``) and the slice of be947bf
-that it was built on, both fed as in their sign-off: the top at its bumps
-(signoff/gse.sources.toml), the slice over its M6 pins. The sum adds each
-level's sign-off drop and scales it to 1.25 times the workload's power.
+``make check-ir-levels`` (checks/ir_levels.tcl, checks/ir_map.tcl) adds each
+level's sign-off drop and scales it to 1.25 times the workload's power; each
+level is fed as in its sign-off, the top at its bumps
+(signoff/gse.sources.toml), the slice over its M6 pins.
+
+Release build
+-------------
+
+On the top after the second ECO round on the release build (bf904ef on the
+build of ec78e7f) and the release build's slice:
+
+====== ======== ======== ======== =========== ========
+Net    Top      Slice    Sum      x 1.25      Limit
+====== ======== ======== ======== =========== ========
+VDD    1.520%   0.511%   2.031%   2.539%      3.000%
+VSS    1.445%   0.445%   1.891%   2.363%      3.000%
+====== ======== ======== ======== =========== ========
+
+IR LEVELS PASS, as on the release build's first ECO round, whose figures
+are the same. The maps per rail in runs/ir/ are of this run, each an
+OpenROAD session of its own at 1.25 times the power (the top at 640.8 mW,
+each slice at its own run's 100.4 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Worst drop in its session
+     - Where
+   * - ``gse_VDD.png``
+     - 12.3 mV (1.76%)
+     - ``g_slice[3].u_slice``, (93.717, 65.004) um
+   * - ``gse_VSS.png``
+     - 11.6 mV (1.66%)
+     - ``g_slice[2].u_slice``, (466.965, 254.313) um
+   * - ``gse_slice_VDD.png``
+     - 4.5 mV (0.64%)
+     - ``u_nb1.u_macro``, (170.656, 40.944) um
+   * - ``gse_slice_VSS.png``
+     - 3.9 mV (0.56%)
+     - ``u_nb1.u_macro``, (170.656, 40.176) um
+
+The top's worst points lie at the slices' pins, where the slice's own drop
+adds on top, so the sum above is the one that counts. The slice's power and
+the SRAMs' part of the top's rest on the memory models' power figures and
+are estimates.
+
+Earlier runs
+------------
+
+The run below is of the top of 860aa62 (``topflow_v6``) and the slice of
+be947bf that it was built on.
 
 ====== ======== ======== ======== =========== ========
 Net    Top      Slice    Sum      x 1.25      Limit
@@ -16,12 +63,13 @@ VSS    1.526%   0.445%   1.972%   2.464%      3.000%
 
 IR LEVELS PASS. The grid of 0c91d8e and later (2 um M8 and M9 straps 1 um
 apart, M7 at 2.7 um, the slice's M6 pins at 1.35 um; runs/ir-breakdown.rst)
-brought the top from 3.748% to 1.531%. The maps per rail in runs/ir/ are of
-this run; in their own sessions at 1.25 times the power the slice read 0.64%
-(VDD) and 0.56% (VSS) and the top 1.77% on each rail.
+brought the top from 3.748% to 1.531%. The maps per rail of this run,
+since replaced in runs/ir/, read 0.64% (VDD) and 0.56% (VSS) for the slice
+and 1.77% on each rail for the top, in their own sessions at 1.25 times the
+power.
 
-Earlier run
------------
+Before the grid of 0c91d8e
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are of the top of 4dd0728 and the slice of 7b3fbdd, on
 the grid before.

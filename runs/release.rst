@@ -98,16 +98,360 @@ ps worse on the ingress inputs, whose entry registers the port balance put
 830.6 ps; 5 ps before it in abac8d2). These paths have not been read
 further.
 
-State at the end of this session
---------------------------------
+The build stopped at 06:22 in the top's ECO, when the session that had
+started it ended. At 06:42 the same command in the same folder carried it
+on from the stamps (``slice-build``, ``signoff-slice``, ``top-flow``): it
+put the routed top back (``6_1_fill_route.odb``), wrote its final report and
+GDS again and went on with ``top-build``.
 
-At 06:22 the build was in the top's hold and slew ECO (``top-build``). The
-session ended before it finished, which stops the build; the stages with a
-stamp (``slice-build``, ``signoff-slice``, ``top-flow``) are kept in the
-build folder. On the same machine the build carries on with::
+==================================== ============ ===============
+Stage                                Ended        Took
+==================================== ============ ===============
+top timing sign-off (pre-ECO), again 07:01:37     19.5 min (with the command's exception audit)
+top hold and slew ECO, its route     07:35:49     34 min
+top final report and GDS             07:46:43     11 min
+``top-build`` stamp                  07:46:43
+top full sign-off ``--record``       08:28:42     42 min (DRC 2,518 s)
+hand-off views                       08:33:53     5 min
+``signoff-top`` stamp                08:33:53
+own scripts                          09:14:56     41 min
+==================================== ============ ===============
 
-   cd /var/cache/rel2/src && make signoff FLOW_CORES=12 TOP_CORES=12 SIGNOFF_CORES=12
+The timing sign-off of the routed top before the ECO gave the same figures
+as before the stop. The ECO's log (``eco_hold.log``):
 
-which starts ``top-build`` again from the routed top (its timing sign-off,
-then the ECO), then the top's full sign-off, the hand-off and the own
-scripts. If the machine is replaced, the build starts again from nothing.
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 432 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0989] slew ECO: 4 drivers of pins over the slew limit swapped to SLVT: {_49469_ INVx1_ASAP7_75t_R} {_50168_ INVx1_ASAP7_75t_R} {_49979_ INVx1_ASAP7_75t_R} {_49721_ INVx1_ASAP7_75t_R}
+   [INFO FLW-0985] hold ECO: 2213 buffers swapped to SLVT, 1237 SLVT buffers added
+   [INFO FLW-0991] setup ECO: 23 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 60
+   [INFO FLW-0986]   u_ingress.entry[511]$_DFF_P_/D hold -0.0058 setup 0.0394
+   [INFO FLW-0990] slew ECO: 0 pins given a buffer of their own:
+   [INFO FLW-0987] hold ECO: 432 nets routed again
+
+Of the 432 endpoints, 429 are ingress entry registers fed by the ``s_axis``
+inputs; the other three are a stage register and two ``back`` registers of
+the ingress. The ECO gave each at most 3 buffers (``ECO_MAX_ADDED=3``), and 60
+were still estimated under the hold margin with 30 to 40 ps of setup left at
+SS. The route of the 432 nets ended with no violation after four iterations
+(718, 112, 91, 0).
+
+The top's full sign-off (``--record``, 12 threads, build/signoff/gse of that
+build):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 300 s
+           fail pending/*: nothing fails under the pending row gse:electrical: remove the row
+   FAIL  slack        42 of 45 items passed, 304 s
+           fail hold/func/FF: -0.005057 ns (at least 0), s_axis_tdata[511] to u_ingress.entry[511]$_DFF_P_/D; 51 of 22241 endpoints miss, by 0.1072 ns in all
+   OPEN  mutants      1 of 2 items passed, 907 s
+   PASS  ir           2 of 2 items passed, 1096 s
+   PASS  routing      5 of 5 items passed, 1750 s
+   PASS  drc          3 of 3 items passed, 2518 s
+   SIGNOFF FAIL gse (not signed off): 25 passed; failed: slack, electrical; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Shift and mbist give the same hold miss. Against the pre-ECO run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - setup, SS (func, mbist)
+     - -26.6 ps, 7 endpoints
+     - +4.1 ps
+   * - hold, FF
+     - -17.4 ps, 317 endpoints
+     - -5.1 ps, 51 endpoints
+   * - hold, TT
+     - -4.8 ps, 13 endpoints
+     - +2.2 ps
+   * - worst signal slew, SS
+     - 0.325 ns (``_49721_/Y``), 1 pin over
+     - 0.299 ns (``_54882_/A``), none over
+   * - port skew, SS / TT / FF
+     - -
+     - 43.8 / 38.2 / 35.0 ps (limit 44.4)
+   * - clock-pin slew
+     - -
+     - 39.0 ps (limit 60)
+   * - IR drop, VDD / VSS, fed at the bumps
+     - -
+     - 1.520% / 1.445% (limit 1.8%)
+   * - power, sustained run, TT
+     - -
+     - 640.7 mW
+   * - cells placed, cell area
+     - -
+     - 65,349, 9,062 um2
+   * - wire length
+     - 795,393 um
+     - 795,286 um
+
+The seven setup misses on the normalizer (``merged[0][266]`` into
+``scaled_s[0][33]``) closed by the ECO's 23 SLVT swaps. Their worst path
+carried twelve RVT hold buffers from the flow's repair, six of them ahead of
+a net of 72 loads that it shares with other endpoints, and its capture clock
+came 45 ps before its launch clock at SS; the swaps took the cells' delay at
+SS down. The slew miss closed by the
+driver's swap, which left the pending row of the abac8d2 build with nothing
+under it: the command fails a pending row that nothing fails under, so
+electrical failed on the stale row alone. The row was removed in 9c64905.
+
+The remaining hold miss has one cause. The ``s_axis`` inputs are timed from
+the clock pin of a reference register, ``u_ingress.entry[21]``, at its early
+arrival, and captured at the late arrival of the other entry registers: at
+FF the reference is clocked at 403.0 ps and ``entry[511]`` at 467.4 ps, of
+which 46 ps lie on the clock path that both share up to the gate's first
+buffer, where no reconvergence credit is given to an input delay. With at
+most three buffers an endpoint the ECO could not add the 17.4 ps that the
+worst of them needed beside the delay it took out by swapping their path's
+buffers to SLVT.
+
+Fix (9c64905, bf904ef):
+
+- ``ECO_HOLD_MAX_ADDED`` of 8 buffers an endpoint (flow/top.mk). The loop
+  still stops when the estimate of setup at SS falls under its margin, and a
+  buffer that takes it there is taken out again (it stayed in before; in
+  this ECO ``entry[71]`` kept an estimated 2.9 ps of setup against a margin
+  of 3). A dry run on the top after its first round, with a setup margin of
+  35 ps to force it, took 75 buffers out again and ran to its end; the first
+  form of the undo named the buffer by the name given to ``insert_buffer``,
+  which appends a number, and stopped with FLW-0979 (bf904ef).
+- ``make signoff`` runs a second ECO round, from a timing-only sign-off of
+  the first round's layout, when the first round's log does not say that
+  no endpoint was left outside the margins.
+
+The own scripts of ``make signoff`` on this build (log of the build, build/checks
+and build/sims of that folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``check-scan-shift``
+     - SCAN TRACE PASS (slice 2 chains, top 14 chains, longest 9,234 flops),
+       shift PASS at both levels
+   * - ``check-reset-x``
+     - RESET X PASS at both levels (no control output unknown 1,500 cycles
+       after reset)
+   * - ``check-gate-bist``
+     - memory test PASS over the 72 macros in 2,526 cycles on the final
+       netlists, and FAIL with the planted faults
+   * - ``check-outline``
+     - OUTLINE PASS at both levels
+   * - ``check-slvt``
+     - SLVT PASS: slice 11.21%, top 14.23% (9.0% in the abac8d2 build, before
+       the ECO's 2,213 swaps and 1,237 SLVT buffers)
+   * - ``check-ir-levels``
+     - IR LEVELS PASS: 2.539% (VDD) and 2.363% (VSS) at 1.25 times the
+       workload, against 3.0%
+   * - ``check-flat-timing``
+     - FLAT TIMING FAIL, 4 of 6 sessions (below)
+   * - ``check-handoff``
+     - HANDOFF PASS, every view of both levels
+   * - ``signoff-verdicts``
+     - fails: gse is not signed off
+
+Flat timing failed in func and mbist at both corners:
+
+.. code-block:: text
+
+   FLAT FAIL func SS: hold clk -0.0408 ns at g_row[0].u_drain_spine.merged[0][96]$_DFF_P_/D, 142 failing endpoints
+   FLAT FAIL func FF: hold clk -0.0289 ns at g_row[0].u_drain_spine.merged[0][268]$_DFF_P_/D, 216 failing endpoints
+   FLAT PASS shift SS
+   FLAT PASS shift FF
+
+The failing endpoints are the spine's ``merged`` registers, which take the
+slices' ``dr_data`` outputs. The top's sign-off read the worst of them at
++37.6 ps (``g_slice[1].u_slice/dr_data[96]`` into ``merged[0][96]``, SS).
+Flat timing has the slice's drain register at 598.4 ps and the spine's
+register at 755.0 ps, and the data at the slice's pin 326.5 ps after the
+slice's clock pin. Through the slice's view the top read 405.9 ps for the
+same arc: the view's 427.3 ps at the pin's 1.1 fF, with the top's early
+derate of 0.95 (an own OpenROAD session on this top and its views).
+
+The cause is in the views (flow/scripts/views.tcl). The slice's SDC puts 30
+fF on every output (``set_load 30``), and ``write_timing_model`` counts that
+load into every clock-to-output arc on top of the load index of the table.
+Read again in a session of its own on the slice of this build (slow corner,
+derates unset as in the views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dr_data[96]``
+     - Rise
+     - Fall
+   * - arrival at the pin with ``set_load 30``
+     - 442.6 ps (max)
+     - 410.0 ps (min)
+   * - view written with ``set_load 30``, at 1.44 fF
+     - 445.4 ps
+     - 428.1 ps
+   * - arrival at the pin without the load
+     - 346.9 ps (min)
+     - 363.0 ps (max)
+   * - view written without the load, at 1.44 fF
+     - 365.6 ps
+     - 365.5 ps
+
+The views of the abac8d2 build carried the same load. Its flat timing passed
+func, with the spine's registers clocked earlier against the slices' drain
+registers; the clock-wire buffering and the tree's latency balance of this
+build moved that skew. Since 065604c the views drop ``set_load`` while the SDC
+is read, as they already dropped ``set_driving_cell``. The top must then be
+built again on the corrected views, so that its own flow and ECO see these
+hold paths; no routed top has been built on them yet. A check that compares
+each written arc with the session's own arrival at the pin was tried and left
+out: with the load in the session it agrees with the wrong arc as well (worst
+3.7 ps on both), so it could not tell the faulty views from the good ones.
+
+Second ECO round
+----------------
+
+The build's folder was kept as it ended. A second round of the top's ECO was
+made by hand on a copy of it (/var/cache/rel2/r2, a clone of bf904ef with
+copies of the build's slice, slice views, slice sign-off and top), from the
+build's full sign-off of the top:
+
+.. code-block:: text
+
+   make top-eco-hold TOP_CORES=10 ECO_SIGNOFF=<build>/signoff ECO_HOLD_INPUT=6_1_fill.odb
+
+The ECO script and settings were those of 9c64905 (8 buffers an endpoint). The
+undo of bf904ef was not needed: no buffer was taken out again, so the
+script of bf904ef would have made the same changes.
+
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 86 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0985] hold ECO: 115 buffers swapped to SLVT, 117 SLVT buffers added, 0 taken out again for setup
+   [INFO FLW-0991] setup ECO: 0 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 0
+   [INFO FLW-0987] hold ECO: 86 nets routed again
+
+The route ended with no violation after four iterations (148, 13, 13, 0); the
+ECO and its route took about 22 minutes, the final report and GDS 10 more.
+The full sign-off of the top (``signoff run signoff/gse.toml -j 12
+--record`` in that clone, 09:28 to 10:09) then passed every check but one:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 441 s
+   PASS  slack        45 of 45 items passed, 445 s
+           note: timed by the project's Liberty views as given, not flat: gse_slice
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2463 s
+   SIGNOFF OPEN gse (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the first round
+     - After the second round
+   * - setup, SS
+     - +4.1 ps
+     - +4.1 ps
+   * - hold, FF
+     - -5.1 ps, 51 endpoints
+     - +1.9 ps (``u_ingress.entry[218]/D``)
+   * - hold, TT
+     - +2.2 ps
+     - +6.9 ps
+   * - worst signal slew, SS
+     - 0.299 ns
+     - 0.299 ns
+   * - port skew, SS / FF
+     - 43.8 / 35.0 ps
+     - 43.8 / 35.0 ps (limit 44.4)
+   * - ``s_axis_tready``, setup at SS against its 580 ps budget
+     - -
+     - +39.3 ps
+   * - IR drop, VDD / VSS
+     - 1.520% / 1.445%
+     - 1.520% / 1.445%
+   * - power, sustained run, TT
+     - 640.7 mW
+     - 640.8 mW
+   * - cells placed, cell area
+     - 65,349, 9,062 um2
+     - 65,466, 9,071 um2
+
+The slack check reads the slices through their views, whose clock-to-output
+arcs carry the 30 fF load above; flat timing below is the figure that counts
+at the slices' outputs.
+
+The hand-off (``make handoff``, 10:09 to 10:15) and the own scripts (``make
+-k own-checks signoff-verdicts``, 10:15 to 10:53) ran in the same clone,
+with the slice's views taken as they were (``make -o`` on the views' LEF,
+since the clone's newer script dates would have rewritten them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``check-scan-shift``, ``check-reset-x``, ``check-gate-bist``
+     - PASS at both levels; memory test over the 72 macros in 2,526 cycles;
+       each fails on its damaged input
+   * - ``check-outline``
+     - OUTLINE PASS at both levels
+   * - ``check-slvt``
+     - SLVT PASS: slice 11.21%, top 14.56%
+   * - ``check-ir-levels``
+     - IR LEVELS PASS: 2.539% (VDD) and 2.363% (VSS) at 1.25 times the
+       workload (runs/ir-levels.rst, maps in runs/ir/)
+   * - ``check-flat-timing``
+     - FLAT TIMING FAIL, 4 of 6 sessions
+   * - ``check-handoff``
+     - HANDOFF PASS, every view of both levels
+   * - ``signoff-verdicts``
+     - fails: gse is not signed off (OPEN on mutants)
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0029      0    0.0041    0.0029   -0.0408    142    0.0158    0.0298       0
+   func   FF        0.1260      0    0.1260    0.1632   -0.0289    165    0.0019    0.0088       0
+   shift  SS        4.9696      0    0.4661    4.7183    0.0202      0    0.0158    0.0298       0
+   shift  FF        5.1511      0    0.6325    4.8246    0.0022      0    0.0019    0.0088       0
+   mbist  SS        0.0041      0    0.0041    0.0056   -0.0408    142    0.0158    0.0298       0
+   mbist  FF        0.1260      0    0.1260    0.1632   -0.0289    165    0.0019    0.0088       0
+
+The misses are those of the first round less the ``s_axis`` inputs: at SS
+137 of the spine's ``merged`` registers and 5 of the ingress's return
+registers (``back``, which take the slices' credit, bad-sample and
+memory-test returns), at FF 151 and 14. All are fed by slice outputs, whose
+arcs the views give 60 to 80 ps late, as above.
+
+The top's hand-off views of this round were written with the view script of
+bf904ef. Besides the output load, their ``clk`` ``min_clock_tree_path``
+(304.3 ps at SS) is the arrival at slice 2's clock pin: the script took the
+slices' clock pins, which ``all_registers`` lists because the slice views
+carry timing checks, as registers of their own. Since f624828 a block's pin
+counts only through its view; the same script then gives 530.0 ps on this
+top (a session outside the hand-off).
+
+Wall time
+---------
+
+The release build ran 3 h 22 min until the stop and 2 h 33 min after it
+(06:42 to 09:15), so about 5 h 55 min at 12 threads, with the top's single
+ECO round. The second round took about 2 h 00 min more by hand (ECO and
+route 22 min, final report and GDS 10 min, sign-off 41 min, hand-off 6 min,
+own scripts 38 min), part of it beside other runs.
+
+Next build
+----------
+
+One ``make signoff`` of f624828 in a clean clone (/var/cache/rel4 on the
+build machine, empty HOME, 12 threads) was started at 10:58 UTC. It carries
+both view fixes and the two-round ECO, so its top is built on views whose
+arcs hold no output load.

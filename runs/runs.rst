@@ -371,3 +371,25 @@ figure the run did not produce.
      - -
      - -
      - release.rst
+   * - top of the release build after its hold ECO (one round, 3 buffers an endpoint)
+     - ec78e7f
+     - sign-off (full, recorded)
+     - +4.1 (SS, propagated)
+     - 0
+     - -5.1 (FF), 51 endpoints
+     - 0
+     - 0 (judged rules)
+     - 65,349 placed
+     - 9,062 (cells)
+     - release.rst
+   * - top of the release build after a second hold ECO round (8 buffers an endpoint), made by hand on a copy
+     - ec78e7f (build), bf904ef (second round)
+     - sign-off (full, recorded)
+     - +4.1 (SS, propagated)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 (judged rules)
+     - 65,466 placed
+     - 9,071 (cells)
+     - release.rst

@@ -9,87 +9,83 @@ returns 256-bit beats of eight pixels. A register ring on its own 100 MHz clock
 configures it. It is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as six
 hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
-![routed top of the abac8d2 build after its hold ECO](runs/gse_final.png)
+![routed top of the release build after its second hold ECO round](runs/gse_final.png)
 
-The slice is signed off. The top misses by one pin of slew and by the
-mutant bar; its timing passes at every corner. The figures below name the
-run that made each. They come from `make signoff` started in a clean clone
-of abac8d2 with an empty build folder, stopped after the top's GDS, then
-carried on by hand on the same build folder: the slice's swap ECO made
-again with the fix of 52e3b38, the top's hold ECO (`make top-eco-hold`) and
-its marker stage (`make top-eco-ndr`, 6169aaa) in a copy of the top
-(`topflow_eco`), and the own scripts of db8688c and later on both levels
-(runs/closure-slice.rst, runs/closure-top.rst).
+The design is not signed off. The slice is, with SIGNOFF PASS; the top is
+not. The top's own sign-off run ends OPEN, on the mutant bar alone, but flat
+timing across both levels misses hold by up to 40.8 ps at the spine
+registers that take the slices' outputs, which the top's run reads through
+slice views that are wrong there. The fix of those views (065604c) has not
+been through a routed top yet.
 
-Since then the slices' timing views and the top's clock to the slices were
-found to explain the one flat-timing miss (runs/slice-views.rst), and the
-flow was changed (0765900, 6a4ee80, 0a559d0, 6e69697, 0c51c46): the views carry the
-slice's derates, are written after a timing update and at a 30 ps clock
-edge, and set their clock-tree arcs from the registers' arrivals; the top
-gives each slice's clock pin its own driver and buffers the wires to it
-every 80 um with BUFx16f (0c51c46; slews at the pins 21 to 26 ps in place
-of 21 to 121 ps on the abac8d2 tree, arrivals moved by -6 to +15 ps), and
-its hold ECO gives each pin still over the slew limit a buffer of its own.
-None of this has been through a routed top yet. The release run, one `make
-signoff` from a clean checkout with an empty build folder, was started for
-that (see Open); the figures below are not from it.
+The figures below come from the release build: one `make signoff` from a
+clean clone of ec78e7f with an empty build folder and an empty HOME, at 12
+threads (runs/release.rst). Its first ECO round left the top at -5.1 ps of
+hold on 51 `s_axis` inputs. A second round was then made by hand on a copy
+of that build at bf904ef, with the ECO settings of 9c64905 (up to 8 buffers
+an endpoint, where the build had 3), and the top was signed off, handed off
+and checked again there. Top figures name the round they come from. Since
+9c64905, `make signoff` makes that second round itself when the first leaves
+endpoints outside its margins. The commits after bf904ef change the view
+script (065604c, f624828), documents and records.
 
-- The slice on the frozen outline (176.219 x 118.977 um) ended its full
-  sign-off run with SIGNOFF PASS: setup +2.9 ps, hold +8.8 ps, worst slew
-  0.256 ns, IR drop 0.511%, DRC and LVS clean.
-- The top, built on that slice's views, ended its full sign-off run after
-  the hold ECO with SIGNOFF FAIL on one pin of slew (place14124/A at 0.378
-  ns against 0.32) and on the mutant bar; slack failed only on its stale
-  pending row, since setup (+1.5 ps at SS) and hold (+2.4 ps at FF) pass in
-  every mode. Clocks, IR drop (1.52%), routing, LVS and DRC pass.
-- The hold ECO's route left 463 markers on double-spaced clock root nets;
-  the marker stage took that rule off and routed them clean in 28 minutes.
-- Flat timing now agrees with each level's own run (a double SPEF read had
-  doubled the slices' capacitance). After the top's ECO five of its six
-  sessions pass; in shift at FF two scan inputs into slice 5 miss hold by
-  6.3 and 3.9 ps, which the top reads through the slice's Liberty view (no
-  derates) as passing.
-- Memory test, scan shift, four-state reset, the IR sum and the hand-off
-  read-back pass on the final layouts of this build.
-- The top's mutants stay below the bar: no remaining survivor can be caught
-  by a test that the sign-off bench may run (runs/mutants.rst).
+- The slice on the frozen outline (176.219 x 118.977 um): SIGNOFF PASS,
+  setup +2.9 ps, hold +8.8 ps, worst slew 0.256 ns, IR drop 0.511%, DRC and
+  LVS clean (release build).
+- The top after the second ECO round: SIGNOFF OPEN, open only on mutants
+  (23 of 30 against 26). Setup +4.1 ps (SS), hold +1.9 ps (FF), port skew
+  43.8 ps, clock-pin slew 39.0 ps, no signal pin over the slew limit, IR
+  drop 1.520% (VDD) and 1.445% (VSS) fed at the bumps, routing, DRC and LVS
+  clean. In the release build's first round it failed on that hold miss and
+  on a pending row left with nothing under it.
+- Flat timing (`make check-flat-timing`, both netlists, each slice copy from
+  its own SPEF), second round: shift passes at SS and FF; func and mbist
+  miss hold by 40.8 ps (SS, 142 endpoints) and 28.9 ps (FF, 165 endpoints)
+  at the spine's `merged` registers and the ingress's return registers, all
+  fed by slice outputs. The slice views
+  counted the slice SDC's 30 fF output load into every clock-to-output arc,
+  about 80 ps at SS on the spine's light loads, so the top's flow, its ECO
+  and its sign-off all read these paths as met (runs/release.rst).
+- Memory test, scan shift and four-state reset on the final netlists, the
+  IR sum across the levels, the outline, the SLVT share and the hand-off
+  read-back pass on the second round (see the table).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, bench of 082a479 |
+| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, bench of 082a479; sign-off bench of the release build |
 | Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, same |
 | Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same |
-| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off of the abac8d2 build |
-| Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,607 | runs/synthesis-first.rst, c4a08d3 |
-| Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off of the abac8d2 build, `make check-outline` |
-| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off of the abac8d2 build, `make check-outline` |
-| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | runs/mutants.rst |
-| Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | runs/mutants.rst |
-| Slice setup, extracted, SS | >= 0 | +2.9 ps | runs/closure-slice.rst, slice sign-off of the abac8d2 build with the ECO of 52e3b38 |
+| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, release build of ec78e7f |
+| Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 | top sign-off, release build |
+| Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off and `make check-outline`, release build |
+| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off and `make check-outline`, release build |
+| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | slice sign-off, release build (runs/mutants.rst) |
+| Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | top sign-off, second ECO round (bf904ef) on the release build |
+| Slice setup, extracted, SS | >= 0 | +2.9 ps | slice sign-off, release build |
 | Slice hold, extracted, all corners | >= 0 | +8.8 ps (FF) | same |
-| Slice signal slew | <= 320 ps | 256 ps (SS), 257 ps (FF), none over | same |
+| Slice signal slew | <= 320 ps | 256 ps (SS), none over | same |
 | Slice port skew, SS | <= 44.4 ps | 19.8 ps | same |
 | Slice IR drop | <= 0.6% (the slice's share) | 0.511% | same |
 | Slice routing, DRC, LVS, equivalence, gate-level runs, crossings | clean | clean | same |
 | Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate) | same |
-| Top setup, extracted, SS | >= 0 | +1.5 ps (func, mbist) | top sign-off of the abac8d2 build after its hold ECO (runs/closure-top.rst) |
-| Top hold, extracted | >= 0 | +2.4 ps (FF) | same |
-| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 35.6 ps, 41.0 ps | same |
-| Top signal slew | <= 320 ps | 378 ps, 1 pin at SS (open) | same |
-| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.52% VDD, 1.45% VSS | same |
-| Top routing | clean | clean | same |
-| Top DRC | clean | clean (judged rules) | same |
-| Top power, sustained run, TT | none | 641.1 mW | same |
-| Top global-route overflow | 0 | 0 (16.45% used, M7 1.2%) | runs/closure-top.rst, the abac8d2 build |
-| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.363% (VSS) | `make check-ir-levels` on both sign-off runs of the abac8d2 build, the top after its ECO; maps in runs/ir/ |
-| Flat timing, both levels, 3 modes at SS and FF | >= 0 | 5 of 6 sessions pass; shift FF hold -6.3 ps on 2 scan inputs into slice 5 (open) | runs/flat-timing.rst, `make check-flat-timing` of db8688c on the abac8d2 build after the top's ECO |
-| Slice lines and branches covered | >= 90% | 100%, 99.6% | runs/coverage.rst, c71e9fa |
-| Top lines and branches covered | >= 90% | 100%, 99.8% | same |
-| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims` on the final netlists of the abac8d2 build, the top after its ECO |
+| Top setup, extracted, SS | >= 0 | +4.1 ps | top sign-off, second ECO round (bf904ef) on the release build |
+| Top hold, extracted | >= 0 | +1.9 ps (FF); -5.1 ps on 51 inputs after the first round | same; release build |
+| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 43.8 ps, 39.0 ps | top sign-off, second ECO round |
+| Top signal slew | <= 320 ps | 299 ps (SS), none over | same |
+| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.520% VDD, 1.445% VSS | same |
+| Top routing, DRC, LVS | clean | clean (DRC on its judged rules) | same |
+| Top power, sustained run, TT | none | 640.8 mW | same |
+| Top global-route overflow | 0 | 0 | release build (runs/release.rst) |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.363% (VSS) | `make check-ir-levels`, second ECO round; maps in runs/ir/ |
+| Flat timing, both levels, 3 modes at SS and FF | >= 0 | setup +2.9 ps (func, SS); shift passes; func and mbist miss hold by 40.8 ps (SS, 142 endpoints) and 28.9 ps (FF, 165) on slice outputs into the top (open) | `make check-flat-timing`, second ECO round |
+| Slice lines and branches covered | >= 90% | 100%, 99.6% | slice sign-off, release build |
+| Top lines and branches covered | >= 90% | 100%, 99.8% | top sign-off, second ECO round |
+| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims`, second ECO round |
 | Scan shift and four-state reset, final netlists of both levels | every bit, no unknown control output | pass, pass | same |
-| SLVT share | <= 25% | slice 11.2%, top 9.0% | `make check-slvt`, the abac8d2 build, the top after its ECO |
+| SLVT share | <= 25% | slice 11.2%, top 14.6% | `make check-slvt`, second ECO round |
+| Hand-off views read back | every view | every view of both levels PASS | `make check-handoff`, second ECO round |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 (338,749 with slices of 48,857 cells); the slice is far from its planned
@@ -98,8 +94,8 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 ## Closed
 
 - Specification (doc/specification.rst), interface (doc/interface.rst),
-  constraints (doc/constraints.rst), integration notes (doc/integration.rst,
-  now of the abac8d2 build) and the review table (doc/design_review.rst).
+  constraints (doc/constraints.rst), integration notes (doc/integration.rst)
+  and the review table (doc/design_review.rst).
 - Bit-exact reference model and self-checking testbench, passing on the RTL;
   the memory models share one fault-selection package.
 - Full RTL of both levels, lint-clean. RTL frozen at c71e9fa, with one change
@@ -111,17 +107,12 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 - Floorplan, pins, macros, power grid, scan, clock trees, routing and GDS at
   both levels, as scripts in flow/, with ECO stages on the routed database
   (`make slice-eco`, `make top-eco-hold`, `make top-eco-ndr`).
-- The slice: SIGNOFF PASS on the frozen outline (the abac8d2 build, swap
-  ECO of 52e3b38).
-- The top's slack at every mode and corner, IR drop, routing, DRC, LVS, port
-  skew and clock-pin slew at sign-off (the abac8d2 build after its hold ECO).
-- The IR sum across the levels, the outline of both levels (`make
-  check-outline`) and the SLVT share, on the abac8d2 build.
-- Scan shift, four-state reset and the memory test on the final netlists of
-  both levels (`make check-sims`), and the hand-off views written by `make
-  handoff` and read back by `make check-handoff` (all views PASS, and
-  `check-handoff-faults` fails on its damaged copy), on the abac8d2 build
-  after the top's ECO.
+- The slice: SIGNOFF PASS on the frozen outline (release build).
+- Every check of the top's own sign-off but mutants, after the second ECO
+  round: slack in every mode and corner, electrical, clocks, IR drop,
+  routing, DRC, LVS.
+- `make signoff` carries on from its stamps after a stop, and makes a second
+  ECO round on the top when the first leaves endpoints outside its margins.
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
   (`make check-rtl-rules`, in CI).
 
@@ -129,42 +120,32 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
-- Top slew: place14124/A at 0.378 ns at SS against 0.32 after the ECO's
-  SLVT swap of its driver; the wire sets it. Since 6a4ee80 the hold ECO
-  gives each load still over the limit a buffer half way from its driver
-  (on this net three, runs/closure-top.rst); not yet routed or signed off.
-- Flat timing: shift-mode hold at FF on two scan inputs into slice 5, -6.3
-  ps after the ECO, which the top's own run read as +18.7 ps through the
-  slice's view. Causes: the views carried none of the slice's derates and
-  assumed an ideal clock edge, where the top gave slice 5's clock pin
-  137.7 ps (runs/slice-views.rst). With the derates alone the view reads
-  the path at +7.5 ps; the clock-wire buffering and the 30 ps edge of
-  6a4ee80 have not yet been through a routed top.
-- The top's own Liberty views of the abac8d2 build disagree with its
-  sign-off: at SS their `clk` clock-tree arcs are 292.5 ps (min) and 384.6
-  ps (max) where sign-off clocks the registers at 616.6 to 714.3 ps, and in
-  the typical view the min arc exceeds the max; `write_timing_model` counts
-  only the top's own registers. Views written since 0a559d0 take the arcs
-  from every register that the clock reaches, the slices' through their
-  views (295.5 to 706.7 ps at SS on the same top, written outside the
-  hand-off); the delivered views have not been written again.
+- Flat timing: hold at the spine's `merged` registers, -40.8 ps at SS and
+  -28.9 ps at FF in func and mbist. Cause: the views' clock-to-output arcs
+  held the slice SDC's 30 fF output load. Since 065604c the views leave it
+  out; the top must be built again on them. That build, one `make signoff`
+  of f624828 in a clean clone (/var/cache/rel4 on the build machine, 12
+  threads), was started at 10:58 UTC and had not reached the top when this
+  README was written; its stamps let the same command carry it on.
+- The delivered hand-off views (the second ECO round's) were written before
+  that fix: the slice's and the top's clock-to-output arcs carry their SDC's
+  30 fF output load, so they read late (about 60 to 80 ps at SS on light
+  loads), and the top's `clk` min clock-tree arc is taken at slice 2's clock
+  pin (304.3 ps at SS) instead of the earliest register behind it (530.0
+  ps); f624828 fixes the script.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
-- The release run has not finished. One `make signoff` from a clean clone
-  of ec78e7f with an empty build folder (12 threads) started at 02:59 UTC.
-  By the end of this session it had signed off the slice again (SIGNOFF
-  PASS, the same figures as above), routed the top without violations in
-  46.6 minutes (116 in the abac8d2 build) and timed it before its ECO:
-  setup -26.6 ps on 7 endpoints, hold -17.4 ps on 317 `s_axis` inputs, one
-  slew pin at 0.325 ns, no miss at a slice input or slice clock pin
-  (runs/release.rst). It was then in the top's ECO. Each finished stage
-  leaves a stamp, so the same command in the same folder carries it on.
-  The earlier builds of 0765900 and 6a4ee80 were stopped in the slice's
-  flow to take in the fixes above.
-- The hold ECO reads sign-off's func mode only. Shift-mode hold into the
-  slices rests on the flow's own repair through the slices' views, which
-  now carry the derates and the clock edge.
+- The release figures are not from one `make signoff`: the top's second ECO
+  round was made by hand at bf904ef on a copy of the release build. A clean
+  build at a commit with both fixes is the release run still to be made;
+  there is no release tag.
+- The hold ECO reads sign-off's func mode only; shift and mbist passed in
+  the second round's sign-off.
+- The lock comparison of `signoff run` was not applicable in the release
+  clone, which has no locked limits beside it. `signoff lock` in the work
+  tree at the commit of this README gave LOCK PASS (no locked file missing
+  or changed).
 
 ## Use
 
