@@ -131,11 +131,12 @@ as before the stop. The ECO's log (``eco_hold.log``):
    [INFO FLW-0990] slew ECO: 0 pins given a buffer of their own:
    [INFO FLW-0987] hold ECO: 432 nets routed again
 
-Of the 432 endpoints, 429 are ingress entry registers fed by the ``s_axis``
-inputs; the other three are a stage register and two ``back`` registers of
-the ingress. The ECO gave each at most 3 buffers (``ECO_MAX_ADDED=3``), and 60
-were still estimated under the hold margin with 30 to 40 ps of setup left at
-SS. The route of the 432 nets ended with no violation after four iterations
+Of the 432 endpoints, 426 are ingress entry registers fed by the ``s_axis``
+inputs and six are scan inputs of normalizer registers (the sign-off run's
+func FF slacks under 2 ps). The ECO gave each at most 3 buffers
+(``ECO_MAX_ADDED=3``). It left 60 entry registers estimated outside its
+margins: 59 under the hold margin with 29.8 to 39.7 ps of setup left at SS,
+and ``entry[71]``, whose last buffer took its setup to 2.9 ps. The route of the 432 nets ended with no violation after four iterations
 (718, 112, 91, 0).
 
 The top's full sign-off (``--record``, 12 threads, build/signoff/gse of that
