@@ -239,7 +239,8 @@ figure the run did not produce.
      - -
      - -
      - -
-     - closure-top.rst   * - top on the slice of 0c91d8e (topflow_v5), routed
+     - closure-top.rst
+   * - top on the slice of 0c91d8e (topflow_v5), routed
      - d8019bd
      - sign-off (part: no DRC, LVS or function checks)
      - -157.2 (SS, scan input)

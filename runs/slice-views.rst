@@ -36,13 +36,13 @@ without them, and the difference is added to that input's setup and hold
 constraints in the written view. On the slice of abac8d2 the largest
 differences were:
 
-====== ============= ============
-View   Setup (ps)    Hold (ps)
-====== ============= ============
-slow   53.4          24.7
-typical 35.3         18.3
-fast   27.8          14.7
-====== ============= ============
+======= ============= ============
+View    Setup (ps)    Hold (ps)
+======= ============= ============
+slow    53.4          24.7
+typical 35.3          18.3
+fast    27.8          14.7
+======= ============= ============
 
 A procedure checks that every input with a difference had constraint
 values to change, and ``make check-view-deltas`` (in CI) runs the
