@@ -174,12 +174,12 @@ The top's timing sign-off of abac8d2 after its ECO was run again with the
 slice views of 0765900 (derate correction and timing update, still an
 ideal clock edge; ``--only timing -D views=...``, /var/cache/vtest/so):
 
-============================================== ========= =========
-Hold at shift FF                               Old views New views
-============================================== ========= =========
+==================================================== ========= =========
+Hold at shift FF                                     Old views New views
+==================================================== ========= =========
 ``scan_in[10]`` -> ``g_slice[5].u_slice/scan_in[0]`` +18.7 ps  +7.5 ps
 ``scan_in[11]`` -> ``g_slice[5].u_slice/scan_in[1]`` +17.2 ps  +8.6 ps
-============================================== ========= =========
+==================================================== ========= =========
 
 The rest of the 25 ps is the clock edge: 137.7 ps at the pin against an
 ideal one in the view. The worst slacks of every mode and corner stayed
