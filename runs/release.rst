@@ -455,4 +455,10 @@ Next build
 One ``make signoff`` of f624828 in a clean clone (/var/cache/rel4 on the
 build machine, empty HOME, 12 threads) was started at 10:58 UTC. It carries
 both view fixes and the two-round ECO, so its top is built on views whose
-arcs hold no output load.
+arcs hold no output load. Its slice was built by 12:07 (``slice-build``
+stamp; 4 swaps in the slice ECO, as above), and its slow slice view gives
+``dr_data[96]`` 365.6 ps (rise) and 365.5 ps (fall) at 1.44 fF, against
+445.4 ps and 428.1 ps in the views of this build. The slice's sign-off and
+the top's flow were running when this record was written; ``cd
+/var/cache/rel4/src && make signoff FLOW_CORES=12 TOP_CORES=12
+SIGNOFF_CORES=12`` carries the build on from its stamps on the same machine.

@@ -125,8 +125,11 @@ Each sign-off failure has a row in signoff/pending with its figure.
   held the slice SDC's 30 fF output load. Since 065604c the views leave it
   out; the top must be built again on them. That build, one `make signoff`
   of f624828 in a clean clone (/var/cache/rel4 on the build machine, 12
-  threads), was started at 10:58 UTC and had not reached the top when this
-  README was written; its stamps let the same command carry it on.
+  threads), was started at 10:58 UTC. Its slice was built by 12:07 (4 ECO
+  swaps, as in the release build), and its slice views give `dr_data[96]`
+  365.6 ps at SS where the release build's gave 445.4 ps; its slice
+  sign-off and the top were still running when this README was written. Its
+  stamps let the same command carry it on.
 - The delivered hand-off views (the second ECO round's) were written before
   that fix: the slice's and the top's clock-to-output arcs carry their SDC's
   30 fF output load, so they read late (about 60 to 80 ps at SS on light
