@@ -87,9 +87,8 @@ First review
      - A macro takes part only below its depth; the memory test runs on the
        final netlists of both levels together.
      - ``mbist``, ``mbist_fault``; the gate-level memory test on the final
-       netlists of both levels, the release build's slice and its top after
-       the second ECO round (bf904ef), 2,526 cycles, and failing with
-       planted faults (``make check-gate-bist``, part of ``make
+       netlists of both levels, the release build of f624828, 2,526
+       cycles, and failing with planted faults (``make check-gate-bist``, part of ``make
        check-sims``; runs/release.rst)
    * - R9
      - medium
@@ -121,10 +120,10 @@ First review
        (runs/closure-slice.rst). The top of 4dd0728 fed at its bumps dropped
        3.748% against 1.8%. The breakdown by layer (runs/ir-breakdown.rst)
        led to 2 um M8 and M9 straps at the deck's limits, M7 at 2.7 um and
-       the slice's M6 pins at 1.35 um. Sign-off of the top after the
-       second ECO round on the release build, fed at the bumps: 1.520%
-       (VDD) and 1.445% (VSS); summed with the slice of the same build at
-       1.25 times the workload, 2.539% and 2.363% against 3.0% (``make
+       the slice's M6 pins at 1.35 um. Sign-off of the top of the release
+       build of f624828, fed at the bumps: 1.520% (VDD) and 1.446% (VSS);
+       summed with the slice of the same build at 1.25 times the workload,
+       2.539% and 2.364% against 3.0% (``make
        check-ir-levels``, maps in runs/ir/)
    * - R13
      - medium
@@ -174,10 +173,10 @@ Second review
      - Ready and the skid registers are clocked from an early tap of the tree
        near the ingress, with a stated maximum latency; the port budgets count
        from the mean clock arrival.
-     - Sign-off of the top after the second ECO round on the release
-       build: setup and hold met on every port path in every mode, the
-       ``s_axis_tready`` output +39.3 ps at SS with the built tree and its
-       latency, the ``s_axis`` inputs' hold +1.9 ps at FF
+     - Sign-off of the top of the release build of f624828: setup and hold
+       met on every port path in every mode, the ``s_axis_tready`` output
+       +41.8 ps at SS with the built tree and its latency, the ``s_axis``
+       inputs' setup +1.8 ps at SS and hold +0.6 ps at FF
        (runs/release.rst)
    * - S4
      - medium
@@ -193,5 +192,4 @@ Second review
      - The first stage feeds only the second; the second clears ready and
        feeds a third stage that resets the core.
      - ``resets``; sign-off crossings on the final netlists, passed at both
-       levels (the release build's slice, and its top after the second ECO
-       round)
+       levels (the release build of f624828)

@@ -8,55 +8,30 @@ about a horizontal spine, which carries the top's own logic. The ports and
 their behaviour are given in the interface document and the constraints in the
 timing constraints document.
 
-These notes describe two runs.
+These notes describe the release build of f624828: one ``make signoff`` from a
+clean clone of commit f624828 with an empty build folder and an empty HOME, at
+12 threads (runs/release.rst). It built the slice and made its timing ECO (4
+cells swapped within their footprints), signed the slice off, wrote the
+slice's views and built the top on them. It then made one round of the top's
+hold and slew ECO from a timing-only sign-off run, signed the top off, wrote
+the hand-off views and ran the project's own checks on the final layouts and
+netlists.
 
-The release build of ec78e7f is one ``make signoff`` from a clean clone of
-commit ec78e7f with an empty build folder. It built the slice and made its
-timing ECO (4 cells swapped within their footprints), signed the slice off
-with SIGNOFF PASS, wrote the slice's views and built the top on them. It then
-made one round of the top's hold and slew ECO, which swapped 2,213 hold-path
-buffers to SLVT, added 1,237 SLVT buffers, swapped 23 cells to SLVT for setup
-and 4 slew drivers to SLVT, and routed 432 nets again. The top's full sign-off
-after that round ended with SIGNOFF FAIL on hold at FF (-5.1 ps on 51
-``s_axis`` inputs), on a pending row of slew with nothing left under it, and
-with the mutants open.
+The figures come from these parts of that build, named with each figure:
 
-The second ECO round (bf904ef) on the release build continues that build at
-commit bf904ef, which makes ``make signoff`` run the top's hold ECO a second
-time when the first round leaves endpoints outside its margins. It keeps the
-release build's slice (the flow, the views and the slice sign-off are the
-same files) and ran the second round on the release build's top, from that
-top's full sign-off. The round found 86 endpoints under its 2 ps hold margin
-at FF, swapped 115 buffers on their paths to SLVT, added 117 SLVT buffers
-with every other cell held in place, and routed 86 nets again. Apart from
-filler and decap cells, the final DEFs of the two runs differ only in these
-buffers. Both have the same pins, slice placements and grid, every clock net
-keeps its wires, and no cell of the release build moved. The top was then
-signed off again, ``make handoff`` wrote the views and the project's own
-checks ran on the final layouts and netlists. The delivered hand-off is that
-of the second ECO round.
-
-The figures come from these sources, named with each figure:
-
-- the slice sign-off of the release build of ec78e7f, which ended with
+- the slice sign-off (``signoff run --record``), which ended with
   SIGNOFF PASS,
-- the slice's views of the release build of ec78e7f
-  (``build/views/gse_slice``), with which the top was built and signed off
-  in both runs, and which the hand-off copies unchanged,
-- the final layout of the top of the release build of ec78e7f, for the
-  pins, the placements and the bumps, which the second round does not
-  change,
-- the top sign-off of the second ECO round (bf904ef) on the release build,
-  a full run that met setup (+4.1 ps at SS) and hold (+1.9 ps at FF) in
-  every mode and ended with SIGNOFF OPEN, on the mutants alone (Known
-  limits),
-- the hand-off views of both levels written by the second ECO round
-  (bf904ef) on the release build (``build/handoff``),
-- the project's own checks on the final layouts and netlists of the second
-  ECO round (bf904ef) on the release build (``make check-handoff``, ``make
-  check-sims``, ``make check-ir-levels``, ``make check-outline``, ``make
-  check-slvt`` and ``make check-flat-timing``), and
-- readings of the final layouts, netlists and views of these runs made for
+- the slice's views (``build/views/gse_slice``), with which the top was
+  built and signed off, and which the hand-off copies unchanged,
+- the top sign-off (``signoff run --record``) after the last ECO round,
+  which ended with SIGNOFF FAIL, on one pin over the slew limit, with the
+  mutants open (Known limits),
+- the final layout of the top, for the pins, the placements and the bumps,
+- the hand-off views of both levels (``build/handoff``),
+- the project's own checks on the final layouts and netlists (``make
+  check-handoff``, ``make check-sims``, ``make check-ir-levels``, ``make
+  check-outline``, ``make check-slvt`` and ``make check-flat-timing``), and
+- readings of the final layouts, netlists and views of the build made for
   these notes, each described where it is used.
 
 The slice is signed off. The top is not, so the design is not signed off.
@@ -116,28 +91,32 @@ handoff`` itself.
 
 A timing view is written in a session of its own for each corner, because
 with several corners loaded ``write_timing_model`` gives every view the slow
-corner's clock-to-output. The ports' driving cell is left out while the views
-are written, so that the arcs do not include it. Since 0765900, 6a4ee80,
-0a559d0 and 6e69697 the script also (runs/slice-views.rst):
+corner's clock-to-output. The ports' driving cell and the outputs' load of
+the SDC are left out while the views are written, since
+``write_timing_model`` would count them into every arc, on top of the table's
+own index (the load, 30 fF, made the slice's clock-to-output arcs 60 to 80
+ps late at SS before 065604c; runs/release.rst). The script also
+(runs/slice-views.rst):
 
 - adds to each input's setup and hold constraints the difference that the
   SDC's derates make to its worst slack, since ``write_timing_model`` leaves
   the derates out and a top derates only the view's delay arcs;
 - writes the model after a timing update, since a model written first in a
   session took its clock-to-output arcs from stale slews (16 to 39 ps low);
-- takes the views at a 30 ps edge on each clock port and gives each clock
-  pin a ``max_transition`` of 60 ps, the specification's clock-pin slew, so
-  that a top that gives the pin a slower edge fails sign-off's slew check;
+- takes the views at a 30 ps edge on each clock port and gives each clock pin
+  a ``max_transition`` of 60 ps, the specification's clock-pin slew, so that a
+  top that gives the pin a slower edge fails sign-off's slew check;
 - sets each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path``
   to the earliest and latest arrival over every register that the clock
-  reaches, the hardened blocks' registers included through their own views,
-  in a session without derates. Views written before the clock tree is built
-  keep the tool's own arcs, because with ideal clocks the register arrivals
-  do not describe a tree.
+  reaches, the hardened blocks' registers counted only through their own views
+  (not at their clock pins), in a session without derates. The script tells a
+  block by its LEF class, which the memory macros share, so their clock pins
+  are not counted either (Known limits). Views written before the clock tree
+  is built keep the tool's own arcs, because with ideal clocks the register
+  arrivals do not describe a tree.
 
-The slice's views of the release build of ec78e7f and the top's views of the
-second ECO round (bf904ef) on the release build were both written with these
-changes.
+The views of both levels in the release build of f624828 were written with
+all of these.
 
 The project's own SDC files are not delivered, because they compute the port
 delays with ``at_mean_arrival`` from a file of the sign-off machine. The
@@ -183,11 +162,11 @@ reads on a damaged copy of the slice's views, which must fail.
      - The file sources no other file, reads against the linked netlist
        without a warning and defines at least one clock
 
-In the second ECO round (bf904ef) on the release build, ``make handoff``
-wrote the views of both levels and ``make check-handoff`` printed ``HANDOFF
-PASS all views``. The slice's hand-off files are identical to those of the
-release build of ec78e7f. ``make check-handoff-faults`` was not run in either
-run.
+In the release build of f624828, ``make handoff`` wrote the views of both
+levels and ``make check-handoff`` printed ``HANDOFF
+PASS all views``. ``make
+check-handoff-faults`` was not run in that build; it runs on the slice's
+views of a build folder on demand.
 
 Outline and pins
 ----------------
@@ -212,14 +191,13 @@ Outline and pins
      - M6 straps
 
 Both outlines are frozen (specification, Outline and RTL freeze) and pass
-``make check-outline`` in both runs. The top uses every layer from M1 to M9
-over its core, with signals up to M7 and only VDD and VSS on M8 and M9, so no
-chip-level wire can cross the block. The top's abstract in
-``build/handoff/gse`` of the second ECO round (bf904ef) on the release build
-obstructs M1 to M9 and the threshold-voltage layers over the full width of
-the die, from y = 0 to 314.303 um. The 5.377 um strip along the north edge,
-outside the core, is not obstructed, and the final DEF of the top of that
-run has no wire in it.
+``make check-outline`` in the release build of f624828. The top uses every
+layer from M1 to M9 over its core, with signals up to M7 and only VDD and VSS
+on M8 and M9, so no chip-level wire can cross the block. The top's abstract in
+``build/handoff/gse`` of the release build of f624828 obstructs M1 to M9
+and the threshold-voltage layers over the full width of the die, from y = 0
+to 314.303 um. The strip along the north edge, outside the core, is not
+obstructed, and the final DEF of the top of that build has no wire in it.
 
 Top pins
 ~~~~~~~~
@@ -230,7 +208,7 @@ centred on the spine (y = 159.84 um). Within each of these buses the data
 bits run in index order, with the handshake and sideband pins (``tvalid``,
 ``tready``, ``tlast``, ``tdest``, ``tuser``) between the two halves of
 ``tdata``. The figures are read from the final DEF of the top of the release
-build of ec78e7f and give the extent of the pin shapes.
+build of f624828 and give the extent of the pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +307,7 @@ pins stand on the top's tracks. The upper row keeps R0, with its pins facing
 south onto the spine. The lower row is mirrored (MX), with its pins facing
 north. The spine is 70.563 um high (y = 124.377 to 194.940 um) and the
 channels between slices are 10.405 um wide. Placements from the final DEF of
-the top of the release build of ec78e7f:
+the top of the release build of f624828:
 
 .. list-table::
    :header-rows: 1
@@ -373,12 +351,9 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The top's insertion delay is the clock arrival at its own registers, from the
-clock port, as the top sign-off of the second ECO round (bf904ef) on the
-release build lists it for each register clock pin (9,234 ``clk`` and 194
-``ring_clk`` registers, func mode). The top sign-off of the release build of
-ec78e7f lists the same arrivals to 0.1 ps, since the second ECO round left
-the clock nets as they were. The mean is the arrival that the port budgets
-count from.
+clock port, as the top sign-off of the release build of f624828 lists it for
+each register clock pin (9,234 ``clk`` and 194 ``ring_clk`` registers, func
+mode). The mean is the arrival that the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -389,29 +364,28 @@ count from.
      - ``ring_clk``, mean
      - ``ring_clk``, range
    * - SS
-     - 703.0 ps
-     - 665.0 to 768.0 ps
-     - 188.3 ps
-     - 184.0 to 192.8 ps
+     - 694.7 ps
+     - 645.9 to 750.6 ps
+     - 185.9 ps
+     - 180.2 to 192.3 ps
    * - TT
-     - 527.2 ps
-     - 493.9 to 587.8 ps
-     - 140.3 ps
-     - 136.4 to 144.0 ps
+     - 520.7 ps
+     - 479.2 to 573.3 ps
+     - 137.5 ps
+     - 132.4 to 143.2 ps
    * - FF
-     - 429.9 ps
-     - 399.6 to 488.7 ps
-     - 114.9 ps
-     - 111.1 to 118.3 ps
+     - 424.1 ps
+     - 386.7 to 474.6 ps
+     - 111.2 ps
+     - 106.5 to 116.6 ps
 
-The top's Liberty views in ``build/handoff/gse`` of the second ECO round
-(bf904ef) on the release build give the clock tree path arcs below (rising
-edge), the same as the views of the release build of ec78e7f. The ``clk`` pin
-capacitance is 23.73 fF (slow), 23.92 fF (typical) and 24.22 fF (fast), and
-the ``ring_clk`` pin capacitance 20.83 fF, 20.93 fF and 21.08 fF. Each clock
-pin carries a ``max_transition`` of 60 ps. The minimum ``clk`` arc of these
-views is the arrival at a slice's clock pin, not at a register (Known
-limits).
+The top's Liberty views in ``build/handoff/gse`` of that build give the clock
+tree path arcs below (rising edge). The ``clk`` pin capacitance is 22.02 fF
+(slow), 22.22 fF (typical) and 22.52 fF (fast), and the ``ring_clk`` pin
+capacitance 20.41 fF, 20.50 fF and 20.65 fF. Each clock pin carries a
+``max_transition`` of 60 ps. The ``clk`` arcs count the slices' registers
+through the slices' own views, so the minimum is the earliest register of the
+top or of a slice.
 
 .. list-table::
    :header-rows: 1
@@ -422,31 +396,30 @@ limits).
      - ``ring_clk``, ``min_clock_tree_path``
      - ``ring_clk``, ``max_clock_tree_path``
    * - ``gse_slow``
-     - 304.3 ps
-     - 739.5 ps
-     - 146.5 ps
-     - 160.4 ps
+     - 537.4 ps
+     - 725.4 ps
+     - 142.0 ps
+     - 159.4 ps
    * - ``gse_typical``
-     - 239.5 ps
-     - 576.8 ps
-     - 115.2 ps
-     - 126.6 ps
+     - 413.0 ps
+     - 562.2 ps
+     - 110.7 ps
+     - 125.3 ps
    * - ``gse_fast``
-     - 203.1 ps
-     - 490.3 ps
-     - 97.4 ps
-     - 107.7 ps
+     - 340.3 ps
+     - 477.0 ps
+     - 92.8 ps
+     - 105.8 ps
 
 The slices' clock pins sit on the top's tree at the arrivals below, from an
-OpenSTA session on the final netlist of the top sign-off of the second ECO
-round (bf904ef) on the release build, with that run's SS, TT and FF
-parasitics, the slice's views, propagated clocks, the BUFx4 driver on the
-clock ports and no derate (latest rising arrival). The same session on the
-release build of ec78e7f gives the same arrivals. The session is not
-sign-off, and its arrivals can differ from sign-off's by a few picoseconds
-(702.2 ps against sign-off's 695.3 ps at the top register ``bad_tiles[0]``
-at SS). It reads 15.5 to 22.2 ps of slew at the slices' clock pins at SS,
-under the 30 ps edge at which the slice's views are taken.
+OpenSTA session on the final netlist of the top sign-off of the release build
+of f624828, with that run's SS, TT and FF parasitics, the slice's views,
+propagated clocks, the BUFx4 driver on the clock ports and no derate (latest
+rising arrival). The session is not sign-off, and its arrivals can differ from
+sign-off's by a few picoseconds (712.4 ps against sign-off's 704.8 ps at the
+top register ``bad_tiles[0]`` at SS). Sign-off reads 14.7 to 27.8 ps of slew
+at the slices' clock pins at SS, under the 30 ps edge at which the slice's
+views are taken.
 
 .. list-table::
    :header-rows: 1
@@ -456,35 +429,37 @@ under the 30 ps edge at which the slice's views are taken.
      - TT
      - FF
    * - ``g_slice[0].u_slice``
-     - 404.0 ps
-     - 304.4 ps
-     - 250.0 ps
+     - 444.5 ps
+     - 334.6 ps
+     - 274.4 ps
    * - ``g_slice[1].u_slice``
-     - 386.1 ps
-     - 302.2 ps
-     - 257.6 ps
+     - 356.3 ps
+     - 278.9 ps
+     - 237.0 ps
    * - ``g_slice[2].u_slice``
-     - 349.6 ps
-     - 266.2 ps
-     - 221.0 ps
+     - 357.1 ps
+     - 270.9 ps
+     - 223.5 ps
    * - ``g_slice[3].u_slice``
-     - 396.5 ps
-     - 300.2 ps
-     - 247.7 ps
-   * - ``g_slice[4].u_slice``
-     - 457.7 ps
-     - 342.9 ps
-     - 280.2 ps
-   * - ``g_slice[5].u_slice``
      - 450.5 ps
-     - 347.8 ps
-     - 292.6 ps
+     - 342.8 ps
+     - 284.4 ps
+   * - ``g_slice[4].u_slice``
+     - 461.7 ps
+     - 344.1 ps
+     - 279.4 ps
+   * - ``g_slice[5].u_slice``
+     - 450.6 ps
+     - 346.8 ps
+     - 290.8 ps
 
 Each slice adds its own insertion delay from its ``clk`` pin to its 7,292
 registers. The mean and range are from the slice sign-off of the release
-build of ec78e7f, and the clock tree path arcs (rising edge) and pin
+build of f624828, and the clock tree path arcs (rising edge) and pin
 capacitance from the slice's Liberty views of that build in
-``build/views/gse_slice``.
+``build/views/gse_slice``. The arcs leave out the memory macros' clock pins
+(Known limits); the slice's views written before f624828 counted them, and
+gave 319.1, 250.7 and 211.4 ps as the maximum.
 
 .. list-table::
    :header-rows: 1
@@ -499,25 +474,25 @@ capacitance from the slice's Liberty views of that build in
      - 266.8 ps
      - 250.5 to 313.9 ps
      - 225.8 ps
-     - 319.1 ps
+     - 301.5 ps
      - 8.99 fF
    * - TT
      - 195.2 ps
      - 181.1 to 240.4 ps
      - 168.2 ps
-     - 250.7 ps
+     - 236.6 ps
      - 9.18 fF
    * - FF
      - 155.3 ps
      - 141.9 to 200.2 ps
      - 134.2 ps
-     - 211.4 ps
+     - 199.6 ps
      - 9.45 fF
 
 A slice's registers are therefore clocked at the arrival at its pin plus the
-slice's own delay. For the mean register at SS this is 349.6 + 266.8 =
-616.4 ps in ``g_slice[2].u_slice`` and 457.7 + 266.8 = 724.5 ps in
-``g_slice[4].u_slice``, against 703.0 ps for the top's registers.
+slice's own delay. For the mean register at SS this is 356.3 + 266.8 =
+623.1 ps in ``g_slice[1].u_slice`` and 461.7 + 266.8 = 728.5 ps in
+``g_slice[4].u_slice``, against 694.7 ps for the top's registers.
 
 The port registers of each level lie close to their own mean arrival. The
 sign-off runs give the largest distance (port skew) against sign-off's limit
@@ -534,27 +509,26 @@ of 5% of the period (44.4 ps for ``clk``, 500 ps for ``ring_clk``):
      - Run
    * - ``gse``, ``clk``
      - 1,053
-     - 43.8 ps
-     - 38.2 ps
-     - 35.0 ps
-     - Top sign-off of the second ECO round (bf904ef) on the release build
+     - 41.9 ps
+     - 38.9 ps
+     - 37.1 ps
+     - Top sign-off of the release build of f624828
    * - ``gse``, ``ring_clk``
      - 73
-     - 4.4 ps
-     - 3.8 ps
-     - 3.4 ps
+     - 6.3 ps
+     - 5.7 ps
+     - 5.3 ps
      - Same
    * - ``gse_slice``, ``clk``
      - 764
      - 19.8 ps
      - 19.3 ps
      - 19.3 ps
-     - Slice sign-off of the release build of ec78e7f
+     - Slice sign-off of the same build
 
-The top sign-off of the second ECO round (bf904ef) on the release build
-reads at most 39.0 ps of slew at the top's register clock pins (TT), and the
-slice sign-off of the release build of ec78e7f 30.7 ps at the slice's,
-against sign-off's limit of 60 ps.
+The top sign-off of the release build of f624828 reads at most 45.7 ps (TT) of
+slew at the top's register clock pins, and the slice sign-off of that build
+30.7 ps at the slice's, against sign-off's limit of 60 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -672,10 +646,9 @@ Scan
 
 Every register is a scan flip-flop (SDFHx1), which has only a QN output, so
 each stage inverts. The chains were stitched after global placement, and no
-chain changes clock, so none has a lockup latch. The lengths below were
-traced by ``make check-sims`` (checks/scan_chains.py) through the final
-netlists of the second ECO round (bf904ef) on the release build, as in the
-release build of ec78e7f. In every chain the number of inversions is even,
+chain changes clock, so none has a lockup latch. The lengths below were traced
+by ``make check-sims`` (checks/scan_chains.py) through the final netlists of
+the release build of f624828. In every chain the number of inversions is even,
 so a bit leaves the chain as it entered.
 
 .. list-table::
@@ -707,8 +680,8 @@ slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
 ``test_mode`` are held by case analysis in every sign-off mode and have no
 port budget, so their delay to the flip-flops and macros is not timed.
 
-``make check-sims`` on the final netlists of the second ECO round (bf904ef)
-on the release build shifted every chain of both levels at 10 ns (7,356
+``make check-sims`` on the final netlists of the release build of f624828
+shifted every chain of both levels at 10 ns (7,356
 cycles for the slice, 18,532 for the top) and found no wrong bit, and its
 four-state simulation found no control output unknown in the 1,500 ``clk``
 cycles after reset at either level. The same target failed on its damaged
@@ -727,14 +700,14 @@ contents are overwritten, so a core reset with ``mbist_en`` low must follow
 before traffic. The status and the map of failing macros can also be read
 over the ring (MBIST_STATUS at 0x0A, MBIST_MAP0 to 11 at 0x10 to 0x1B).
 
-The testbench's memory test run on the RTL took 2,560 cycles to
-``mbist_done`` in the top sign-off of the second ECO round (bf904ef) on the
-release build. That sign-off's gate-level check passed the memory test run
-and the run with planted macro faults on the top's synthesised and final
-netlists, with the slices as their RTL. In the memory test of ``make
-check-sims`` on the final netlists of both levels of that round,
-``mbist_done`` rose after 2,526 cycles over the 72 macros with
-``mbist_fail`` low, and with planted macro faults ``mbist_fail`` was high.
+The testbench's memory test run on the RTL took 2,560 cycles to ``mbist_done``
+in the top sign-off of the release build of f624828. That sign-off's
+gate-level check passed the memory test run and the run with planted macro
+faults on the top's synthesised and final netlists, with the slices as their
+RTL. In the memory test of ``make check-sims`` on the final netlists of both
+levels of that build, ``mbist_done`` rose after 2,526 cycles over the 72
+macros with ``mbist_fail`` low, and with planted macro faults ``mbist_fail``
+was high.
 
 Supply
 ------
@@ -751,7 +724,7 @@ feed points (``power.sources``), which flow/gse/sources.tcl writes in the
 top's floorplan: on each M9 strap of the bump's own net that passes under its
 pad, four points along the strap, spread over the pad's height. ``make
 top-sources`` copies them into signoff/gse.sources.toml, and ``make signoff``
-does so on every run. In the release build of ec78e7f each pad covers two or
+does so on every run. In the release build of f624828 each pad covers two or
 three M9 straps of its net, which gives 424 VDD and 400 VSS feed points.
 
 Grid
@@ -813,16 +786,15 @@ drop figure rests on that model and is an estimate.
      - Value
      - Run
    * - Block power, sustained run, TT
-     - 640.8 mW, of which 602.2 mW in the six slices (each counted at its
+     - 641.4 mW, of which 602.2 mW in the six slices (each counted at its
        own run's power), or about 0.92 A at 0.7 V
-     - Top sign-off of the second ECO round (bf904ef) on the release build
+     - Top sign-off of the release build of f624828
    * - Slice power, sustained splat run, TT
      - 100.4 mW, of which 82.3 mW in the memory macros with their model
-     - Slice sign-off of the release build of ec78e7f
+     - Slice sign-off of the same build
    * - SLVT share of cells, against the specification's 25%
-     - 11.21% in the slice, 14.56% in the top
-     - ``make check-slvt`` on the second ECO round (bf904ef) on the
-       release build
+     - 11.21% in the slice, 9.49% in the top
+     - ``make check-slvt`` on the same build
 
 The drops of the two levels add, so the specification's limit of 3% at 1.25
 times the workload (21 mV of 0.7 V) is shared between them at the workload's
@@ -840,45 +812,50 @@ grid). The top is fed at the bump points and each slice over its M6 pins.
    * - ``gse``, fed at the bumps
      - 1.8%
      - 1.520% (10.6 mV, at ``g_slice[3].u_slice``)
-     - 1.445% (10.1 mV, at ``g_slice[2].u_slice``)
-     - Top sign-off of the second ECO round (bf904ef) on the release build
+     - 1.446% (10.1 mV, at ``g_slice[2].u_slice``)
+     - Top sign-off of the release build of f624828
    * - ``gse_slice``
      - 0.6%
      - 0.511% (3.58 mV, at ``u_nb1.u_macro``)
      - 0.445% (3.12 mV, at ``u_nb1.u_macro``)
-     - Slice sign-off of the release build of ec78e7f
+     - Slice sign-off of the same build
    * - Sum of both at 1.25 times the workload
      - 3.0%
      - 2.539%
-     - 2.363%
+     - 2.364%
      - ``make check-ir-levels`` on the two runs above (IR LEVELS PASS)
 
 The sum before scaling is 2.031% for VDD and 1.891% for VSS. ``make
 check-ir-levels`` also draws a map of each rail of each level at 1.25 times
 the workload, from the power per instance of the two sign-off runs above,
-into ``build/checks/ir_maps``. The maps in runs/ir are those of the second
-ECO round (bf904ef) on the release build, with the slice of the release
-build; runs/ir-levels.rst gives each map's worst drop and its place. Every
+into ``build/checks/ir_maps``. The maps in runs/ir are those of the release
+build of f624828; runs/ir-levels.rst gives each map's worst drop and its
+place. Every
 map rests on the memory power model and is an estimate.
 
 Known limits
 ------------
 
-The design is not signed off. The slice of the release build of ec78e7f is
-signed off. The top sign-off of the second ECO round (bf904ef) on the release
-build passes every check but the mutants and ends with SIGNOFF OPEN, and
-``make check-flat-timing`` of that run fails. The top sign-off of the
-release build of ec78e7f had failed on hold at FF (-5.1 ps on 51 ``s_axis``
-inputs), which the second ECO round repaired (+1.9 ps), and on a pending row
-of slew with nothing left under it, which bf904ef removes. Both open items
-of the second ECO round (bf904ef) on the release build stand in
-signoff/pending:
+The design is not signed off. The slice of the release build of f624828 is
+signed off. The top sign-off of that build fails its electrical check on one
+pin over the slew limit and has its mutants open; every other check passes,
+slack in every mode and corner among them. ``make check-flat-timing`` on that
+build misses hold at FF in func and mbist by 3.1 ps on three endpoints
+(below). The open items stand in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
+   * - ``gse:electrical``
+     - ``place13948/A`` reads 0.354 ns of slew at SS (0.341 ns at TT, 0.336
+       ns at FF) against 0.32 ns. It hangs on ``net13949``, about 267 um of
+       wire that carries ``in_data[482]`` to slices 0 and 3 and that the
+       flow keeps from repair because it crosses the hardened blocks.
+       Sign-off's extraction gave the net 35.3 fF before the top's ECO and
+       40.7 fF after, on the same route, from the wires that the ECO laid
+       beside it
    * - ``gse:mutants``
      - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
        survivors, three are proved equivalent at the normalizer, two are
@@ -886,57 +863,58 @@ signoff/pending:
        bundled-data rules without changing a port. The tool's proof on the
        full top does not finish, so it keeps them
    * - ``flat-timing``
-     - Flat timing misses hold in func and mbist at SS (-40.8 ps) and FF
-       (-28.9 ps) on paths from the upper row's slices into the drain spine
-       and into the ingress's return registers (below). The cause is in the
-       slice's views; the paths have not been repaired
+     - Flat timing misses hold at FF in func and mbist on three paths from
+       slice 2 into the upper row's drain spine, by up to 3.1 ps, which the
+       top's sign-off reads as met through the slice's fast view (+7.2 ps)
+
 
 ``make check-flat-timing`` times the top's final netlist with six copies of
 the slice's own netlist, each with its own parasitics, with the derates, in
-each mode at SS and FF. On the second ECO round (bf904ef) on the release
-build, shift passes at both corners, and func and mbist miss hold with the
-same figures:
+each mode at SS and FF. On the release build of f624828:
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0018      0    0.0018    0.0029    0.0112      0    0.0112    0.0298       0
+   func   FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   shift  SS        4.8970      0    0.4760    4.7183    0.0160      0    0.0112    0.0298       0
+   shift  FF        5.1102      0    0.6359    4.8246    0.0052      0    0.0006    0.0088       0
+   mbist  SS        0.0018      0    0.0018    0.0056    0.0112      0    0.0112    0.0298       0
+   mbist  FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   FLAT TIMING FAIL: 2 of 6 sessions, slack in ns
+
+Against the top of the
+ec78e7f build after its second round (func and mbist hold -40.8 ps at SS on
+142 endpoints and -28.9 ps at FF on 165), the slice outputs into the spine
+now pass at SS, and at FF three remain, all from slice 2 into the upper
+row's drain spine:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Worst hold, flat
-     - Failing endpoints
-     - Worst hold anywhere, the top's own run
-   * - SS
-     - -40.8 ps (``g_row[0].u_drain_spine.merged[0][96]``)
-     - 142 (137 at ``g_row[0].u_drain_spine.merged[0]``, 5 at
-       ``u_ingress.back``)
-     - +15.8 ps
-   * - FF
-     - -28.9 ps (``g_row[0].u_drain_spine.merged[0][268]``)
-     - 165 (151 at ``g_row[0].u_drain_spine.merged[0]``, 14 at
-       ``u_ingress.back``)
-     - +1.9 ps
+   * - Endpoint (``g_row[0].u_drain_spine``)
+     - From
+     - Hold at FF, flat
+     - Hold at FF, the top's sign-off through the slice's view
+   * - ``merged[0][276]``
+     - ``g_slice[2].u_slice/dr_data[95]``
+     - -3.1 ps
+     - +7.2 ps
+   * - ``merged[0][290]``
+     - ``g_slice[2].u_slice/dr_data[109]``
+     - -1.3 ps
+     - +8.9 ps
+   * - ``merged[0][311]``
+     - ``g_slice[2].u_slice/dr_data[130]``
+     - -0.7 ps
+     - +9.9 ps
 
-Every drain-spine miss is at a merge register of the upper row. The worst
-paths start at a slice's drain output register, which the top's own run
-times through the slice's views. At SS the path from
-``g_slice[1].u_slice/u_drain.dr_data[96]`` reads -40.8 ps flat, with the
-slice's register clocked at 598.4 ps and the top's at 755.0 ps, and +37.6 ps
-in the top's own run. At FF the path from
-``g_slice[2].u_slice/u_drain.dr_data[87]`` reads -28.9 ps flat (353.2 ps
-against 470.8 ps) and +15.4 ps in the top's own run. The difference lies in
-the slice's views: the slice's SDC puts 30 fF on every output (``set_load``),
-and ``write_timing_model`` counted that load into every clock-to-output arc
-on top of the load index of the table. At SS the slow view gives
-``dr_data[96]`` 428.1 ps (fall) at 1.44 fF, where the slice reaches its pin
-363.0 ps after its clock pin with no load (runs/release.rst), so the top
-reads these paths about 60 to 80 ps late and its flow and ECO repaired none
-of them. Since 065604c the views leave the SDC's load and driving cell out;
-no top has yet been built on such views. The ``u_ingress.back`` registers
-take the slices' credit, bad-sample and memory-test returns. The same check
-on the release build of ec78e7f gives the same misses at SS, 216 at FF, and
-51 more at FF on the ``s_axis`` inputs that the second ECO round
-repaired.
+Flat timing reads these paths about 10 ps worse than the top's sign-off
+does through the slice's fast view. The cause of that difference has not
+been read, and the paths have not been repaired: the top's ECO works from
+the top's own sign-off, which reads them as met.
 
-The following limits hold for the views and figures of both runs:
+The following limits hold for the delivered views and figures:
 
 - The memory macros (``fakeram_256x64``, ``fakeregfile_64x64``,
   ``fakeregfile_32x46``) have a timing view at the typical corner only. Every
@@ -951,22 +929,17 @@ The following limits hold for the views and figures of both runs:
 - The clock tree path arcs of the top's views count from the clock port
   without its driving cell and without derates, while sign-off's register
   arrivals (Clocks) are taken with the BUFx4 driver.
-- The delivered views of both levels were written before 065604c, so
-  their clock-to-output arcs hold the SDC's 30 fF output load (above): they
-  read late by about 60 to 80 ps at SS on light loads, which is optimistic
-  for hold and pessimistic for setup at the chip level.
-- The ``min_clock_tree_path`` of ``clk`` in the top's views is the arrival at
-  the earliest slice clock pin (``g_slice[2].u_slice``), not at a register,
-  because the view script took each slice's ``clk`` pin, which the timer
-  lists among the registers, as a register of its own as well as through
-  the slice's view. Since f624828 a block's pin counts only through its view
-  (530.0 ps at SS on the same top, written outside the hand-off). An OpenSTA session on the final netlist of the second
-  ECO round (bf904ef) on the release build without the port driver reads
-  301.8 ps at that pin at SS and 201.9 ps at FF, against 304.3 ps and 203.1
-  ps in the views of that round. The slice's registers lie the slice's own
-  ``min_clock_tree_path`` (225.8 ps in the slow view) later than its pin.
+- The top's hold and slew ECO reads sign-off's func mode only. Shift and
+  mbist share func's clock tree and data paths apart from the scan and
+  memory-test inputs, and are judged by the top's sign-off and by ``make
+  check-flat-timing`` after the ECO.
 - Every IR figure is an estimate resting on the memory power model.
 - The port delays of the hand-off SDCs count from one register clock pin of
   each clock, chosen at the slow corner. At the fast corner that register's
   arrival can differ from the mean of all registers. Any change to the clock
   tree needs the SDCs written again (``make handoff``).
+- The slice's clock tree path arcs leave out the memory macros' clock pins.
+  Since f624828 the view script leaves out every instance whose LEF class is
+  BLOCK, so that a hardened block counts through its own view; the memory
+  macros have that class too. The slice's slow view gives 301.5 ps as its
+  maximum, where the views before gave 319.1 ps.

@@ -12,6 +12,58 @@ variation. The inputs come from make variables (``FLAT_TOP_NETLIST``,
 ``FLAT_SLOW_LIBS``, ``FLAT_FAST_LIBS``), which default to the two levels'
 sign-off outputs in ``build/signoff``.
 
+Release build of f624828
+------------------------
+
+Run by ``make signoff`` in the release build of f624828 with the default
+paths, ``MEASURE_THREADS=3`` (runs/release.rst):
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0018      0    0.0018    0.0029    0.0112      0    0.0112    0.0298       0
+   func   FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   shift  SS        4.8970      0    0.4760    4.7183    0.0160      0    0.0112    0.0298       0
+   shift  FF        5.1102      0    0.6359    4.8246    0.0052      0    0.0006    0.0088       0
+   mbist  SS        0.0018      0    0.0018    0.0056    0.0112      0    0.0112    0.0298       0
+   mbist  FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   FLAT TIMING FAIL: 2 of 6 sessions, slack in ns
+
+Every session checked its 280 sample nets against their SPEF without a
+difference, and no driver was partly annotated. Against the top of the
+ec78e7f build after its second round (func and mbist hold -40.8 ps at SS on
+142 endpoints and -28.9 ps at FF on 165), the slice outputs into the spine
+now pass at SS, and at FF three remain, all from slice 2 into the upper
+row's drain spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (``g_row[0].u_drain_spine``)
+     - From
+     - Hold at FF, flat
+     - Hold at FF, the top's sign-off through the slice's view
+   * - ``merged[0][276]``
+     - ``g_slice[2].u_slice/dr_data[95]``
+     - -3.1 ps
+     - +7.2 ps
+   * - ``merged[0][290]``
+     - ``g_slice[2].u_slice/dr_data[109]``
+     - -1.3 ps
+     - +8.9 ps
+   * - ``merged[0][311]``
+     - ``g_slice[2].u_slice/dr_data[130]``
+     - -0.7 ps
+     - +9.9 ps
+
+Flat timing reads these paths about 10 ps worse than the top's sign-off
+does through the slice's fast view. The cause of that difference has not
+been read, and the paths have not been repaired: the top's ECO works from
+the top's own sign-off, which reads them as met.
+
+The top of the ec78e7f build and its second ECO round, whose views still
+held the slice SDC's output load, are in runs/release.rst.
+
 Top of the abac8d2 build after its hold ECO
 -------------------------------------------
 

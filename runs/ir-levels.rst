@@ -6,22 +6,21 @@ level's sign-off drop and scales it to 1.25 times the workload's power; each
 level is fed as in its sign-off, the top at its bumps
 (signoff/gse.sources.toml), the slice over its M6 pins.
 
-Release build
--------------
+Release build of f624828
+------------------------
 
-On the top after the second ECO round on the release build (bf904ef on the
-build of ec78e7f) and the release build's slice:
+On the top and the slice of the release build of f624828 (``make signoff``,
+runs/release.rst):
 
 ====== ======== ======== ======== =========== ========
 Net    Top      Slice    Sum      x 1.25      Limit
 ====== ======== ======== ======== =========== ========
 VDD    1.520%   0.511%   2.031%   2.539%      3.000%
-VSS    1.445%   0.445%   1.891%   2.363%      3.000%
+VSS    1.446%   0.445%   1.891%   2.364%      3.000%
 ====== ======== ======== ======== =========== ========
 
-IR LEVELS PASS, as on the release build's first ECO round, whose figures
-are the same. The maps per rail in runs/ir/ are of this run, each an
-OpenROAD session of its own at 1.25 times the power (the top at 640.8 mW,
+IR LEVELS PASS. The maps per rail in runs/ir/ are of this build, each an
+OpenROAD session of its own at 1.25 times the power (the top at 641.4 mW,
 each slice at its own run's 100.4 mW):
 
 .. list-table::
@@ -46,7 +45,9 @@ each slice at its own run's 100.4 mW):
 The top's worst points lie at the slices' pins, where the slice's own drop
 adds on top, so the sum above is the one that counts. The slice's power and
 the SRAMs' part of the top's rest on the memory models' power figures and
-are estimates.
+are estimates. The top after the second ECO round on the build of ec78e7f
+(bf904ef) gave the same figures to the third decimal, 1.445% on VSS and a
+sum of 2.363%, and its maps had the same worst points.
 
 Earlier runs
 ------------

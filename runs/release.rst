@@ -7,6 +7,296 @@ build folder. Each stage of it leaves a stamp with its commit in
 continues in the same folder with the same command; a stamp of another
 commit stops it.
 
+The build of f624828 below is the release run of release 1.0
+(doc/release.rst). The build of ec78e7f and the second ECO round made by
+hand on it came before, and are kept for their findings.
+
+Build of f624828, the release run
+---------------------------------
+
+Started at 10:58 UTC on 2026-12-26 in a clean clone of f624828
+(/var/cache/rel4/src, build folder /var/cache/rel4/build), with an empty
+HOME and::
+
+   make signoff FLOW_CORES=12 TOP_CORES=12 SIGNOFF_CORES=12
+
+f624828 carries both view fixes (065604c: no output load in the arcs;
+f624828: a block's clock pin counts only through its view) and the two-round
+top ECO of 9c64905 and bf904ef. The build stopped at about 12:12, when the
+session that had started it ended, with the ``slice-build`` stamp written
+and the slice's sign-off and the top's synthesis running. At 12:31 the same
+command in the same folder, with an empty HOME, carried it on from its
+stamps; it ran the slice's sign-off and the top's flow again from their
+starts.
+
+==================================== ============ ===============
+Stage                                Ended        Took
+==================================== ============ ===============
+slice to GDS, its timing ECO         12:07:13     69 min
+``slice-build`` stamp                12:07:13
+stop, and the same command again     12:31        about 19 min lost
+slice full sign-off ``--record``     12:44:05     13 min, SIGNOFF PASS
+slice views, top synthesis           12:33:46     3 min
+top floorplan and grid               12:35:39     2 min
+top placement                        12:52:54     17 min
+top clock tree and its repair        13:04:19     11 min
+top global route and its repairs     13:24:45     20 min, no overflow
+top detailed route                   14:06:44     42 min, 0 violations
+top fill, final report and GDS       14:17:54     11 min
+top timing sign-off (pre-ECO)        14:32:10     14 min
+==================================== ============ ===============
+
+The top's tree step now saw the slices' outputs as early as they are. Its
+hold repair on placement parasitics found 4,754 endpoints under its 10 ps
+margin (4,122 in the build of ec78e7f), with a total of -131.6 ns against
+-103.9 ns, and inserted 15,415 hold buffers (2,429), ending at -31.3 ps
+(-55.2 ps) on ``u_ingress.entry[486]``. Setup after that repair read -34.1
+ps (-3.8 ps). Global route had no overflow; its repairs ended with setup at
++0.6 ps and hold at -10.6 ps on global-route parasitics
+(``u_ingress.entry[379]``; -16.4 ps in the build of ec78e7f), with 919 more
+hold buffers. The detailed route took 42 minutes and ended with no violation
+after seven iterations (18,312, 2,381, 1,530, 38, 6, 6, 0).
+
+The timing-only sign-off of the routed top before its ECO
+(``build/signoff_eco/gse``):
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 231 s
+         fail slew/func/SS: 8 pins over; worst place13254/A 0.4078 ns (at most 0.32), place13786/A 0.4072 ns (at most 0.32)
+   FAIL  slack        40 of 45 items passed, 232 s
+         fail setup/func/SS: -0.012103 ns (at least 0), u_egress.g_stream[1].count[0]$_SDFF_PN0_/QN to u_egress.primary[200]$_DFF_P_/D; 103 of 22246 endpoints miss, by 0.3133 ns in all
+         fail hold/func/FF: -0.003082 ns (at least 0), s_axis_tdata[472] to u_ingress.entry[472]$_DFF_P_/D; 14 of 22241 endpoints miss, by 0.01365 ns in all
+
+Shift and mbist gave the same misses. No hold path from a slice output into
+the spine missed: the worst hold at SS was +16.0 ps, inside a normalizer.
+The setup misses are egress paths from the stream counters into the
+``primary`` registers, which carry three hold buffers each from the tree
+step's repair (``hold24423``, ``hold24424``, ``hold22211`` on the worst).
+The slew misses are long nets from placement buffers to slice ``in_data``
+pins and their neighbours in the spine.
+
+The ECO (``eco_hold.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 59 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0989] slew ECO: 5 drivers of pins over the slew limit swapped to SLVT
+   [INFO FLW-0985] hold ECO: 304 buffers swapped to SLVT, 142 SLVT buffers added, 0 taken out again for setup
+   [INFO FLW-0991] setup ECO: 196 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 0
+   [INFO FLW-0990] slew ECO: 12 pins given a buffer of their own
+   [INFO FLW-0987] hold ECO: 64 nets routed again
+
+Since the round left no endpoint outside its margins, ``make signoff`` made
+no second round. The route of the ECO stopped once on DRT-1231 at
+``u_ingress.skid[304]/D``, whose net lost its wires before the route started
+again (flow/scripts/drt_retry.tcl), and then ran its 64 iterations
+(731, 34, then 762, 64, 61 and 31 from the eleventh on), 56 minutes in all.
+Its 31 markers (20 shorts, 6 end-of-line keep-outs, 4 cut spacings, 1 metal
+spacing, all on M2) lay among the ``s_axis`` entry registers and their hold
+buffers at the west edge (x = 10 to 37 um). ``make top-eco-hold`` then ran
+its marker route (``top-eco-ndr-route``): the 44 nets of the markers lost
+their wires and were routed again, with no violation after four iterations
+(52, 9, 4, 0) in 28 minutes.
+
+==================================== ============ ===============
+Stage                                Ended        Took
+==================================== ============ ===============
+top hold and slew ECO, its route     15:28:53     57 min (64 route iterations)
+marker route of the ECO              about 15:57  28 min
+top final report and GDS             16:07:48     about 10 min
+``top-build`` stamp                  16:07:48
+top full sign-off ``--record``       16:56        48 min (DRC 2,910 s)
+hand-off views                       17:02:43     6 min
+``signoff-top`` stamp                17:02:43
+own scripts                          17:48:02     45 min
+==================================== ============ ===============
+
+The top's full sign-off (``--record``, 12 threads, build/signoff/gse):
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 233 s
+           fail slew/func/SS: 1 pins over; worst place13948/A 0.3541 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst place13948/A 0.3405 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst place13948/A 0.3362 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed, 245 s
+   OPEN  mutants      1 of 2 items passed, 813 s
+   PASS  ir           2 of 2 items passed, 1008 s
+   PASS  lvs          7 of 7 items passed, 1036 s
+   PASS  routing      5 of 5 items passed, 2003 s
+   PASS  drc          3 of 3 items passed, 2910 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL gse (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Shift and mbist give the same slew miss. Against the pre-ECO run and the top
+of the ec78e7f build after its second round (bf904ef):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ec78e7f build, second round
+     - f624828, before the ECO
+     - f624828, after the ECO
+   * - setup, SS
+     - +4.1 ps
+     - -12.1 ps, 103 endpoints
+     - +1.8 ps (``s_axis_tdata[498]`` into ``u_ingress.entry[498]``)
+   * - hold, FF
+     - +1.9 ps
+     - -3.1 ps, 14 endpoints
+     - +0.6 ps (``s_axis_tdata[242]`` into ``u_ingress.entry[242]``)
+   * - hold, SS / TT
+     - +15.8 / +6.9 ps
+     - +16.0 / +6.9 ps
+     - +11.2 / +5.7 ps
+   * - worst hold from a slice output into the spine, FF
+     - read through views with the output load
+     - +7.2 ps (``g_slice[2].u_slice/dr_data[95]``)
+     - met
+   * - signal slew, SS
+     - 0.299 ns, none over
+     - 8 pins over, worst 0.408 ns
+     - 1 pin over, 0.354 ns (``place13948/A``)
+   * - port skew, SS / TT / FF (limit 44.4)
+     - 43.8 / 38.2 / 35.0 ps
+     - 41.8 / 38.9 / 37.1 ps
+     - 41.9 / 38.9 / 37.1 ps
+   * - clock-pin slew (limit 60)
+     - 39.0 ps
+     - 45.7 ps (TT)
+     - 45.7 ps (TT)
+   * - ``s_axis_tready``, setup at SS against its 580 ps budget
+     - +39.3 ps
+     - -
+     - +41.8 ps
+   * - IR drop, VDD / VSS, fed at the bumps (limit 1.8%)
+     - 1.520% / 1.445%
+     - -
+     - 1.520% / 1.446%
+   * - power, sustained run, TT
+     - 640.8 mW
+     - -
+     - 641.4 mW
+   * - mutants, all modules / control
+     - 23 of 30 / 18 of 20
+     - -
+     - 23 of 30 / 18 of 20
+   * - cells placed, cell area
+     - 65,466, 9,071 um2
+     - -
+     - 69,421, 9,387 um2
+   * - wire length
+     - -
+     - -
+     - 802,052 um
+
+The slew miss is new to the ECO. ``place13948/A`` hangs on ``net13949``, a
+net of one of the slices' shared inputs (``in_data[482]`` of slices 0 and 3,
+from ``in_data[2018]`` of the spine through ``place13950``), which the flow
+keeps from repair because it crosses the hardened blocks (FLW-0953, 49 such
+nets). It runs about 267 um of wire, and its route is the same before and
+after the ECO. Sign-off's extraction gave it 35.3 fF before the ECO and 40.7
+fF after: the wires that the ECO and its marker route laid beside it added
+coupling, and the pin, under the limit before (it was not among the 8), read
+0.354 ns after. The ECO estimates only the hold and setup of the endpoints it
+repairs, and reported none outside its margins, so ``make signoff`` made no
+second round; sign-off is the first to see the new miss.
+
+The own scripts of ``make signoff`` on this build (``make -k own-checks
+signoff-verdicts``, log of the build, build/sims and build/checks of that
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``check-scan-shift``
+     - SCAN TRACE PASS (slice 2 chains, top 14 chains, longest 9,234
+       flops); every chain shifted at 10 ns (7,356 cycles for the slice,
+       18,532 for the top) with no wrong bit
+   * - ``check-reset-x``
+     - RESET X PASS at both levels (no control output unknown 1,500 cycles
+       after reset)
+   * - ``check-gate-bist``
+     - memory test PASS over the 72 macros in 2,526 cycles on the final
+       netlists of both levels; ``mbist_fail`` high with the planted faults
+   * - damaged inputs of the three above
+     - each fails, as it must
+   * - ``check-outline``
+     - OUTLINE PASS at both levels
+   * - ``check-slvt``
+     - SLVT PASS: slice 11.21%, top 9.49% (14.56% after the second round on
+       the ec78e7f build, whose ECO swapped 2,328 buffers to SLVT against
+       304 here)
+   * - ``check-ir-levels``
+     - IR LEVELS PASS: 2.539% (VDD) and 2.364% (VSS) at 1.25 times the
+       workload, against 3.0% (runs/ir-levels.rst, maps in runs/ir/)
+   * - ``check-flat-timing``
+     - FLAT TIMING FAIL, 2 of 6 sessions: hold at FF in func and mbist, -3.1 ps
+       on 3 endpoints (below); setup and every SS session pass
+   * - ``check-handoff``
+     - HANDOFF PASS, every view of both levels
+   * - ``signoff-verdicts``
+     - fails: gse is not signed off
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0018      0    0.0018    0.0029    0.0112      0    0.0112    0.0298       0
+   func   FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   shift  SS        4.8970      0    0.4760    4.7183    0.0160      0    0.0112    0.0298       0
+   shift  FF        5.1102      0    0.6359    4.8246    0.0052      0    0.0006    0.0088       0
+   mbist  SS        0.0018      0    0.0018    0.0056    0.0112      0    0.0112    0.0298       0
+   mbist  FF        0.1228      0    0.1228    0.1632   -0.0031      3    0.0006    0.0088       0
+   FLAT TIMING FAIL: 2 of 6 sessions, slack in ns
+
+Every session checked its 280 sample nets against their SPEF without a
+difference, and no driver was partly annotated. Against the top of the
+ec78e7f build after its second round (func and mbist hold -40.8 ps at SS on
+142 endpoints and -28.9 ps at FF on 165), the slice outputs into the spine
+now pass at SS, and at FF three remain, all from slice 2 into the upper
+row's drain spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (``g_row[0].u_drain_spine``)
+     - From
+     - Hold at FF, flat
+     - Hold at FF, the top's sign-off through the slice's view
+   * - ``merged[0][276]``
+     - ``g_slice[2].u_slice/dr_data[95]``
+     - -3.1 ps
+     - +7.2 ps
+   * - ``merged[0][290]``
+     - ``g_slice[2].u_slice/dr_data[109]``
+     - -1.3 ps
+     - +8.9 ps
+   * - ``merged[0][311]``
+     - ``g_slice[2].u_slice/dr_data[130]``
+     - -0.7 ps
+     - +9.9 ps
+
+Flat timing reads these paths about 10 ps worse than the top's sign-off
+does through the slice's fast view. The cause of that difference has not
+been read, and the paths have not been repaired: the top's ECO works from
+the top's own sign-off, which reads them as met.
+
+Wall time
+~~~~~~~~~
+
+The build ran 1 h 14 min until the stop (10:58 to about 12:12) and 5 h 17
+min after it (12:31 to 17:48:02), so about 6 h 31 min at 12 threads, of
+which about 19 minutes of slice sign-off and top synthesis were run again
+after the stop. The top's ECO route and its marker route took 85 minutes of
+it. ``make signoff`` ended with exit status 2, from ``signoff-verdicts``
+(``gse is not signed off``).
+
 Build of ec78e7f
 ----------------
 
@@ -440,25 +730,11 @@ carry timing checks, as registers of their own. Since f624828 a block's pin
 counts only through its view; the same script then gives 530.0 ps on this
 top (a session outside the hand-off).
 
-Wall time
----------
+Wall time of the ec78e7f build
+------------------------------
 
 The release build ran 3 h 22 min until the stop and 2 h 33 min after it
 (06:42 to 09:15), so about 5 h 55 min at 12 threads, with the top's single
 ECO round. The second round took about 2 h 00 min more by hand (ECO and
 route 22 min, final report and GDS 10 min, sign-off 41 min, hand-off 6 min,
 own scripts 38 min), part of it beside other runs.
-
-Next build
-----------
-
-One ``make signoff`` of f624828 in a clean clone (/var/cache/rel4 on the
-build machine, empty HOME, 12 threads) was started at 10:58 UTC. It carries
-both view fixes and the two-round ECO, so its top is built on views whose
-arcs hold no output load. Its slice was built by 12:07 (``slice-build``
-stamp; 4 swaps in the slice ECO, as above), and its slow slice view gives
-``dr_data[96]`` 365.6 ps (rise) and 365.5 ps (fall) at 1.44 fF, against
-445.4 ps and 428.1 ps in the views of this build. The slice's sign-off and
-the top's flow were running when this record was written; ``cd
-/var/cache/rel4/src && make signoff FLOW_CORES=12 TOP_CORES=12
-SIGNOFF_CORES=12`` carries the build on from its stamps on the same machine.

@@ -394,3 +394,58 @@ figure the run did not produce.
      - 65,466 placed
      - 9,071 (cells)
      - release.rst
+   * - slice of the release build of f624828 (clean clone, 12 threads)
+     - f624828
+     - sign-off (full, SIGNOFF PASS, recorded)
+     - +2.9 (SS, propagated)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 55,556 placed
+     - 7,625 (cells), 4,154 (macros)
+     - release.rst
+   * - top of the release build of f624828, on slice views without the output load
+     - f624828
+     - clock tree (placement parasitics)
+     - -34.1 (SS, propagated)
+     - -
+     - -31.3 (FF), after 15,415 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - release.rst
+   * - top of the release build of f624828
+     - f624828
+     - global route (global-route parasitics)
+     - +0.6 (SS, propagated)
+     - 0
+     - -10.6 (FF)
+     - 0
+     - -
+     - 69,267
+     - -
+     - release.rst
+   * - top of the release build of f624828, routed, before its ECO
+     - f624828
+     - sign-off (timing only)
+     - -12.1 (SS, propagated), 103 endpoints
+     - -313.3
+     - -3.1 (FF), 14 endpoints
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - release.rst
+   * - top of the release build of f624828 after its hold ECO (one round)
+     - f624828
+     - sign-off (full, recorded; release 1.0)
+     - +1.8 (SS, propagated)
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0 (judged rules)
+     - 69,421 placed
+     - 9,387 (cells)
+     - release.rst

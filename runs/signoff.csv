@@ -7,21 +7,21 @@ gse,bench_splat_px_per_kcycle,1286
 gse,bench_splat_six_px_per_kcycle,1286
 gse,bench_steady_end_ns,5859
 gse,bench_steady_start_ns,1615
-gse,cell_area_um2,9070.55
+gse,cell_area_um2,9387.23
 gse,core_area_um2,169864
 gse,die_area_um2,179256
 gse,excepted_endpoints,714
 gse,exceptions,15
-gse,hold_slack_ns,0.001948
+gse,hold_slack_ns,0.000583
 gse,max_delays_ns,0.8889
 gse,period_ns,0.8889
-gse,power_mw,640.772
+gse,power_mw,641.443
 gse,sample_rate_margin,297
-gse,setup_slack_ns,0.004148
+gse,setup_slack_ns,0.001803
 gse,splat_rate_margin,86
 gse,synth_cells,45555
 gse,timed_endpoints,67598
-gse,wire_length_um,795393
+gse,wire_length_um,802052
 gse_slice,bench_cycles,6967
 gse_slice,bench_mbist_cycles,2560
 gse_slice,bench_sample_px_per_kcycle,1497

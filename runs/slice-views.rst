@@ -191,8 +191,11 @@ the top, since the top of abac8d2 still has the slow edges.
 Open
 ----
 
-* Neither fix has been through a routed top yet. The release build of
-  6a4ee80 carries both; flat timing on it is the test.
+* Both fixes, and the output load left out of the views since 065604c,
+  have been through the routed top of the release build of f624828
+  (runs/release.rst): flat timing there passes at SS and misses hold at FF
+  by up to 3.1 ps on three paths from slice 2, against -40.8 ps at SS and
+  -28.9 ps at FF before.
 * The views stay scalar in the clock edge: a top whose edge at a slice
   pin differs from 30 ps is read about 0.2 ps of hold per ps of
   difference away from flat timing, which ``make check-flat-timing``

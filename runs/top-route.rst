@@ -45,7 +45,9 @@ runs/gse_congestion.png is the congestion map (``make top-congestion``: the
 database after global routing, routed globally again in the picture's
 session with the platform's layer settings). The slices show as full, since
 their area is blocked to the top's wires; the hot areas are in the spine's
-east half, about the normalizers and the egress, and at the slices' edges.
+east half, about the normalizers and the egress, and at the slices' edges. The
+picture was since replaced by the map of the release build of f624828
+(runs/release.rst), whose hot areas lie in the same places.
 
 Repair on global-route parasitics left setup at -131.4 ps (``scan_out[8]``,
 -815.5 ps in all) and hold at -55.7 ps (``u_ingress.entry[430]``, -21.6 ns in

@@ -1,0 +1,144 @@
+Release 1.0
+===========
+
+Release 1.0 of the grid-sample engine is the design of commit f624828, as
+built by one ``make signoff`` from a clean clone of that commit with an empty
+build folder (the release build of f624828, runs/release.rst). The release is
+tagged ``v1.0`` on the commit that carries this record; the commits between
+f624828 and the tag change only documents and records (``git diff --stat
+f624828 v1.0`` lists no file under rtl/, tb/, model/, flow/, constraints/,
+checks/, signoff/ other than signoff/pending, tests/ or the Makefiles).
+
+Release 1.0 is not signed off. The slice ``gse_slice`` is signed off
+(SIGNOFF PASS). The top ``gse`` ended with SIGNOFF FAIL on one pin over the
+slew limit, with the mutant bar open; every other check of the top passed,
+slack in every mode and corner among them. The slew pin was then added to
+signoff/pending (``gse:electrical``), so the same run at the tag reads
+SIGNOFF OPEN. Flat timing across both levels misses hold at FF by up to
+3.1 ps on three paths from slice 2 into the spine. The release goes on from
+the routed databases of that build, which are the best made so far:
+the top of the ec78e7f build, whose sign-off ended OPEN after a second ECO
+round made by hand, was built on slice views whose clock-to-output arcs held
+the slice SDC's output load, and flat timing across both of its levels missed
+hold by up to 40.8 ps (runs/release.rst).
+
+Contents
+--------
+
+- The specification, interface, timing constraints, integration notes and
+  design review (doc/).
+- The RTL of the slice ``gse_slice`` and the top ``gse`` (rtl/), frozen at
+  c71e9fa with the one change named in the specification (Outline and RTL
+  freeze).
+- The bit-exact reference model and the self-checking testbench (model/,
+  tb/), and the sign-off configuration of both levels (signoff/).
+- The constraints of each mode, func, shift and mbist, for both levels
+  (constraints/).
+- The flow of both levels in OpenROAD-flow-scripts with the project's hook
+  scripts (flow/): floorplan, pins, power grid, scan stitching, clock trees,
+  port balance, routing, the ECO stages on the routed databases, the
+  partition views and the hand-off.
+- The project's own checks (checks/, tests/): scan shift, four-state reset and
+  memory test on the final netlists, outline, SLVT share, IR sum and maps per
+  rail, flat timing across both levels, hand-off read-back, normalizer
+  equivalence and the clock-gate and bundled-data rules.
+- The run records (runs/), with the layout pictures and IR maps of the
+  release build.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at
+each corner and SDC for each mode, for both levels) are build results and
+are not kept in the repository: ``make signoff`` writes them into
+``build/handoff``, and doc/integration.rst describes them.
+
+Figures of the release build
+----------------------------
+
+All figures are from the release build of f624828 (runs/release.rst; the
+README gives each against its target).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gse_slice``
+     - ``gse``
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical); mutants open
+   * - Die
+     - 176.219 x 118.977 um, 20,966 um2
+     - 560.736 x 319.680 um, 179,256 um2
+   * - Cells placed, cell area
+     - 55,556, 7,625 um2 and 4,154 um2 of memory macros
+     - 69,421, 9,387 um2, with six slices
+   * - Setup, SS
+     - +2.9 ps
+     - +1.8 ps
+   * - Hold, worst corner
+     - +8.8 ps (FF)
+     - +0.6 ps (FF)
+   * - Signal slew, SS (limit 320 ps)
+     - 256 ps
+     - 354 ps at one pin (fail)
+   * - Port skew, SS (limit 44.4 ps)
+     - 19.8 ps
+     - 41.9 ps
+   * - IR drop, VDD / VSS (shares 0.6% and 1.8%)
+     - 0.511% / 0.445%
+     - 1.520% / 1.446%, fed at the bumps
+   * - Power, sustained run, TT (memory model an estimate)
+     - 100.4 mW
+     - 641.4 mW
+   * - Mutants caught, all modules / control (bars 85% and 70%)
+     - 28 of 30 / 19 of 20
+     - 23 of 30 (open) / 18 of 20
+
+The project's own scripts on the final layouts and netlists of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Scan shift, both levels (``make check-sims``)
+     - pass: 2 and 14 chains, longest 9,234 flops
+   * - Four-state reset, both levels
+     - pass
+   * - Memory test on the final netlists, 72 macros
+     - pass in 2,526 cycles; fails with planted faults
+   * - Outline (``make check-outline``)
+     - pass at both levels
+   * - SLVT share (limit 25%)
+     - 11.21% (slice), 9.49% (top)
+   * - IR drop summed across the levels at 1.25 times the workload (3.0%)
+     - 2.539% (VDD), 2.364% (VSS); maps per rail in runs/ir/
+   * - Flat timing, three modes at SS and FF
+     - fail: hold at FF in func and mbist, -3.1 ps on 3 endpoints
+   * - Hand-off views read back (``make check-handoff``)
+     - HANDOFF PASS all views (24 views)
+
+Open items
+----------
+
+Each is listed in signoff/pending, the README and the integration notes
+(Known limits).
+
+- Top signal slew: ``place13948/A`` at 0.354 ns (SS), 0.341 ns (TT) and
+  0.336 ns (FF) against 0.32 ns, on a slice input net that the flow keeps
+  from repair and that the top's ECO route loaded with coupling (35.3 to
+  40.7 fF). The release build's ECO made no second round, because its own
+  estimate did not cover the net.
+- Top mutants: 23 of 30 caught against 26. Mutants 4, 7 and 13 are proved
+  equivalent at the normalizer, 23 and 24 are equivalent at the ports, and
+  10 and 25 breach the clock-gate and bundled-data rules without changing a
+  port (runs/mutants.rst).
+- Flat timing: hold at FF in func and mbist, -3.1, -1.3 and -0.7 ps on three
+  paths from slice 2 into the upper drain spine, which the top's sign-off
+  reads at +7.2 to +9.9 ps through the slice's fast view.
+- The slice's clock-tree arcs leave out the memory macros' clock pins.
+- The hold ECO reads sign-off's func mode only.
+- The memory macros have timing views at the typical corner only, and every
+  power and IR figure rests on the memory power model.
+- The lock comparison of ``signoff run`` was not applicable in the release
+  clone, which has no locked limits beside it; ``signoff lock`` in the work
+  tree passes.

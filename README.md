@@ -9,83 +9,81 @@ returns 256-bit beats of eight pixels. A register ring on its own 100 MHz clock
 configures it. It is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as six
 hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
-![routed top of the release build after its second hold ECO round](runs/gse_final.png)
+![routed top of the release build of f624828](runs/gse_final.png)
 
-The design is not signed off. The slice is, with SIGNOFF PASS; the top is
-not. The top's own sign-off run ends OPEN, on the mutant bar alone, but flat
-timing across both levels misses hold by up to 40.8 ps at the spine
-registers that take the slices' outputs, which the top's run reads through
-slice views that are wrong there. The fix of those views (065604c) has not
-been through a routed top yet.
+Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828:
+one `make signoff` from a clean clone of f624828 with an empty build folder
+and an empty HOME, at 12 threads, carried on from its stamps after one stop
+(runs/release.rst). The commits between f624828 and the tag change only
+documents and records. Every figure below names that build unless it says
+otherwise.
 
-The figures below come from the release build: one `make signoff` from a
-clean clone of ec78e7f with an empty build folder and an empty HOME, at 12
-threads (runs/release.rst). Its first ECO round left the top at -5.1 ps of
-hold on 51 `s_axis` inputs. A second round was then made by hand on a copy
-of that build at bf904ef, with the ECO settings of 9c64905 (up to 8 buffers
-an endpoint, where the build had 3), and the top was signed off, handed off
-and checked again there. Top figures name the round they come from. Since
-9c64905, `make signoff` makes that second round itself when the first leaves
-endpoints outside its margins. The commits after bf904ef change the view
-script (065604c, f624828), documents and records.
+The design is not signed off. The slice is, with SIGNOFF PASS. The top's
+sign-off ends with SIGNOFF FAIL on one pin over the slew limit
+(`place13948/A`, 0.354 ns against 0.32 at SS), with the mutant bar open;
+every other check of the top passes, slack in every mode and corner among
+them. The slew pin was then added to signoff/pending (`gse:electrical`), so
+the same run at the release commit reads SIGNOFF OPEN. Flat timing across
+both levels misses hold at FF by up to 3.1 ps on three paths from slice 2
+into the spine, which the top's sign-off reads as met through the slice's
+view.
 
 - The slice on the frozen outline (176.219 x 118.977 um): SIGNOFF PASS,
   setup +2.9 ps, hold +8.8 ps, worst slew 0.256 ns, IR drop 0.511%, DRC and
-  LVS clean (release build).
-- The top after the second ECO round: SIGNOFF OPEN, open only on mutants
-  (23 of 30 against 26). Setup +4.1 ps (SS), hold +1.9 ps (FF), port skew
-  43.8 ps, clock-pin slew 39.0 ps, no signal pin over the slew limit, IR
-  drop 1.520% (VDD) and 1.445% (VSS) fed at the bumps, routing, DRC and LVS
-  clean. In the release build's first round it failed on that hold miss and
-  on a pending row left with nothing under it.
-- Flat timing (`make check-flat-timing`, both netlists, each slice copy from
-  its own SPEF), second round: shift passes at SS and FF; func and mbist
-  miss hold by 40.8 ps (SS, 142 endpoints) and 28.9 ps (FF, 165 endpoints)
-  at the spine's `merged` registers and the ingress's return registers, all
-  fed by slice outputs. The slice views
-  counted the slice SDC's 30 fF output load into every clock-to-output arc,
-  about 80 ps at SS on the spine's light loads, so the top's flow, its ECO
-  and its sign-off all read these paths as met (runs/release.rst).
-- Memory test, scan shift and four-state reset on the final netlists, the
-  IR sum across the levels, the outline, the SLVT share and the hand-off
-  read-back pass on the second round (see the table).
+  LVS clean.
+- The top: setup +1.8 ps (SS), hold +0.6 ps (FF), port skew 41.9 ps,
+  clock-pin slew 45.7 ps, IR drop 1.520% (VDD) and 1.446% (VSS) fed at the
+  bumps, routing, DRC and LVS clean; one signal pin over the slew limit;
+  mutants 23 of 30 against 26.
+- Built on slice views whose clock-to-output arcs no longer hold the slice
+  SDC's output load (065604c), the top's flow saw the slices' outputs as
+  early as they are: its tree step added 15,415 hold buffers (2,429 in the
+  build of ec78e7f), and every path from a slice output into the spine
+  meets hold in the top's sign-off (worst +7.2 ps at FF before the ECO).
+- Flat timing (`make check-flat-timing`, both netlists, each slice copy
+  from its own SPEF): setup passes everywhere, hold passes at SS and in
+  shift; func and mbist miss hold at FF by 3.1, 1.3 and 0.7 ps at three
+  `merged` registers of the upper drain spine, fed by slice 2 (-28.9 ps on
+  165 endpoints on the top of ec78e7f). Memory test, scan shift and
+  four-state reset on the final netlists, the IR sum across the levels, the
+  outline, the SLVT share and the hand-off read-back pass.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, bench of 082a479; sign-off bench of the release build |
+| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, bench of 082a479; sign-off bench of the release build of f624828 |
 | Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, same |
 | Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same |
-| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, release build of ec78e7f |
-| Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 | top sign-off, release build |
-| Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off and `make check-outline`, release build |
-| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off and `make check-outline`, release build |
-| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | slice sign-off, release build (runs/mutants.rst) |
-| Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | top sign-off, second ECO round (bf904ef) on the release build |
-| Slice setup, extracted, SS | >= 0 | +2.9 ps | slice sign-off, release build |
+| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, release build of f624828 |
+| Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 (42,717 without buffers and ties) | top sign-off, same build |
+| Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off and `make check-outline`, same build |
+| Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off and `make check-outline`, same build |
+| Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | slice sign-off, same build (runs/mutants.rst) |
+| Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | top sign-off, same build |
+| Slice setup, extracted, SS | >= 0 | +2.9 ps | slice sign-off, same build |
 | Slice hold, extracted, all corners | >= 0 | +8.8 ps (FF) | same |
 | Slice signal slew | <= 320 ps | 256 ps (SS), none over | same |
 | Slice port skew, SS | <= 44.4 ps | 19.8 ps | same |
 | Slice IR drop | <= 0.6% (the slice's share) | 0.511% | same |
 | Slice routing, DRC, LVS, equivalence, gate-level runs, crossings | clean | clean | same |
 | Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate) | same |
-| Top setup, extracted, SS | >= 0 | +4.1 ps | top sign-off, second ECO round (bf904ef) on the release build |
-| Top hold, extracted | >= 0 | +1.9 ps (FF); -5.1 ps on 51 inputs after the first round | same; release build |
-| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 43.8 ps, 39.0 ps | top sign-off, second ECO round |
-| Top signal slew | <= 320 ps | 299 ps (SS), none over | same |
-| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.520% VDD, 1.445% VSS | same |
+| Top setup, extracted, SS | >= 0 | +1.8 ps | top sign-off, same build |
+| Top hold, extracted | >= 0 | +0.6 ps (FF) | same |
+| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 41.9 ps, 45.7 ps | same |
+| Top signal slew | <= 320 ps | 354 ps at `place13948/A` (SS), 1 pin over (fail) | same |
+| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.520% VDD, 1.446% VSS | same |
 | Top routing, DRC, LVS | clean | clean (DRC on its judged rules) | same |
-| Top power, sustained run, TT | none | 640.8 mW | same |
-| Top global-route overflow | 0 | 0 | release build (runs/release.rst) |
-| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.363% (VSS) | `make check-ir-levels`, second ECO round; maps in runs/ir/ |
-| Flat timing, both levels, 3 modes at SS and FF | >= 0 | setup +2.9 ps (func, SS); shift passes; func and mbist miss hold by 40.8 ps (SS, 142 endpoints) and 28.9 ps (FF, 165) on slice outputs into the top (open) | `make check-flat-timing`, second ECO round |
-| Slice lines and branches covered | >= 90% | 100%, 99.6% | slice sign-off, release build |
-| Top lines and branches covered | >= 90% | 100%, 99.8% | top sign-off, second ECO round |
-| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims`, second ECO round |
+| Top power, sustained run, TT | none | 641.4 mW | same |
+| Top global-route overflow | 0 | 0 | same build (runs/release.rst) |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.364% (VSS) | `make check-ir-levels`, same build; maps in runs/ir/ |
+| Flat timing, both levels, 3 modes at SS and FF | >= 0 | setup +1.8 ps (func, SS); shift passes; func and mbist miss hold at FF by 3.1 ps on 3 endpoints from slice 2 into the spine (open); SS passes | `make check-flat-timing`, same build |
+| Slice lines and branches covered | >= 90% | 100%, 99.6% | slice sign-off, same build |
+| Top lines and branches covered | >= 90% | 100%, 99.8% | top sign-off, same build |
+| Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims`, same build |
 | Scan shift and four-state reset, final netlists of both levels | every bit, no unknown control output | pass, pass | same |
-| SLVT share | <= 25% | slice 11.2%, top 14.6% | `make check-slvt`, second ECO round |
-| Hand-off views read back | every view | every view of both levels PASS | `make check-handoff`, second ECO round |
+| SLVT share | <= 25% | slice 11.2%, top 9.5% | `make check-slvt`, same build |
+| Hand-off views read back | every view | every view of both levels PASS | `make check-handoff`, same build |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 (338,749 with slices of 48,857 cells); the slice is far from its planned
@@ -94,8 +92,9 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 ## Closed
 
 - Specification (doc/specification.rst), interface (doc/interface.rst),
-  constraints (doc/constraints.rst), integration notes (doc/integration.rst)
-  and the review table (doc/design_review.rst).
+  constraints (doc/constraints.rst), integration notes (doc/integration.rst),
+  the review table (doc/design_review.rst) and the release note
+  (doc/release.rst).
 - Bit-exact reference model and self-checking testbench, passing on the RTL;
   the memory models share one fault-selection package.
 - Full RTL of both levels, lint-clean. RTL frozen at c71e9fa, with one change
@@ -107,12 +106,14 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 - Floorplan, pins, macros, power grid, scan, clock trees, routing and GDS at
   both levels, as scripts in flow/, with ECO stages on the routed database
   (`make slice-eco`, `make top-eco-hold`, `make top-eco-ndr`).
-- The slice: SIGNOFF PASS on the frozen outline (release build).
-- Every check of the top's own sign-off but mutants, after the second ECO
-  round: slack in every mode and corner, electrical, clocks, IR drop,
-  routing, DRC, LVS.
-- `make signoff` carries on from its stamps after a stop, and makes a second
-  ECO round on the top when the first leaves endpoints outside its margins.
+- The slice: SIGNOFF PASS on the frozen outline.
+- Every check of the top's own sign-off but electrical (one slew pin) and
+  mutants: slack in every mode and corner, clocks, IR drop, routing, DRC,
+  LVS, the levels check against the slice's verdict.
+- Slice views without the SDC's output load and driving cell in their arcs,
+  and top views whose clock-tree arcs count a slice's registers through its
+  view; the release build's top was built, repaired and signed off on them.
+- `make signoff` carries on from its stamps after a stop.
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
   (`make check-rtl-rules`, in CI).
 
@@ -120,35 +121,31 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
-- Flat timing: hold at the spine's `merged` registers, -40.8 ps at SS and
-  -28.9 ps at FF in func and mbist. Cause: the views' clock-to-output arcs
-  held the slice SDC's 30 fF output load. Since 065604c the views leave it
-  out; the top must be built again on them. That build, one `make signoff`
-  of f624828 in a clean clone (/var/cache/rel4 on the build machine, 12
-  threads), was started at 10:58 UTC. Its slice was built by 12:07 (4 ECO
-  swaps, as in the release build), and its slice views give `dr_data[96]`
-  365.6 ps at SS where the release build's gave 445.4 ps; its slice
-  sign-off and the top were still running when this README was written. Its
-  stamps let the same command carry it on.
-- The delivered hand-off views (the second ECO round's) were written before
-  that fix: the slice's and the top's clock-to-output arcs carry their SDC's
-  30 fF output load, so they read late (about 60 to 80 ps at SS on light
-  loads), and the top's `clk` min clock-tree arc is taken at slice 2's clock
-  pin (304.3 ps at SS) instead of the earliest register behind it (530.0
-  ps); f624828 fixes the script.
+- Top slew: `place13948/A` at 0.354 ns (SS), 0.341 ns (TT) and 0.336 ns
+  (FF) against 0.32 ns. Its net (`net13949`, about 267 um, an input shared
+  by slices 0 and 3) is kept from the flow's repair because it crosses the
+  hardened blocks, and sign-off's extraction gave it 35.3 fF before the
+  top's ECO and 40.7 fF after, on the same route: the ECO's new wires beside
+  it. The ECO's own estimate covers only the endpoints it repairs, so no
+  second round followed (runs/release.rst).
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
-- The release figures are not from one `make signoff`: the top's second ECO
-  round was made by hand at bf904ef on a copy of the release build. A clean
-  build at a commit with both fixes is the release run still to be made;
-  there is no release tag.
-- The hold ECO reads sign-off's func mode only; shift and mbist passed in
-  the second round's sign-off.
+- Flat timing: hold at FF in func and mbist, -3.1, -1.3 and -0.7 ps at
+  `g_row[0].u_drain_spine.merged[0][276]`, `[290]` and `[311]`, from
+  `dr_data[95]`, `[109]` and `[130]` of slice 2. The top's sign-off reads
+  them at +7.2 to +9.9 ps through the slice's fast view; the cause of the
+  difference has not been read, and the ECO, which works from the top's
+  sign-off, does not see them.
+- The slice's clock-tree arcs leave out its memory macros' clock pins since
+  f624828, which tells a hardened block by its LEF class (the macros share
+  it): the slow view's maximum is 301.5 ps, where the views before gave
+  319.1 ps.
+- The hold ECO reads sign-off's func mode only; shift and mbist pass in the
+  top's sign-off of the release build.
 - The lock comparison of `signoff run` was not applicable in the release
   clone, which has no locked limits beside it. `signoff lock` in the work
-  tree at the commit of this README gave LOCK PASS (no locked file missing
-  or changed).
+  tree at the commit of this README gave LOCK PASS (no locked file missing or changed).
 
 ## Use
 
