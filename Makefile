@@ -134,26 +134,31 @@ $(STAMPS)/top-flow: $(STAMPS)/slice-build
 	$(MAKE) top-sources
 	$(stamp)
 
-# The top's ECO runs a second round, from a timing-only sign-off of the
-# first round's layout, unless the first round's log says that it left no
-# endpoint estimated outside the margins; a log without that line counts as
-# one that left some. The decision is a file, so that make -n runs nothing.
+# The top's ECO runs a second round when a timing-only sign-off of the first
+# round's layout fails its slack or electrical check, or gives no report. The
+# first round's own estimate does not decide it: in the release build of
+# f624828 that round left no endpoint outside its margins, but its route
+# added coupling beside a long slice input net (net13949, 35.3 to 40.7 fF),
+# whose load pin then read 0.354 ns of slew against 0.32 at sign-off. The
+# decision is a file, so that make -n runs nothing.
 ECO_HOLD_LOG = $(TOP_WORK)/logs/asap7/gse/base/eco_hold.log
 ECO_SECOND = $(BUILD)/eco_second_gse
+ECO_CHECKS_PASS = python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+  sys.exit(any(checks[name]["status"] != "pass" for name in ("slack", "electrical")))'
 $(STAMPS)/top-build: $(STAMPS)/top-flow
 	$(call eco_restart,gse,$(TOP_RESULTS),top_run)
 	$(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco/gse || true
 	rm -f $(BUILD)/eco_failed_gse $(ECO_SECOND)
 	$(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco) || \
 	  { echo "top hold ECO failed: the top is signed off without it"; touch $(BUILD)/eco_failed_gse; }
-	[ -e $(BUILD)/eco_failed_gse ] || grep -q "endpoints estimated outside the margins: 0$$" $(ECO_HOLD_LOG) || touch $(ECO_SECOND)
+	[ -e $(BUILD)/eco_failed_gse ] || $(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2/gse || true
+	[ -e $(BUILD)/eco_failed_gse ] || $(ECO_CHECKS_PASS) $(BUILD)/signoff_eco2/gse/report.json || touch $(ECO_SECOND)
 	$(MAKE) top-eco-second
 	$(stamp)
 
 .PHONY: top-eco-second
 top-eco-second:
 	[ ! -e $(ECO_SECOND) ] || cp $(ECO_HOLD_LOG) $(TOP_WORK)/logs/asap7/gse/base/eco_hold_round1.log
-	[ ! -e $(ECO_SECOND) ] || $(SIGNOFF) run signoff/gse.toml --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_eco2/gse || true
 	[ ! -e $(ECO_SECOND) ] || $(MAKE) top-eco-hold ECO_SIGNOFF=$(abspath $(BUILD)/signoff_eco2) ECO_HOLD_INPUT=6_1_fill.odb || \
 	  { echo "top hold ECO, second round, failed: the top is signed off without it"; touch $(BUILD)/eco_failed_gse; }
 

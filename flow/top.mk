@@ -149,6 +149,9 @@ ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
 ECO_HOLD_MAX_ADDED ?= 8
 # setup that each endpoint keeps at SS (ns)
 ECO_HOLD_SETUP_MARGIN ?= 0.003
+# iterations of the ECO's detailed route; markers left after them go to the
+# marker route (top-eco-ndr-route), which routes their nets again from scratch
+ECO_HOLD_DROUTE_END_ITER ?= 16
 .PHONY: top-eco-hold
 top-eco-hold:
 	cp -n $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_route.odb
@@ -156,7 +159,8 @@ top-eco-hold:
 	ECO_ODB=$(TOP_RESULTS)/$(ECO_HOLD_INPUT) ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
 	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing/func \
 	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
-	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=$(ECO_HOLD_MAX_ADDED) ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN)
+	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=$(ECO_HOLD_MAX_ADDED) ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN) \
+	ECO_DROUTE_END_ITER=$(ECO_HOLD_DROUTE_END_ITER)
 	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { status=0; \
 	  if grep -q "violation type" $(TOP_REPORTS)/eco_hold_drc.rpt; then $(MAKE) --no-print-directory top-eco-ndr-route || status=1; fi; \
 	  $(call top_run,gse) do-6_report do-gds && exit $$status; }

@@ -206,6 +206,23 @@ coupling, and the pin, under the limit before (it was not among the 8), read
 repairs, and reported none outside its margins, so ``make signoff`` made no
 second round; sign-off is the first to see the new miss.
 
+Fixes after the release (not in f624828 or v1.0):
+
+- ``make signoff`` decides the second ECO round from a timing-only sign-off
+  of the first round's layout, which now always runs: a round follows when
+  its slack or electrical check does not pass, or it wrote no report (Makefile,
+  ``ECO_CHECKS_PASS``). Tried on the reports of this build: the full sign-off
+  and the pre-ECO run give a second round, the top sign-off of the second
+  round on the ec78e7f build gives none, and a missing report gives one. The
+  slew part of the ECO then swaps the driver or gives the far pin a buffer
+  of its own, as it did for the 8 pins before.
+- The ECO's detailed route ends after 16 iterations
+  (``ECO_HOLD_DROUTE_END_ITER``, flow/scripts/drt_retry.tcl); markers left
+  after them go to the marker route, which here cleared in 4 iterations what
+  the ECO's route had held at 31 for 53.
+
+Neither has been through a build yet.
+
 The own scripts of ``make signoff`` on this build (``make -k own-checks
 signoff-verdicts``, log of the build, build/sims and build/checks of that
 folder):

@@ -5,10 +5,19 @@
 # pin. Such a net loses its wires too, and the route starts again, at most
 # three times. The error carries only its number, so the pin is read from the
 # run's log (log_name in LOG_DIR).
+#
+# ECO_DROUTE_END_ITER, where set, ends the route after that many iterations.
+# The hold ECO of the release build of f624828 stood at 31 markers from its
+# eleventh iteration to its 64th (45 minutes), and the marker route that
+# followed (flow/scripts/eco_ndr.tcl) cleared them in four.
 proc route_with_retry { report log_name } {
   set block [ord::get_db_block]
   set tries 0
-  while { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
+  set limit {}
+  if { [info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) != "" } {
+    set limit [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+  }
+  while { [catch { detailed_route -output_drc $report -verbose 1 {*}$limit } message] } {
     incr tries
     set pin_name ""
     set log $::env(LOG_DIR)/$log_name

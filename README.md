@@ -15,8 +15,9 @@ Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828:
 one `make signoff` from a clean clone of f624828 with an empty build folder
 and an empty HOME, at 12 threads, carried on from its stamps after one stop
 (runs/release.rst). The commits between f624828 and the tag change only
-documents and records. Every figure below names that build unless it says
-otherwise.
+documents and records. After the tag, the top's second ECO round is decided
+by a timing-only sign-off of the first (Open); no build has run that yet.
+Every figure below names the release build unless it says otherwise.
 
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
 sign-off ends with SIGNOFF FAIL on one pin over the slew limit
@@ -127,7 +128,11 @@ Each sign-off failure has a row in signoff/pending with its figure.
   hardened blocks, and sign-off's extraction gave it 35.3 fF before the
   top's ECO and 40.7 fF after, on the same route: the ECO's new wires beside
   it. The ECO's own estimate covers only the endpoints it repairs, so no
-  second round followed (runs/release.rst).
+  second round followed (runs/release.rst). Since the tag, `make signoff`
+  runs a timing-only sign-off after the first round and a second round when
+  its slack or electrical check fails, and the ECO's detailed route stops
+  after 16 iterations and leaves its markers to the marker route; neither
+  has been through a build.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent, equivalent at the ports, or breach only internal design rules
   that the sign-off bench may not look at (runs/mutants.rst).
@@ -163,7 +168,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make check-handoff` | Reads every hand-off view back against the netlist and the kit, one PASS or FAIL line a view (`HANDOFF_CHECK_DIR` names another folder); `check-handoff-faults` shows it failing on a damaged copy |
 | `make top-eco-hold`, `make top-eco-ndr` | The top's hold, setup and slew ECO from a sign-off run's own slack (`ECO_HOLD_INPUT=6_1_fill.odb` for a further round), and the route of the markers it leaves |
-| `make signoff` | Both levels from a clean checkout to GDS, each level's ECO from a timing-only sign-off run (the top's in a second round when the first leaves endpoints outside its margins), the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`, `check-handoff`). Several hours. Each finished stage leaves a stamp with its commit in `build/stamps`, so a run that was stopped continues in the same build folder with the same command; stamps of another commit or of a changed work tree stop it. |
+| `make signoff` | Both levels from a clean checkout to GDS, each level's ECO from a timing-only sign-off run (the top's in a second round when a timing-only sign-off of the first round fails its slack or electrical check), the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`, `check-handoff`). Several hours. Each finished stage leaves a stamp with its commit in `build/stamps`, so a run that was stopped continues in the same build folder with the same command; stamps of another commit or of a changed work tree stop it. |
 
 `build/` holds every result and may be a link to a cache folder. runs/ keeps
 the table of runs (runs/runs.rst) and a record of each run that decided
