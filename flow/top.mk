@@ -19,11 +19,18 @@ SLICE_VIEW_LEF = $(SLICE_VIEW_DIR)/gse_slice.lef
 # and hold the top to the specification's clock-pin slew of 60 ps there.
 VIEW_CLOCK_SLEW ?= 30
 VIEW_CLOCK_MAX_SLEW ?= 60
+# The early clock-to-output arrivals are measured at a faster edge than the
+# top gives any slice clock pin (10.3 ps at the least, at FF, in the top of
+# the f624828 build), and the top's early derate on the views is checked
+# against them (flow/scripts/views.tcl).
+VIEW_CLOCK_MIN_SLEW ?= 8
+VIEW_EARLY_DERATE_SDC = $(FLOW_ROOT)/constraints/gse/clocks.sdc
 slice_view = $(call top_run,gse_slice) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(FLOW_ROOT)/constraints/gse_slice/flow.sdc \
 	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2) VIEW_SLICE_PINS=1 \
-	VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) VIEW_CLOCK_MAX_SLEW=$(VIEW_CLOCK_MAX_SLEW)
+	VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) VIEW_CLOCK_MAX_SLEW=$(VIEW_CLOCK_MAX_SLEW) \
+	VIEW_CLOCK_MIN_SLEW=$(VIEW_CLOCK_MIN_SLEW) VIEW_EARLY_DERATE_SDC=$(VIEW_EARLY_DERATE_SDC)
 
 .PHONY: slice-views top-synth top-floorplan top-place top-finish top-images top-congestion handoff
 
@@ -31,7 +38,7 @@ slice-views: $(SLICE_VIEW_LEF)
 	@echo "slice views in $(SLICE_VIEW_DIR)"
 
 # the LEF comes last, so an interrupted run leaves the views out of date
-$(SLICE_VIEW_LEF): $(SLICE_VIEW_ODB) $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/flow/top.mk $(wildcard $(FLOW_ROOT)/constraints/gse_slice/*.sdc)
+$(SLICE_VIEW_LEF): $(SLICE_VIEW_ODB) $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/flow/top.mk $(wildcard $(FLOW_ROOT)/constraints/gse_slice/*.sdc) $(VIEW_EARLY_DERATE_SDC)
 	$(call slice_view,slow,0)
 	$(call slice_view,typical,0)
 	$(call slice_view,fast,1)

@@ -57,9 +57,77 @@ row's drain spine:
      - +9.9 ps
 
 Flat timing reads these paths about 10 ps worse than the top's sign-off
-does through the slice's fast view. The cause of that difference has not
-been read, and the paths have not been repaired: the top's ECO works from
-the top's own sign-off, which reads them as met.
+does through the slice's fast view, and the top's ECO, which works from the
+top's own sign-off, left them. The cause is read in the next section.
+
+Cause of the difference at the slice outputs
+--------------------------------------------
+
+Read on the release build of f624828 (``/var/cache/rel4/build``) in scratch
+OpenSTA sessions: one with the sign-off run's own inputs at FF in func
+(libraries, final database, ``FF.spef``, ``func.sdc``) and the path to
+``merged[0][276]``, and one on the slice alone (its final database and SPEF,
+the fast libraries, the slice's flow SDC without driving cell and load, a
+17.8 ps edge on ``clk``) with the path to ``dr_data[95]``, early and late,
+with and without the SDC's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin to ``dr_data[95]`` of slice 2 at FF
+     - Delay
+   * - flat timing (early, derated, 21.7 ps edge at the pin)
+     - 197.7 ps
+   * - slice alone, early, derated 0.95
+     - 200.4 ps
+   * - slice alone, early, no derate
+     - 211.0 ps
+   * - slice alone, late, no derate
+     - 218.8 ps
+   * - fast view, fall arc at 2.88 fF (its table, no derate)
+     - 220.6 ps
+   * - the top's sign-off through the view (the arc derated 0.95)
+     - 209.3 ps
+
+The view's arc is the late arrival: OpenSTA's ``write_timing_model`` builds
+every clock-to-output table from the late path only (``MakeTimingModel``
+takes ``MinMax::max`` for it), and a top uses that one table for hold as for
+setup. The early arrival is shorter even at one corner and without derates,
+since the libraries give each pin's capacitance as a range and the early
+analysis takes its low end (34.7 against 40.4 fF on the slice's
+``clkbuf_4_10__f_clk_regs`` net). Of the 11.6 ps between 197.7 and 209.3
+ps, that difference gives 7.4 ps once derated. The rest lies in the clock
+edge (the view's table has no slew axis and was taken at 30 ps, where the
+top gives slice 2's pin 17.8 ps) and in the slice's clock tree, which flat
+timing reads 2.0 ps shorter than the slice alone (147.9 against 150.0 ps
+from the clock pin to the register). The clock pin's arrival agreed within
+1 ps (208.4 and 209.4 ps).
+
+Fix (flow/scripts/views.tcl, constraints/gse/clocks.sdc): the top gives the
+slice views an early cell-delay derate of its own,
+``block_view_early_derate`` = 0.88, in place of the global 0.95. Each view
+session measures, after writing its model, the early arrival at every clocked
+output at an 8 ps clock edge (``VIEW_CLOCK_MIN_SLEW``; the fastest slice
+clock pin of that top had 10.3 ps at FF) against the late one at the view's
+30 ps, without derates, and stops (FLW-0957) when the top's value is over
+the global early derate times the smallest ratio. On the f624828 slice
+(scratch views, ``/tmp/gap/views``):
+
+.. code-block:: text
+
+   [INFO FLW-0956] early against late clock-to-output over 398 output edges: at least 0.9313 (dr_valid rise, 361.8 against 388.4 ps, clock edge 8 against 30 ps)
+   [INFO FLW-0958] the top's early derate on the view, 0.8800, is at most 0.8848
+   (typical: 0.9325, at most 0.8859; fast: 0.9366, at most 0.8897)
+
+With a copy of the SDC at 0.90 the fast view stops::
+
+   [ERROR FLW-0957] the top's early derate on block views, 0.9000, is over 0.8897 (its global 0.9500 times 0.9366): lower block_view_early_derate in bad_clocks.sdc
+
+The same scratch session at FF with the new ``func.sdc`` reads the arc at
+193.9 ps and ``merged[0][276]`` at -8.2 ps (flat: -3.1 ps), with five
+endpoints under zero (-8.2 to -2.8 ps), so the top's own repair now sees
+them. The derate is applied to the view's lib cell ``gse_slice``, which the
+flat netlist does not have, so flat timing keeps the global derate.
 
 The top of the ec78e7f build and its second ECO round, whose views still
 held the slice SDC's output load, are in runs/release.rst.

@@ -362,6 +362,31 @@ So a check in the sign-off bench could count 10 only by binding into a cell,
 which the design check forbids, and 25 not at all. Assertions written into
 the RTL would be dropped from the mutant netlist in the same way.
 
+The tool's proof budget and a port check at the falling edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more attempts, on the work tree of 481cbb2:
+
+* ``patience = 60`` in a scratch copy of ``signoff/gse.toml`` in place of 4
+  (``/var/cache/mutpat``, ``--only mutants -j 3``, 916 s). The result was the
+  same 23 of 30 and 18 of 20, "0 others proved equivalent". The command lines
+  of the tool's proofs (``mutants/proofs/proofN.log.cmd``) carry
+  ``prlimit --cpu=20`` for the equivalence proof and ``--cpu=49`` for the
+  "set aside" analysis in both runs, at patience 4 and at 60, so the setting
+  that the tool's help says multiplies every tool's time-out does not reach
+  these proofs. The logs of proofs 4, 7, 13, 23 and 24 are empty in both
+  runs: each was stopped at its limit on the whole flattened top.
+* A bench check that the outputs of the core clock's domain do not change
+  between a falling edge of ``clk`` and a quarter period later, since they
+  come from rising-edge registers. With mutant 10's inversion applied to a
+  copy of the RTL (``tests/cases/rules_gate_clock.patch``) all 12 runs still
+  passed. The quarter that the inverted gate clocks does capture half a
+  cycle early, but ``m_axis_tdata`` comes from the ``primary`` register of
+  the egress skid, which loads at rising edges of ``clk``; while
+  ``m_axis_tvalid`` is low it loads the head entry in every cycle, so the
+  mutant shows only as stale data one cycle fresher while no beat is valid,
+  which the interface leaves free. The check caught nothing and was not kept.
+
 Open
 ~~~~
 
@@ -370,6 +395,9 @@ Open
   ports and keep every rule checked here. Mutants 10 and 25 breach the
   clock-gate and bundled-data rules, which ``make check-rtl-rules`` reports on
   the RTL, but the sign-off bench sees only the ports, where neither shows.
-  The tool replaces a mutant only on its own proof, which does not finish
-  on the full top, so no test can bring the draw to the bar of 26.
+  The tool replaces a mutant only on its own proof, which runs under a
+  fixed 20 s CPU limit on the full top whatever the patience and decides
+  none of them, so no test can bring the draw to the bar of 26. The pending
+  row is therefore a ``tool:`` row; ``make check-norm-equiv`` (4, 7 and 13)
+  and ``make check-rtl-rules`` (10 and 25) stand in for the proof.
 * Control survivors 96 and 104 were not studied here.

@@ -251,15 +251,23 @@ proc view_clock_tree_range { clock_port } {
   set range {{} {} {} {}}
   set arrivals {}
   # a hardened block's view has timing checks, so all_registers lists its
-  # clock pin as well: it is counted below, with the block's own tree
+  # clock pin as well: it is counted below, with the block's own tree. Only
+  # the block of VIEW_BLOCK_LIB is left out here: a memory macro has the same
+  # LEF class (BLOCK) and its clock pin is a register's, so the slice's
+  # memories count at their pins (skipping every BLOCK took the slice's slow
+  # max from 319.1 to 301.5 ps in the f624828 build).
+  set block_name ""
+  if { [info exists ::env(VIEW_BLOCK_LIB)] } {
+    set block_name [file rootname [file tail $::env(VIEW_BLOCK_LIB)]]
+  }
   foreach pin [all_registers -clock $clocks -clock_pins] {
-    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if { $block_name != "" && [$master isBlock] && [string first [$master getName] $block_name] == 0 } {
       continue
     }
     lappend arrivals [list $pin 0 0]
   }
   if { [info exists ::env(VIEW_BLOCK_LIB)] } {
-    set block_name [file rootname [file tail $::env(VIEW_BLOCK_LIB)]]
     set block_paths {}
     foreach kind {min_clock_tree_path max_clock_tree_path} {
       lappend block_paths [view_lib_tree_path $::env(VIEW_BLOCK_LIB) $::env(VIEW_BLOCK_CLOCK_PIN) $kind]
@@ -353,6 +361,93 @@ proc view_set_tree_paths { lib_file clock_pin range } {
   return $count
 }
 
+# early against late clock-to-output
+# write_timing_model gives each clock-to-output arc the late arrival at the
+# output only (OpenSTA's MakeTimingModel takes MinMax::max for it), and a top
+# uses that one table for its hold checks as well. The early arrival is
+# shorter, even without derates and at one corner, since the libraries give
+# pin capacitance as a range and the early analysis takes its low end: at the
+# slice's fast corner of the f624828 build the early path to dr_data[95] took
+# 211.0 ps against the arc's 218.8 ps, and flat timing read hold at the spine
+# registers behind it 10 ps worse than the top's sign-off did. The top
+# therefore gives a block view's delays an early derate of its own
+# (block_view_early_derate in its clocks.sdc), and each view session checks
+# that derate against its own early and late arrivals.
+
+# the arrivals at each output that a clock reaches, without derates, as a
+# dict of output name and {rise_early rise_late fall_early fall_late}
+proc view_output_arrivals { } {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set values {}
+    foreach key {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+      lappend values [get_property $driver $key]
+    }
+    dict set arrivals $name $values
+  }
+  return $arrivals
+}
+
+# the smallest ratio of an early arrival (from early_arrivals) to the late
+# one (from late_arrivals) over all outputs and both edges, as
+# {ratio output edge early late count}; edges that no clock reaches are left out
+proc view_early_ratio { early_arrivals late_arrivals } {
+  set worst {}
+  set count 0
+  dict for {name late_values} $late_arrivals {
+    if { ![dict exists $early_arrivals $name] } {
+      continue
+    }
+    set early_values [dict get $early_arrivals $name]
+    foreach edge {rise fall} early [list [lindex $early_values 0] [lindex $early_values 2]] \
+      late [list [lindex $late_values 1] [lindex $late_values 3]] {
+      if { ![string is double -strict $early] || ![string is double -strict $late]
+           || abs($early) > 1e20 || abs($late) > 1e20 || $late <= 0 } {
+        continue
+      }
+      incr count
+      set ratio [expr { double($early) / $late }]
+      if { $worst == {} || $ratio < [lindex $worst 0] } {
+        set worst [list $ratio $name $edge $early $late]
+      }
+    }
+  }
+  if { $worst == {} } {
+    return {}
+  }
+  return [list {*}$worst $count]
+}
+
+# the top's global early derate and its early derate on block views, read
+# from its clocks SDC, as {global block}; an error where either is missing
+proc view_sdc_early_derates { sdc_file } {
+  set in [open $sdc_file r]
+  set text [read $in]
+  close $in
+  if { ![regexp -line {^\s*set_timing_derate\s+-early\s+([0-9.]+)\s*$} $text -> global] } {
+    error "no global set_timing_derate -early in $sdc_file"
+  }
+  if { ![regexp -line {^\s*set\s+block_view_early_derate\s+([0-9.]+)\s*$} $text -> block] } {
+    error "no block_view_early_derate in $sdc_file"
+  }
+  return [list $global $block]
+}
+
+# a message where the block derate is not at most the global one times the
+# ratio, else an empty string
+proc view_early_derate_short { global block ratio } {
+  set bound [expr { $global * $ratio }]
+  if { $block > $bound } {
+    return [format "the top's early derate on block views, %.4f, is over %.4f (its global %.4f times %.4f)" $block $bound $global $ratio]
+  }
+  return ""
+}
+
 # the inputs with a delta of which the view had no constraint value
 proc view_missed_deltas { deltas changed } {
   set missed {}
@@ -393,6 +488,31 @@ foreach port [expr { $stage >= 4 ? $clock_ports : {} }] {
   utl::info FLW 971 [format "%s: clock-tree paths %.1f to %.1f ps (rise), %.1f to %.1f ps (fall)" $port {*}$range]
 }
 utl::info FLW 965 "[tcl::mathop::+ 0 {*}[dict values $changed]] constraint values of [dict size $changed] inputs derated in [file tail $lib_file]"
+# Once the model is written, the early arrivals at the lowest edge that a top
+# gives the clock pins (VIEW_CLOCK_MIN_SLEW, ps) are set against the late ones
+# at the view's own edge, which the arcs were written at.
+if { $stage >= 4 && [info exists ::env(VIEW_CLOCK_MIN_SLEW)] } {
+  set late_arrivals [view_output_arrivals]
+  foreach port $clock_ports {
+    set_input_transition $::env(VIEW_CLOCK_MIN_SLEW) [get_ports $port]
+  }
+  set early_arrivals [view_output_arrivals]
+  set worst [view_early_ratio $early_arrivals $late_arrivals]
+  if { $worst == {} } {
+    utl::error FLW 955 "no output that a clock reaches, so no early ratio"
+  }
+  lassign $worst ratio name edge early late count
+  utl::info FLW 956 [format "early against late clock-to-output over %d output edges: at least %.4f (%s %s, %.1f against %.1f ps, clock edge %s against %s ps)" \
+    $count $ratio $name $edge $early $late $::env(VIEW_CLOCK_MIN_SLEW) $::env(VIEW_CLOCK_SLEW)]
+  if { [info exists ::env(VIEW_EARLY_DERATE_SDC)] } {
+    lassign [view_sdc_early_derates $::env(VIEW_EARLY_DERATE_SDC)] global block
+    set short [view_early_derate_short $global $block $ratio]
+    if { $short != "" } {
+      utl::error FLW 957 "$short: lower block_view_early_derate in [file tail $::env(VIEW_EARLY_DERATE_SDC)]"
+    }
+    utl::info FLW 958 [format "the top's early derate on the view, %.4f, is at most %.4f" $block [expr { $global * $ratio }]]
+  }
+}
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) } {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

@@ -9,7 +9,7 @@ set script [lindex $argv 0]
 set in [open $script r]
 set text [read $in]
 close $in
-foreach name {view_add_deltas view_missed_deltas view_clock_limit view_set_tree_paths} {
+foreach name {view_add_deltas view_missed_deltas view_clock_limit view_set_tree_paths view_early_ratio view_sdc_early_derates view_early_derate_short} {
   if { ![regexp "\nproc $name \{.*?\n\}\n" $text code] } {
     puts "VIEW DELTAS FAIL: no procedure $name in $script"
     exit 1
@@ -112,5 +112,25 @@ set out [open $file w]; puts -nonewline $out [string map {hold_rising hold_falli
 set changed [view_add_deltas $file $deltas]
 expect "missed on the bad file" [view_missed_deltas $deltas $changed] [list {a[0]}]
 
+# the early derate on block views: the smallest early/late ratio, read from
+# arrivals in the order rise_early rise_late fall_early fall_late; an output
+# that no clock reaches (an infinite arrival) is left out
+set late [dict create a {190 200 195 210} b {90 100 95 100} c {1e30 1e30 1e30 1e30}]
+set early [dict create a {185 201 186 209} b {96 100 94 100} c {1e30 1e30 1e30 1e30}]
+set worst [view_early_ratio $early $late]
+expect "worst ratio" [format %.4f [lindex $worst 0]] 0.8857
+expect "worst output" [lrange $worst 1 2] {a fall}
+expect "edges counted" [lindex $worst 5] 4
+expect "no clocked output" [view_early_ratio [dict create c {1e30 1e30 1e30 1e30}] [dict create c {1e30 1e30 1e30 1e30}]] {}
+set file [file join [pwd] view_derates_good.sdc]
+set out [open $file w]; puts $out "set_timing_derate -early 0.95\nset_timing_derate -late 1.05\nset block_view_early_derate 0.84"; close $out
+expect "derates read" [view_sdc_early_derates $file] {0.95 0.84}
+expect "derate within the bound" [view_early_derate_short 0.95 0.84 [lindex $worst 0]] {}
+expect "derate over the bound" [string match "*0.8500, is over 0.8414*" [view_early_derate_short 0.95 0.85 [lindex $worst 0]]] 1
+set file [file join [pwd] view_derates_bad.sdc]
+set out [open $file w]; puts $out "set_timing_derate -early 0.95"; close $out
+expect "missing block derate" [catch { view_sdc_early_derates $file } message] 1
+expect "missing block derate message" [string match "no block_view_early_derate*" $message] 1
+
 if { $failed } { exit 1 }
-puts "VIEW DELTAS PASS: constraints derated on the good file, the input missed on the bad one"
+puts "VIEW DELTAS PASS: constraints derated on the good file, the input missed on the bad one; the early derate on block views checked, and refused over its bound"
