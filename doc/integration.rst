@@ -910,9 +910,17 @@ row's drain spine:
      - +9.9 ps
 
 Flat timing reads these paths about 10 ps worse than the top's sign-off
-does through the slice's fast view. The cause of that difference has not
-been read, and the paths have not been repaired: the top's ECO works from
-the top's own sign-off, which reads them as met.
+does through the slice's fast view, and the top's ECO, which works from the
+top's own sign-off, left them. The cause, read after the release
+(runs/flat-timing.rst): ``write_timing_model`` writes each clock-to-output
+arc from the late path only, and a top uses that table for hold as well. On
+slice 2's ``dr_data[95]`` at FF the early path without derates takes 211.0
+ps against the arc's 218.8 ps, since the early analysis takes the low end of
+each pin's capacitance range. Since bd1eefd the top's constraints give the
+slice views an early cell-delay derate of their own, 0.88 in place of 0.95,
+and each slice view session stops when that is over 0.95 times the smallest
+early-to-late ratio at its outputs (0.9313 at SS on the f624828 slice). No
+build has yet been made with it.
 
 The following limits hold for the delivered views and figures:
 
@@ -942,4 +950,17 @@ The following limits hold for the delivered views and figures:
   Since f624828 the view script leaves out every instance whose LEF class is
   BLOCK, so that a hardened block counts through its own view; the memory
   macros have that class too. The slice's slow view gives 301.5 ps as its
-  maximum, where the views before gave 319.1 ps.
+  maximum, where the views before gave 319.1 ps. Since bd1eefd the script leaves out only the block whose view it
+  is given (``VIEW_BLOCK_LIB``), and the slice's slow maximum is 319.1 ps
+  again on the f624828 slice (scratch views); no build has used it yet.
+- Every clock-to-output arc of the Liberty views, the top's among them, is
+  the late arrival at that output (``write_timing_model``), and a tool that
+  checks hold through a view counts it for the early path too. Without
+  derates, the early arrival at the top's outputs in the release build is as
+  low as 0.706 of the late one at FF (``m_axis_tdata[172]``, 482.0 against
+  683.0 ps, at an 8 ps clock edge against 30 ps) and 0.726 at SS (scratch
+  OpenSTA sessions on that build's final database, runs/flat-timing.rst), as
+  the output mux picks between the ``primary`` and ``spare`` registers. A
+  chip that checks hold at the engine's outputs through its view should
+  derate the view's early delays to at most 0.67 (0.95 times 0.706), or time
+  those paths from the delivered netlist and SPEF.

@@ -129,6 +129,17 @@ endpoints under zero (-8.2 to -2.8 ps), so the top's own repair now sees
 them. The derate is applied to the view's lib cell ``gse_slice``, which the
 flat netlist does not have, so flat timing keeps the global derate.
 
+The top's own Liberty views, which go to the integrator, are written the
+same way. A scratch session on the release build's top (its final database
+and SPEF, the sign-off run's libraries, ``flow.sdc`` without driving cells,
+loads and derates) read the early and late arrivals at every output at an
+8 ps and a 30 ps clock edge: the smallest ratio over 574 output edges is
+0.7057 at FF (``m_axis_tdata[172]`` rise, 482.0 against 683.0 ps) and 0.7256
+at SS (``m_axis_tdata[207]`` fall, 786.8 against 1084.3 ps), since each
+output bit comes through the egress mux from the ``primary`` or the
+``spare`` register. doc/integration.rst gives the derate that follows for a
+chip's hold check through the view.
+
 The top of the ec78e7f build and its second ECO round, whose views still
 held the slice SDC's output load, are in runs/release.rst.
 

@@ -15,9 +15,24 @@ Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828:
 one `make signoff` from a clean clone of f624828 with an empty build folder
 and an empty HOME, at 12 threads, carried on from its stamps after one stop
 (runs/release.rst). The commits between f624828 and the tag change only
-documents and records. After the tag, the top's second ECO round is decided
-by a timing-only sign-off of the first (Open); no build has run that yet.
-Every figure below names the release build unless it says otherwise.
+documents and records. Every figure below names the release build unless it
+says otherwise.
+
+After the tag, two fixes have been committed for what the release build
+missed, and one clean `make signoff` of bd1eefd, which carries both, was
+started at 19:22 UTC on 2026-12-26 in `/var/cache/rel5` with 12 threads; it
+has not finished, and nothing below comes from it:
+
+- 62f6712: the top's second ECO round follows a timing-only sign-off of the
+  first whenever that run's slack or electrical check fails, and the ECO's
+  detailed route stops after 16 iterations, leaving its markers to the
+  marker route.
+- bd1eefd: the top gives the slice views an early cell-delay derate of its
+  own (0.88 in place of 0.95), since `write_timing_model` writes each
+  clock-to-output arc from the late path only and the top read hold through
+  the views about 10 ps better than flat timing did; each slice view session
+  checks the derate against its own early and late arrivals. The slice's
+  clock-tree arcs count its memory macros' clock pins again.
 
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
 sign-off ends with SIGNOFF FAIL on one pin over the slew limit
@@ -27,7 +42,7 @@ them. The slew pin was then added to signoff/pending (`gse:electrical`), so
 the same run at the release commit reads SIGNOFF OPEN. Flat timing across
 both levels misses hold at FF by up to 3.1 ps on three paths from slice 2
 into the spine, which the top's sign-off reads as met through the slice's
-view.
+view (the cause is read, and fixed in bd1eefd, above).
 
 - The slice on the frozen outline (176.219 x 118.977 um): SIGNOFF PASS,
   setup +2.9 ps, hold +8.8 ps, worst slew 0.256 ns, IR drop 0.511%, DRC and
@@ -128,26 +143,36 @@ Each sign-off failure has a row in signoff/pending with its figure.
   hardened blocks, and sign-off's extraction gave it 35.3 fF before the
   top's ECO and 40.7 fF after, on the same route: the ECO's new wires beside
   it. The ECO's own estimate covers only the endpoints it repairs, so no
-  second round followed (runs/release.rst). Since the tag, `make signoff`
+  second round followed (runs/release.rst). Since 62f6712, `make signoff`
   runs a timing-only sign-off after the first round and a second round when
   its slack or electrical check fails, and the ECO's detailed route stops
-  after 16 iterations and leaves its markers to the marker route; neither
-  has been through a build.
+  after 16 iterations and leaves its markers to the marker route. A scratch
+  second round on a copy of the release build's top is in runs/release.rst
+  ("Fixes after the release"); no full build has finished with it.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
-  equivalent, equivalent at the ports, or breach only internal design rules
-  that the sign-off bench may not look at (runs/mutants.rst).
+  equivalent by the project's own check, equivalent at the ports, or breach
+  only internal design rules that the sign-off bench may not look at. The
+  tool replaces an equivalent mutant only on its own proof, which runs on
+  the whole flattened top under a 20 s CPU limit that patience does not
+  raise (the same limit at patience 4 and 60), and decides none of them. The
+  pending row is a `tool:` row; `make check-norm-equiv` (mutants 4, 7 and
+  13) and `make check-rtl-rules` (10 and 25) stand in. A bench check of the
+  outputs at falling clock edges was tried for mutant 10 and caught nothing
+  (runs/mutants.rst).
 - Flat timing: hold at FF in func and mbist, -3.1, -1.3 and -0.7 ps at
   `g_row[0].u_drain_spine.merged[0][276]`, `[290]` and `[311]`, from
-  `dr_data[95]`, `[109]` and `[130]` of slice 2. The top's sign-off reads
-  them at +7.2 to +9.9 ps through the slice's fast view; the cause of the
-  difference has not been read, and the ECO, which works from the top's
-  sign-off, does not see them.
-- The slice's clock-tree arcs leave out its memory macros' clock pins since
-  f624828, which tells a hardened block by its LEF class (the macros share
-  it): the slow view's maximum is 301.5 ps, where the views before gave
-  319.1 ps.
+  `dr_data[95]`, `[109]` and `[130]` of slice 2, which the top's sign-off
+  read at +7.2 to +9.9 ps through the slice's fast view. Cause: the views'
+  clock-to-output arcs are the late arrivals (runs/flat-timing.rst). With the
+  early derate of bd1eefd, a timing-only sign-off of the release build's top
+  reads the worst at -8.2 ps on 8 endpoints at FF, so the top's repair now
+  sees them; no build has finished with it.
 - The hold ECO reads sign-off's func mode only; shift and mbist pass in the
   top's sign-off of the release build.
+- The top's own Liberty views give the late clock-to-output arcs too; the
+  early arrival at its outputs is as low as 0.706 of the late one at FF, so a
+  chip's hold check through them needs an early derate of at most 0.67
+  (doc/integration.rst, Known limits).
 - The lock comparison of `signoff run` was not applicable in the release
   clone, which has no locked limits beside it. `signoff lock` in the work
   tree at the commit of this README gave LOCK PASS (no locked file missing or changed).
@@ -160,7 +185,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, and 20.6 minutes (62f6712) on an idle machine. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, and 20.6 minutes (62f6712) on an idle machine. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
