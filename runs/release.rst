@@ -221,7 +221,21 @@ Fixes after the release (not in f624828 or v1.0):
   after them go to the marker route, which here cleared in 4 iterations what
   the ECO's route had held at 31 for 53.
 
-Neither has been through a build yet.
+- bd1eefd: the top's constraints give the slice views an early cell-delay
+  derate of 0.88 of their own, since the views' clock-to-output arcs are the
+  late arrivals (runs/flat-timing.rst), and each slice view session checks
+  it against its own ratio of early to late arrivals. A timing-only
+  sign-off of this build's final top with the new constraints
+  (``/var/cache/chk_sdc``, 4 threads, views and parasitics of this build)
+  passed its sdc, constrained and exceptions checks and read hold at FF at
+  -8.2 ps on 8 endpoints, the worst ``merged[0][276]`` from
+  ``g_slice[2].u_slice/dr_data[95]`` (flat timing: -3.1 ps), and -1.1 ps on
+  one at TT; hold at SS fell from +11.2 to +2.1 ps, and setup stayed at
+  +1.8 ps. The early sign-off checks of
+  the top (``make check-early-top`` in a scratch clone of bd1eefd
+  with this build's slice placement) passed, with ``sdc`` 33 of 33.
+
+None of these has been through a full build yet.
 
 The own scripts of ``make signoff`` on this build (``make -k own-checks
 signoff-verdicts``, log of the build, build/sims and build/checks of that

@@ -449,3 +449,15 @@ figure the run did not produce.
      - 69,421 placed
      - 9,387 (cells)
      - release.rst
+   * - top of the release build of f624828 after its ECO, with the early
+       derate on the slice views of bd1eefd
+     - bd1eefd (constraints)
+     - sign-off (timing only, /var/cache/chk_sdc)
+     - +1.8 (SS, propagated)
+     - 0
+     - -8.2 (FF), 8 endpoints
+     - -
+     - -
+     - -
+     - -
+     - flat-timing.rst
