@@ -147,8 +147,12 @@ Each sign-off failure has a row in signoff/pending with its figure.
   runs a timing-only sign-off after the first round and a second round when
   its slack or electrical check fails, and the ECO's detailed route stops
   after 16 iterations and leaves its markers to the marker route. A scratch
-  second round on a copy of the release build's top is in runs/release.rst
-  ("Fixes after the release"); no full build has finished with it.
+  second round on a copy of the release build's top, with the constraints of
+  bd1eefd, left no pin over the limit and met slack in all 45 items of a
+  timing-only sign-off (runs/release.rst, "Fixes after the release"). The
+  `gse:electrical` row was then taken out of signoff/pending, since the
+  tool fails a row under which nothing fails; no full build has finished
+  with the fix.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent by the project's own check, equivalent at the ports, or breach
   only internal design rules that the sign-off bench may not look at. The
