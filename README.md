@@ -19,9 +19,13 @@ documents and records. Every figure below names the release build unless it
 says otherwise.
 
 After the tag, two fixes have been committed for what the release build
-missed, and one clean `make signoff` of bd1eefd, which carries both, was
-started at 19:22 UTC on 2026-12-26 in `/var/cache/rel5` with 12 threads; it
-has not finished, and nothing below comes from it:
+missed. A clean `make signoff` of bd1eefd, which carries both, ran from
+19:22 to 21:10 UTC on 2026-12-26 (slice built and its views written, top
+being placed) and was stopped, because its signoff/pending still held the
+`gse:electrical` row, which the tool fails once nothing fails under it. One
+clean `make signoff` of 05b53a4, without that row, was started at 21:11 UTC
+in `/var/cache/rel6` with 12 threads and an empty HOME; it has not finished,
+and nothing below comes from it:
 
 - 62f6712: the top's second ECO round follows a timing-only sign-off of the
   first whenever that run's slack or electrical check fails, and the ECO's
