@@ -235,6 +235,47 @@ Fixes after the release (not in f624828 or v1.0):
   the top (``make check-early-top`` in a scratch clone of bd1eefd
   with this build's slice placement) passed, with ``sdc`` 33 of 33.
 
+A second ECO round with both fixes was made by hand on a copy of this
+build's routed top (``/var/cache/r2test``, 4 threads, at nice 19 beside
+another build): ``make top-eco-hold ECO_HOLD_SIGNOFF=/var/cache/chk_sdc
+ECO_HOLD_INPUT=6_1_fill.odb``, the command that ``top-eco-second`` runs,
+from the timing-only sign-off with the constraints of bd1eefd above. Its
+log (``eco_hold.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 17 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0985] hold ECO: 44 buffers swapped to SLVT, 29 SLVT buffers added, 0 taken out again for setup
+   [INFO FLW-0991] setup ECO: 16 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 0
+   [INFO FLW-0990] slew ECO: 1 pins given a buffer of their own: {place13948/A (net13949, 1 of 3 loads, buffer at 200.8 179.4)}
+   [INFO FLW-0987] hold ECO: 18 nets routed again
+
+Its detailed route ended clean after four iterations (116, 11, 11, 0
+violations), about an hour at that load, so no marker route ran; the final
+report and GDS followed. A timing-only sign-off of the result
+(``/var/cache/r2sig``, 4 threads, the slice and views of this build):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 479 s
+           fail pending/*: nothing fails under the pending row gse:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 479 s
+   PASS  slack        45 of 45 items passed, 481 s
+   PASS  corners      14 of 14 items passed, 481 s
+   PASS  constrained  26 of 26 items passed, 1781 s
+   PASS  exceptions   3 of 3 items passed, 1781 s
+   PASS  clocks       24 of 24 items passed, 1781 s
+   PASS  sdc          33 of 33 items passed, 1782 s
+
+Setup +3.1 ps (SS), hold +8.9, +5.6 and +2.1 ps at SS, TT and FF, worst
+slew 0.295 ns (``_49952_/A``, SS), port skew 41.9 ps and clock-pin slew 45.7
+ps. ``make check-flat-timing`` on it (``/var/cache/r2sig/checks``, 3
+threads) gave FLAT TIMING PASS in all six sessions, hold +2.1 ps at FF in
+func and mbist (-3.1 ps on this build). Only the stale pending row failed,
+so 05b53a4 took it out. This is a scratch round on this build's layout, not
+a build of its own; the checks outside the timing group were not run on it.
+
 None of these has been through a full build yet.
 
 The own scripts of ``make signoff`` on this build (``make -k own-checks

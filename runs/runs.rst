@@ -461,3 +461,15 @@ figure the run did not produce.
      - -
      - -
      - flat-timing.rst
+   * - scratch second ECO round on a copy of the release build's top, with
+       the constraints of bd1eefd
+     - bd1eefd (constraints, ECO scripts)
+     - sign-off (timing only, /var/cache/r2sig)
+     - +3.1 (SS, propagated)
+     - 0
+     - +2.1 (FF)
+     - -
+     - 0 (router)
+     - -
+     - -
+     - release.rst

@@ -174,7 +174,10 @@ Each sign-off failure has a row in signoff/pending with its figure.
   clock-to-output arcs are the late arrivals (runs/flat-timing.rst). With the
   early derate of bd1eefd, a timing-only sign-off of the release build's top
   reads the worst at -8.2 ps on 8 endpoints at FF, so the top's repair now
-  sees them; no build has finished with it.
+  sees them. The scratch second ECO round on a copy of that top repaired
+  them: flat timing passed in all six sessions (hold +2.1 ps at FF), as did
+  slack in the top's own timing-only sign-off (runs/flat-timing.rst); no
+  full build has finished with it.
 - The hold ECO reads sign-off's func mode only; shift and mbist pass in the
   top's sign-off of the release build.
 - The top's own Liberty views give the late clock-to-output arcs too; the
