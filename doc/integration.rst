@@ -855,13 +855,16 @@ build misses hold at FF in func and mbist by 3.1 ps on three endpoints
        flow keeps from repair because it crosses the hardened blocks.
        Sign-off's extraction gave the net 35.3 fF before the top's ECO and
        40.7 fF after, on the same route, from the wires that the ECO laid
-       beside it
+       beside it. A second ECO round (62f6712) cleared it in a scratch round
+       on a copy of that top, and 05b53a4 took the row out
    * - ``gse:mutants``
      - 23 of 30 mutants of the top caught (76.7%) against 85%. Of the seven
        survivors, three are proved equivalent at the normalizer, two are
        equivalent at the ports, and two breach the clock-gate and
        bundled-data rules without changing a port. The tool's proof on the
-       full top does not finish, so it keeps them
+       full top does not finish within its 20 s CPU limit, which patience
+       does not raise, so it keeps them; since bd1eefd the row is a
+       ``tool:`` row
    * - ``flat-timing``
      - Flat timing misses hold at FF in func and mbist on three paths from
        slice 2 into the upper row's drain spine, by up to 3.1 ps, which the
