@@ -196,7 +196,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, and 20.6 minutes (62f6712) on an idle machine. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, and 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
