@@ -11,6 +11,41 @@ The build of f624828 below is the release run of release 1.0
 (doc/release.rst). The build of ec78e7f and the second ECO round made by
 hand on it came before, and are kept for their findings.
 
+Build of 05b53a4 (in progress)
+------------------------------
+
+Started at 21:11 UTC on 2026-12-26 in a clean clone of 05b53a4
+(``/var/cache/rel6/src``, build folder ``/var/cache/rel6/build``), with an
+empty HOME and ``make signoff FLOW_CORES=12 TOP_CORES=12
+SIGNOFF_CORES=12``. 05b53a4 carries 62f6712 (second ECO round) and bd1eefd
+(early derate on the slice views, the memories' clock pins in the slice's
+clock-tree arcs), without the ``gse:electrical`` pending row. A build of
+bd1eefd had run from 19:22 to 21:10 and was stopped for that row. When the
+session that started it stopped, the build stood as follows:
+
+==================================== ============ ===============================
+Stage                                Ended        Result
+==================================== ============ ===============================
+slice to GDS, its timing ECO         22:25        ``slice-build`` stamp
+slice full sign-off ``--record``     22:39        SIGNOFF PASS, 27 passed
+top synthesis and floorplan          22:32
+top placement                        22:57
+top clock tree and its repair        23:13        13,908 hold buffers
+top global route and its repairs     23:36        no overflow
+top detailed route                   running
+==================================== ============ ===============================
+
+The slice's figures equal those of the release build (setup +2.9 ps, hold
++8.8 ps, IR drop 0.511%, 100.4 mW, 48,931 synthesis cells), and its views
+gave the same early-to-late ratios as the scratch views (0.9313 at SS,
+0.9325 at TT, 0.9366 at FF; the top's 0.88 against at most 0.8848). The
+top's tree step found 4,327 endpoints under its 10 ps hold margin and ended
+at -34.0 ps hold and -31.4 ps setup on placement parasitics (release build:
+15,415 buffers, -31.3 and -34.1 ps); global route had no overflow, and its
+repairs ended at +0.4 ps setup and -14.8 ps hold
+(``u_ingress.entry[71]``), with 586 more hold buffers. The same command in
+the same folder carries it on from its stamps.
+
 Build of f624828, the release run
 ---------------------------------
 

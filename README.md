@@ -24,8 +24,11 @@ missed. A clean `make signoff` of bd1eefd, which carries both, ran from
 being placed) and was stopped, because its signoff/pending still held the
 `gse:electrical` row, which the tool fails once nothing fails under it. One
 clean `make signoff` of 05b53a4, without that row, was started at 21:11 UTC
-in `/var/cache/rel6` with 12 threads and an empty HOME; it has not finished,
-and nothing below comes from it:
+in `/var/cache/rel6` with 12 threads and an empty HOME. By 00:00 its slice
+had SIGNOFF PASS with the release build's figures and its top had been
+routed globally with no overflow (runs/release.rst, "Build of 05b53a4");
+the top's detailed route was running. It has not finished, and nothing in
+the targets table comes from it:
 
 - 62f6712: the top's second ECO round follows a timing-only sign-off of the
   first whenever that run's slack or electrical check fails, and the ECO's
