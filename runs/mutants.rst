@@ -387,6 +387,18 @@ Two more attempts, on the work tree of 481cbb2:
   mutant shows only as stale data one cycle fresher while no beat is valid,
   which the interface leaves free. The check caught nothing and was not kept.
 
+The tool's proof again, under signoff 1.6d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of the top was run again on 96f3925 under signoff 1.6d
+(``signoff run signoff/gse.toml --only mutants -j 3 --out
+/var/cache/mut16``, nice 5, 985 s, beside a 12-thread detailed route). The
+draw is the same 30 and 20, and the result is the same: 23 of 30 (76.7%)
+and 18 of 20, "0 others proved equivalent", with survivors 4, 7, 10, 13,
+23, 24 and 25 over all modules and 96 and 104 in control logic. The
+command lines of the proofs (``mutants/proofs/proofN.log.cmd``) still carry
+``prlimit --cpu=20``, so the ``tool:`` row stands unchanged.
+
 Open
 ~~~~
 
