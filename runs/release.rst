@@ -7,12 +7,13 @@ build folder. Each stage of it leaves a stamp with its commit in
 continues in the same folder with the same command; a stamp of another
 commit stops it.
 
-The build of f624828 below is the release run of release 1.0
-(doc/release.rst). The build of ec78e7f and the second ECO round made by
+The build of 05b53a4 below is the latest clean build, with both levels
+through sign-off and the own scripts. The build of f624828 is the release
+run of release 1.0 (doc/release.rst). The build of ec78e7f and the second ECO round made by
 hand on it came before, and are kept for their findings.
 
-Build of 05b53a4 (in progress)
-------------------------------
+Build of 05b53a4
+----------------
 
 Started at 21:11 UTC on 2026-12-26 in a clean clone of 05b53a4
 (``/var/cache/rel6/src``, build folder ``/var/cache/rel6/build``), with an
@@ -20,8 +21,12 @@ empty HOME and ``make signoff FLOW_CORES=12 TOP_CORES=12
 SIGNOFF_CORES=12``. 05b53a4 carries 62f6712 (second ECO round) and bd1eefd
 (early derate on the slice views, the memories' clock pins in the slice's
 clock-tree arcs), without the ``gse:electrical`` pending row. A build of
-bd1eefd had run from 19:22 to 21:10 and was stopped for that row. When the
-session that started it stopped, the build stood as follows:
+bd1eefd had run from 19:22 to 21:10 and was stopped for that row. The
+session that started the build ended at about 00:10 with the top's detailed
+route running, which the stop killed. At 00:25 on 2026-12-27 the same
+command in the same folder, with the same empty HOME, carried it on from its
+stamps: the top's flow went on from its global-routed database
+(``5_1_grt.odb``) and ran the detailed route again from its start.
 
 ==================================== ============ ===============================
 Stage                                Ended        Result
@@ -32,7 +37,17 @@ top synthesis and floorplan          22:32
 top placement                        22:57
 top clock tree and its repair        23:13        13,908 hold buffers
 top global route and its repairs     23:36        no overflow
-top detailed route                   running
+stop, and the same command again     00:25        the detailed route lost
+top detailed route                   01:22        57 min, 0 violations
+top fill, final report and GDS       01:38        ``top-flow`` stamp
+top timing sign-off (pre-ECO)        01:59        slack 40 of 45, electrical pass
+top ECO round 1 and its route        03:15        33 markers left
+marker route of round 1              03:49        0 violations
+top final report and GDS again       04:04
+timing-only sign-off of round 1      04:24        slack 45 of 45, electrical pass
+(no second round)
+top full sign-off ``--record``       05:18        SIGNOFF OPEN, 27 passed
+hand-off views and own scripts       OWN_END
 ==================================== ============ ===============================
 
 The slice's figures equal those of the release build (setup +2.9 ps, hold
@@ -43,8 +58,82 @@ top's tree step found 4,327 endpoints under its 10 ps hold margin and ended
 at -34.0 ps hold and -31.4 ps setup on placement parasitics (release build:
 15,415 buffers, -31.3 and -34.1 ps); global route had no overflow, and its
 repairs ended at +0.4 ps setup and -14.8 ps hold
-(``u_ingress.entry[71]``), with 586 more hold buffers. The same command in
-the same folder carries it on from its stamps.
+(``u_ingress.entry[71]``), with 586 more hold buffers. The detailed route
+ended with no violation after eight iterations (17,515, 2,168, 1,320, 22,
+2, 1, 1, 0).
+
+The timing-only sign-off of the routed top before its ECO
+(``build/signoff_eco/gse``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 319 s
+   FAIL  slack        40 of 45 items passed, 321 s
+         fail setup/func/SS: -0.005449 ns (at least 0), g_row[0].u_drain_spine.merged[0][259]$_DFF_P_/QN to g_row[0].u_normalizer.g_pixel[0].u_pixel.u_reciprocal.offset[6]$_DFF_P_/D; 12 of 22246 endpoints miss, by 0.02779 ns in all
+         fail hold/func/FF: -0.004742 ns (at least 0), s_axis_tdata[258] to u_ingress.entry[258]$_DFF_P_/D; 72 of 22241 endpoints miss, by 0.07884 ns in all
+
+Shift and mbist gave the same misses. Unlike the release build's routed top
+(8 slew pins over, worst 0.408 ns), no pin was over the slew limit, and no
+hold path from a slice output into the spine missed with the early derate
+of bd1eefd on the views.
+
+The ECO (``eco_hold.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0982] hold ECO: 145 endpoints under 0.002 ns at sign-off's fast corner
+   [INFO FLW-0989] slew ECO: 1 drivers of pins over the slew limit swapped to SLVT: {_49757_ INVx1_ASAP7_75t_R}
+   [INFO FLW-0985] hold ECO: 692 buffers swapped to SLVT, 310 SLVT buffers added, 0 taken out again for setup
+   [INFO FLW-0991] setup ECO: 44 cells swapped to SLVT
+   [INFO FLW-0986] hold ECO: endpoints estimated outside the margins: 1
+   [INFO FLW-0986]   g_row[0].u_normalizer.g_pixel[0].u_pixel.u_reciprocal.offset[2]$_DFF_P_/D hold 0.0981 setup 0.0006
+   [INFO FLW-0990] slew ECO: 0 pins given a buffer of their own
+   [INFO FLW-0987] hold ECO: 145 nets routed again
+
+The ECO's route stopped once on DRT-1231 at ``u_ingress.entry[394]/D``,
+whose net lost its wires before the route started again, and then stopped at
+its limit of 16 iterations with 33 markers (27 shorts, 3 end-of-line
+keep-outs, 1 end-of-line spacing, 1 cut spacing table, 1 metal spacing).
+The marker route took the 56 nets of the markers and ended with no violation
+after four iterations (39, 1, 1, 0). The timing-only sign-off of that round
+(``build/signoff_eco2/gse``) passed slack in all 45 items (setup +0.9 ps,
+hold +2.2 ps) and electrical in all 19, so ``make signoff`` made no second
+round.
+
+The top's full sign-off (``build/signoff/gse``, ``--record``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 353 s
+   PASS  slack        45 of 45 items passed, 372 s
+   OPEN  mutants      1 of 2 items passed, 1036 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  ir           2 of 2 items passed, 1373 s
+   PASS  routing      5 of 5 items passed, 2346 s
+   PASS  drc          3 of 3 items passed, 3264 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN gse (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check of the top passes but mutants, whose ``tool:`` row holds it
+OPEN (runs/mutants.rst). Its figures, from its items:
+
+=============================== ============================== ==============================
+Item                            Build of 05b53a4               Release build of f624828
+=============================== ============================== ==============================
+setup, SS                       +0.9 ps                        +1.8 ps
+hold, FF                        +2.2 ps (``s_axis_tdata[257]``) +0.6 ps
+worst signal slew               0.296 ns (``_49961_/A``, SS)    0.354 ns, 1 pin over
+port skew, SS / TT / FF         40.1 / 28.5 / 21.9 ps          41.9 ps at SS
+clock-pin slew                  33.7 ps                        45.7 ps
+IR drop at the bumps            1.519% VDD, 1.445% VSS         1.520%, 1.446%
+power, sustained run, TT        640.2 mW                       641.4 mW
+cell area                       9,108 um2                      9,387 um2
+placed cells                    65,819                         69,421
+wire length                     796,665 um                     802,052 um
+DRC, routing, LVS               clean                          clean
+mutants                         23 of 30, 18 of 20             23 of 30, 18 of 20
+=============================== ============================== ==============================
 
 Build of f624828, the release run
 ---------------------------------

@@ -473,3 +473,58 @@ figure the run did not produce.
      - -
      - -
      - release.rst
+   * - slice of the build of 05b53a4 (clean clone, 12 threads)
+     - 05b53a4
+     - sign-off (full, SIGNOFF PASS, recorded)
+     - +2.9 (SS, propagated)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 55,556 placed
+     - 7,625 (cells), 4,154 (macros)
+     - release.rst
+   * - top of the build of 05b53a4, early derate 0.88 on the slice views
+     - 05b53a4
+     - clock tree (placement parasitics)
+     - -31.4 (SS, propagated)
+     - -
+     - -34.0 (FF), after 13,908 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - release.rst
+   * - top of the build of 05b53a4
+     - 05b53a4
+     - global route (global-route parasitics)
+     - +0.4 (SS, propagated)
+     - 0
+     - -14.8 (FF)
+     - 0
+     - -
+     - -
+     - -
+     - release.rst
+   * - top of the build of 05b53a4, routed, before its ECO
+     - 05b53a4
+     - sign-off (timing only)
+     - -5.4 (SS, propagated), 12 endpoints
+     - -27.8
+     - -4.7 (FF), 72 endpoints
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - release.rst
+   * - top of the build of 05b53a4 after one ECO round and its marker route
+     - 05b53a4
+     - sign-off (full, recorded, SIGNOFF OPEN on the mutants tool: row)
+     - +0.9 (SS, propagated)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (judged rules)
+     - 65,819 placed
+     - 9,108 (cells)
+     - release.rst
