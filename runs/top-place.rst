@@ -73,6 +73,7 @@ the same budget (second review, S3).
 Eleven output buffers (``output847`` to ``output863``, the memory test and
 scan outputs that cross the lower row on M7) exceed the slew limit by up to
 25 ps after placement. The floorplan rules pass (``top-place-rules.txt``).
-Pictures: ``gse_floorplan.png`` (grid) and ``gse_place.png``.
+Pictures: ``gse_floorplan.png`` (grid) and ``gse_place.png``; the latter was
+since replaced by the placement of the build of 05b53a4 (runs/release.rst).
 
 Not run: clock tree, routing, hold, IR drop, SLVT share.

@@ -46,8 +46,9 @@ database after global routing, routed globally again in the picture's
 session with the platform's layer settings). The slices show as full, since
 their area is blocked to the top's wires; the hot areas are in the spine's
 east half, about the normalizers and the egress, and at the slices' edges. The
-picture was since replaced by the map of the release build of f624828
-(runs/release.rst), whose hot areas lie in the same places.
+picture was since replaced by the map of the release build of f624828,
+and then by that of the build of 05b53a4 (runs/release.rst), whose hot
+areas lie in the same places.
 
 Repair on global-route parasitics left setup at -131.4 ps (``scan_out[8]``,
 -815.5 ps in all) and hold at -55.7 ps (``u_ingress.entry[430]``, -21.6 ns in
