@@ -124,7 +124,8 @@ First review
        build of f624828, fed at the bumps: 1.520% (VDD) and 1.446% (VSS);
        summed with the slice of the same build at 1.25 times the workload,
        2.539% and 2.364% against 3.0% (``make
-       check-ir-levels``, maps in runs/ir/)
+       check-ir-levels``). The build of 05b53a4: 1.519% and 1.445%, summed
+       2.538% and 2.363% (runs/ir-levels.rst, maps in runs/ir/)
    * - R13
      - medium
      - One drain bus per slice needed about 1,760 wires at the spine's worst
@@ -177,7 +178,11 @@ Second review
        met on every port path in every mode, the ``s_axis_tready`` output
        +41.8 ps at SS with the built tree and its latency, the ``s_axis``
        inputs' setup +1.8 ps at SS and hold +0.6 ps at FF
-       (runs/release.rst)
+       (runs/release.rst). Sign-off of the top of the build of 05b53a4:
+       every port path met again in every mode, the worst output setup
+       +12.1 ps at SS (``m_axis_tdata[248]``), ``s_axis_tready`` +148.5 ps
+       at FF, the ``s_axis`` inputs' hold +2.2 ps at FF; flat timing across
+       both levels passed in every mode and corner (runs/flat-timing.rst)
    * - S4
      - medium
      - A sample position outside the 32x32 window had no defined result, and

@@ -8,6 +8,13 @@ about a horizontal spine, which carries the top's own logic. The ports and
 their behaviour are given in the interface document and the constraints in the
 timing constraints document.
 
+A later clean build, of 05b53a4, is recorded in the release notes ("Build
+of 05b53a4") and in runs/release.rst: its top's sign-off reads SIGNOFF OPEN
+on the mutants row alone (no pin over the slew limit, worst 0.296 ns; setup
++0.9 ps; hold +2.2 ps), and flat timing passes in every mode and corner. The
+interface, views and procedures below are the same in that build; the
+figures below are those of release 1.0.
+
 These notes describe the release build of f624828: one ``make signoff`` from a
 clean clone of commit f624828 with an empty build folder and an empty HOME, at
 12 threads (runs/release.rst). It built the slice and made its timing ECO (4
@@ -835,6 +842,11 @@ map rests on the memory power model and is an estimate.
 
 Known limits
 ------------
+
+In the build of 05b53a4 the ``gse:electrical`` and ``flat-timing`` rows
+below are closed (no pin over the slew limit; FLAT TIMING PASS in all six
+sessions), and only ``gse:mutants`` stands in signoff/pending. The rows are
+kept here as they stood for release 1.0.
 
 The design is not signed off. The slice of the release build of f624828 is
 signed off. The top sign-off of that build fails its electrical check on one

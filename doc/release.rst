@@ -1,5 +1,94 @@
+Release notes
+=============
+
+Build of 05b53a4
+----------------
+
+The latest clean build is that of commit 05b53a4: one ``make signoff`` from a
+clean clone with an empty build folder and an empty HOME, at 12 threads,
+carried on from its stamps after one stop (runs/release.rst, "Build of
+05b53a4"). 05b53a4 differs from release 1.0 by the top's second ECO round
+(62f6712), an early cell-delay derate of 0.88 that the top's constraints put
+on the slice views together with the check of that derate in each view
+session, the memory macros' clock pins in the slice's clock-tree arcs
+(bd1eefd), and the removal of the ``gse:electrical`` pending row. It is not
+tagged.
+
+The slice has SIGNOFF PASS with the figures of release 1.0. The top's
+sign-off reads SIGNOFF OPEN: every check passes but mutants, whose pending
+row is a ``tool:`` row (runs/mutants.rst). Against release 1.0 the top's
+slew pin is gone and flat timing passes in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gse_slice``
+     - ``gse``
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (mutants, ``tool:`` row)
+   * - Cells placed, cell area
+     - 55,556, 7,625 um2 and 4,154 um2 of memory macros
+     - 65,819, 9,108 um2, with six slices
+   * - Setup, SS
+     - +2.9 ps
+     - +0.9 ps
+   * - Hold, worst corner
+     - +8.8 ps (FF)
+     - +2.2 ps (FF)
+   * - Signal slew, worst corner (limit 320 ps)
+     - 256 ps
+     - 296 ps, none over
+   * - Port skew, SS (limit 44.4 ps); clock-pin slew (limit 60 ps)
+     - 19.8 ps
+     - 40.1 ps; 33.7 ps
+   * - IR drop, VDD / VSS (shares 0.6% and 1.8%)
+     - 0.511% / 0.445%
+     - 1.519% / 1.445%, fed at the bumps
+   * - Power, sustained run, TT (memory model an estimate)
+     - 100.4 mW
+     - 640.2 mW
+   * - Mutants caught, all modules / control (bars 85% and 70%)
+     - 28 of 30 / 19 of 20
+     - 23 of 30 (open) / 18 of 20
+
+The project's own scripts on the final layouts and netlists of both levels
+(``make -k own-checks`` within ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Scan shift, both levels (``make check-sims``)
+     - pass: 2 and 14 chains, longest 9,234 flops; fails on a damaged netlist
+   * - Four-state reset, both levels
+     - pass
+   * - Memory test on the final netlists, 72 macros
+     - pass in 2,526 cycles; fails with planted faults
+   * - Outline (``make check-outline``)
+     - pass at both levels
+   * - SLVT share (limit 25%)
+     - 11.21% (slice), 10.46% (top)
+   * - IR drop summed across the levels at 1.25 times the workload (3.0%)
+     - 2.538% (VDD), 2.363% (VSS); maps per rail in runs/ir/
+   * - Flat timing, three modes at SS and FF
+     - FLAT TIMING PASS in all six sessions: setup +0.9 ps (SS), hold +2.2 ps
+       (FF), no failing endpoint
+   * - Hand-off views read back (``make check-handoff``)
+     - HANDOFF PASS all views
+
+``make signoff`` ends with its verdict step failing ("gse is not signed
+off"), since the top's verdict is SIGNOFF OPEN and not SIGNOFF PASS.
+
+Open items of this build: the top's mutants (``tool:`` row), the hold ECO
+reading sign-off's func mode only, the top's own Liberty views with late-only
+clock-to-output arcs (doc/integration.rst, Known limits), the memory macros'
+typical-only timing views and the memory power model.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the grid-sample engine is the design of commit f624828, as
 built by one ``make signoff`` from a clean clone of that commit with an empty
@@ -23,7 +112,7 @@ the slice SDC's output load, and flat timing across both of its levels missed
 hold by up to 40.8 ps (runs/release.rst).
 
 Contents
---------
+~~~~~~~~
 
 - The specification, interface, timing constraints, integration notes and
   design review (doc/).
@@ -51,7 +140,7 @@ are not kept in the repository: ``make signoff`` writes them into
 ``build/handoff``, and doc/integration.rst describes them.
 
 Figures of the release build
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from the release build of f624828 (runs/release.rst; the
 README gives each against its target).
@@ -117,8 +206,8 @@ The project's own scripts on the final layouts and netlists of both levels:
    * - Hand-off views read back (``make check-handoff``)
      - HANDOFF PASS all views (24 views)
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each is listed in signoff/pending, the README and the integration notes
 (Known limits).

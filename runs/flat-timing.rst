@@ -12,6 +12,33 @@ variation. The inputs come from make variables (``FLAT_TOP_NETLIST``,
 ``FLAT_SLOW_LIBS``, ``FLAT_FAST_LIBS``), which default to the two levels'
 sign-off outputs in ``build/signoff``.
 
+Build of 05b53a4
+----------------
+
+``make check-flat-timing`` within the clean ``make signoff`` of 05b53a4
+(runs/release.rst), on its final netlists and sign-off parasitics. The top
+of that build was repaired against slice views with the early derate of
+bd1eefd:
+
+.. code-block:: text
+
+   mode   corner     setup   fail       top     slice      hold   fail       top     slice drivers
+   func   SS        0.0009      0    0.0009    0.0029    0.0138      0    0.0135    0.0298       0
+   func   FF        0.1291      0    0.1291    0.1632    0.0022      0    0.0022    0.0088       0
+   shift  SS        4.9879      0    0.4397    4.7183    0.0135      0    0.0135    0.0298       0
+   shift  FF        5.1642      0    0.6036    4.8246    0.0031      0    0.0022    0.0088       0
+   mbist  SS        0.0009      0    0.0009    0.0056    0.0138      0    0.0135    0.0298       0
+   mbist  FF        0.1291      0    0.1291    0.1632    0.0022      0    0.0022    0.0088       0
+   FLAT TIMING PASS: 6 sessions, slack in ns
+
+The worst flat paths are those of the top's own sign-off of the same build
+(setup +0.9 ps into ``u_reciprocal.offset[2]`` of the first normalizer at
+SS, hold +2.2 ps at ``u_ingress.entry[257]`` at FF), so flat timing and the
+top's sign-off through the views now agree at the worst endpoints. No path
+from a slice output into the spine is among the worst. The hold misses of
+the release build (-3.1 ps at FF from slice 2's ``dr_data[95]``) are gone,
+and the ``flat-timing`` row was taken out of signoff/pending.
+
 Release build of f624828
 ------------------------
 

@@ -47,7 +47,7 @@ top final report and GDS again       04:04
 timing-only sign-off of round 1      04:24        slack 45 of 45, electrical pass
 (no second round)
 top full sign-off ``--record``       05:18        SIGNOFF OPEN, 27 passed
-hand-off views and own scripts       OWN_END
+hand-off views and own scripts       06:21        all pass; verdict step fails
 ==================================== ============ ===============================
 
 The slice's figures equal those of the release build (setup +2.9 ps, hold
@@ -134,6 +134,41 @@ wire length                     796,665 um                     802,052 um
 DRC, routing, LVS               clean                          clean
 mutants                         23 of 30, 18 of 20             23 of 30, 18 of 20
 =============================== ============================== ==============================
+
+The own scripts (``make -k own-checks``, log ``/var/cache/rel6/build.log``):
+
+.. code-block:: text
+
+   SCAN TRACE PASS gse_slice: 2 chains, longest 3646 flops
+   SCAN TRACE PASS gse: 14 chains, longest 9234 flops
+   RESET X PASS no control output unknown in 1500 clk cycles after reset
+   FIGURE mbist_cycles 2526
+   OUTLINE PASS: gse_slice
+   OUTLINE PASS: gse
+   SLVT PASS: gse_slice has 6228 SLVT cells, 11.21% of 55556, within 25%
+   SLVT PASS: gse has 6883 SLVT cells, 10.46% of 65819, within 25%
+   VDD      1.519%     0.511%     2.030%       2.538%     3.000%
+   VSS      1.445%     0.445%     1.891%       2.363%     3.000%
+   IR LEVELS PASS
+   FLAT TIMING PASS: 6 sessions, slack in ns
+   HANDOFF PASS all views
+
+The damaged-input demonstrations of the simulation checks (a damaged scan
+trace, scan shift, reset and planted memory faults) failed as they must.
+Flat timing's worst paths (``build/checks/flat/*.tsv``): setup +0.9 ps at SS
+into ``u_reciprocal.offset[2]`` of the first normalizer, hold +2.2 ps at FF
+into ``u_ingress.entry[257]``, both as in the top's own sign-off, with no
+failing endpoint in any session; every session read 0 drivers without
+parasitics on a net and 0 partly annotated (3,929 unannotated driver pins
+lie on no net), with each of the 6 slice copies read from its own SPEF;
+shift passes with +3.1 ps of hold at FF. The
+last step, ``signoff-verdicts``, failed with "gse is not signed off", since
+the top's verdict is SIGNOFF OPEN, so ``make signoff`` exited with an error
+after every stage had run.
+
+Wall time: 21:11 to about 00:10 in the first session and 00:25 to 06:21 in
+the second, about 9 hours of running with 12 threads, of which about an hour
+went to the detailed route that the stop killed and ran again.
 
 Build of f624828, the release run
 ---------------------------------

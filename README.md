@@ -9,26 +9,14 @@ returns 256-bit beats of eight pixels. A register ring on its own 100 MHz clock
 configures it. It is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) as six
 hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
-![routed top of the release build of f624828](runs/gse_final.png)
+![routed top of the build of 05b53a4](runs/gse_final.png)
 
-Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828:
-one `make signoff` from a clean clone of f624828 with an empty build folder
-and an empty HOME, at 12 threads, carried on from its stamps after one stop
-(runs/release.rst). The commits between f624828 and the tag change only
-documents and records. Every figure below names the release build unless it
-says otherwise.
-
-After the tag, two fixes have been committed for what the release build
-missed. A clean `make signoff` of bd1eefd, which carries both, ran from
-19:22 to 21:10 UTC on 2026-12-26 (slice built and its views written, top
-being placed) and was stopped, because its signoff/pending still held the
-`gse:electrical` row, which the tool fails once nothing fails under it. One
-clean `make signoff` of 05b53a4, without that row, was started at 21:11 UTC
-in `/var/cache/rel6` with 12 threads and an empty HOME. By 00:00 its slice
-had SIGNOFF PASS with the release build's figures and its top had been
-routed globally with no overflow (runs/release.rst, "Build of 05b53a4");
-the top's detailed route was running. It has not finished, and nothing in
-the targets table comes from it:
+Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828.
+The latest clean build is that of 05b53a4: one `make signoff` from a clean
+clone of 05b53a4 with an empty build folder and an empty HOME, at 12
+threads, carried on from its stamps after one stop (started 21:11 UTC on
+2026-12-26, ended 06:21 UTC on 2026-12-27; runs/release.rst, "Build of
+05b53a4"). 05b53a4 carries the two fixes made after the tag:
 
 - 62f6712: the top's second ECO round follows a timing-only sign-off of the
   first whenever that run's slack or electrical check fails, and the ECO's
@@ -41,44 +29,39 @@ the targets table comes from it:
   checks the derate against its own early and late arrivals. The slice's
   clock-tree arcs count its memory macros' clock pins again.
 
+Every figure below names the build of 05b53a4 unless it says otherwise. The
+commits after 05b53a4 change only documents and records.
+
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
-sign-off ends with SIGNOFF FAIL on one pin over the slew limit
-(`place13948/A`, 0.354 ns against 0.32 at SS), with the mutant bar open;
-every other check of the top passes, slack in every mode and corner among
-them. The slew pin was then added to signoff/pending (`gse:electrical`), so
-the same run at the release commit reads SIGNOFF OPEN. Flat timing across
-both levels misses hold at FF by up to 3.1 ps on three paths from slice 2
-into the spine, which the top's sign-off reads as met through the slice's
-view (the cause is read, and fixed in bd1eefd, above).
+sign-off ends with SIGNOFF OPEN: every check passes but mutants (23 of 30
+against 26), whose row in signoff/pending is a `tool:` row, since the
+tool's own proof of an equivalent mutant runs under a fixed 20 s CPU limit
+on the whole flattened top and decides none of the survivors.
 
 - The slice on the frozen outline (176.219 x 118.977 um): SIGNOFF PASS,
   setup +2.9 ps, hold +8.8 ps, worst slew 0.256 ns, IR drop 0.511%, DRC and
   LVS clean.
-- The top: setup +1.8 ps (SS), hold +0.6 ps (FF), port skew 41.9 ps,
-  clock-pin slew 45.7 ps, IR drop 1.520% (VDD) and 1.446% (VSS) fed at the
-  bumps, routing, DRC and LVS clean; one signal pin over the slew limit;
-  mutants 23 of 30 against 26.
-- Built on slice views whose clock-to-output arcs no longer hold the slice
-  SDC's output load (065604c), the top's flow saw the slices' outputs as
-  early as they are: its tree step added 15,415 hold buffers (2,429 in the
-  build of ec78e7f), and every path from a slice output into the spine
-  meets hold in the top's sign-off (worst +7.2 ps at FF before the ECO).
-- Flat timing (`make check-flat-timing`, both netlists, each slice copy
-  from its own SPEF): setup passes everywhere, hold passes at SS and in
-  shift; func and mbist miss hold at FF by 3.1, 1.3 and 0.7 ps at three
-  `merged` registers of the upper drain spine, fed by slice 2 (-28.9 ps on
-  165 endpoints on the top of ec78e7f). Memory test, scan shift and
-  four-state reset on the final netlists, the IR sum across the levels, the
-  outline, the SLVT share and the hand-off read-back pass.
+- The top: setup +0.9 ps (SS), hold +2.2 ps (FF), worst slew 0.296 ns,
+  port skew 40.1 ps, clock-pin slew 33.7 ps, IR drop 1.519% (VDD) and
+  1.445% (VSS) fed at the bumps, routing, DRC and LVS clean; mutants 23 of
+  30 against 26 (open, `tool:` row).
+- The own scripts of the same build all pass: flat timing across both
+  levels (`make check-flat-timing`, FLAT TIMING PASS in all six sessions,
+  setup +0.9 ps at SS, hold +2.2 ps at FF, every driver annotated), the IR
+  sum across the levels (2.538% VDD, 2.363% VSS at 1.25 times the workload),
+  the memory test (2,526 cycles), scan shift and four-state reset on the
+  final netlists, the outline, the SLVT share and the hand-off read-back.
+  `make signoff` then ends with its verdict step failing, as it must while
+  the top is not SIGNOFF PASS ("gse is not signed off").
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, bench of 082a479; sign-off bench of the release build of f624828 |
+| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, sign-off bench of the build of 05b53a4 |
 | Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, same |
 | Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same |
-| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, release build of f624828 |
+| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, build of 05b53a4 |
 | Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 (42,717 without buffers and ties) | top sign-off, same build |
 | Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off and `make check-outline`, same build |
 | Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off and `make check-outline`, same build |
@@ -91,21 +74,21 @@ view (the cause is read, and fixed in bd1eefd, above).
 | Slice IR drop | <= 0.6% (the slice's share) | 0.511% | same |
 | Slice routing, DRC, LVS, equivalence, gate-level runs, crossings | clean | clean | same |
 | Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate) | same |
-| Top setup, extracted, SS | >= 0 | +1.8 ps | top sign-off, same build |
-| Top hold, extracted | >= 0 | +0.6 ps (FF) | same |
-| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 41.9 ps, 45.7 ps | same |
-| Top signal slew | <= 320 ps | 354 ps at `place13948/A` (SS), 1 pin over (fail) | same |
-| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.520% VDD, 1.446% VSS | same |
+| Top setup, extracted, SS | >= 0 | +0.9 ps | top sign-off, same build |
+| Top hold, extracted | >= 0 | +2.2 ps (FF) | same |
+| Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 40.1 ps (SS), 33.7 ps | same |
+| Top signal slew | <= 320 ps | 296 ps (SS), none over | same |
+| Top IR drop, fed at the bumps | <= 1.8% (the top's share) | 1.519% VDD, 1.445% VSS | same |
 | Top routing, DRC, LVS | clean | clean (DRC on its judged rules) | same |
-| Top power, sustained run, TT | none | 641.4 mW | same |
+| Top power, sustained run, TT | none | 640.2 mW | same |
 | Top global-route overflow | 0 | 0 | same build (runs/release.rst) |
-| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.539% (VDD), 2.364% (VSS) | `make check-ir-levels`, same build; maps in runs/ir/ |
-| Flat timing, both levels, 3 modes at SS and FF | >= 0 | setup +1.8 ps (func, SS); shift passes; func and mbist miss hold at FF by 3.1 ps on 3 endpoints from slice 2 into the spine (open); SS passes | `make check-flat-timing`, same build |
+| IR drop summed across levels, 1.25 times the workload | <= 3.0% | 2.538% (VDD), 2.363% (VSS) | `make check-ir-levels`, same build; maps in runs/ir/ |
+| Flat timing, both levels, 3 modes at SS and FF | >= 0 | pass in all six sessions: setup +0.9 ps (func and mbist, SS), hold +2.2 ps (func and mbist, FF) | `make check-flat-timing`, same build |
 | Slice lines and branches covered | >= 90% | 100%, 99.6% | slice sign-off, same build |
 | Top lines and branches covered | >= 90% | 100%, 99.8% | top sign-off, same build |
 | Memory test on the final netlists of both levels, 72 macros | <= 50,000 cycles | 2,526 | `make check-sims`, same build |
 | Scan shift and four-state reset, final netlists of both levels | every bit, no unknown control output | pass, pass | same |
-| SLVT share | <= 25% | slice 11.2%, top 9.5% | `make check-slvt`, same build |
+| SLVT share | <= 25% | slice 11.2%, top 10.5% | `make check-slvt`, same build |
 | Hand-off views read back | every view | every view of both levels PASS | `make check-handoff`, same build |
 
 NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
@@ -130,13 +113,20 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   both levels, as scripts in flow/, with ECO stages on the routed database
   (`make slice-eco`, `make top-eco-hold`, `make top-eco-ndr`).
 - The slice: SIGNOFF PASS on the frozen outline.
-- Every check of the top's own sign-off but electrical (one slew pin) and
-  mutants: slack in every mode and corner, clocks, IR drop, routing, DRC,
-  LVS, the levels check against the slice's verdict.
+- Every check of the top's own sign-off but mutants, in the build of
+  05b53a4: slack in every mode and corner, electrical (no pin over the slew
+  limit, worst 0.296 ns), clocks, IR drop, routing, DRC, LVS, the levels
+  check against the slice's verdict.
+- The top's slew pin of release 1.0 (`place13948/A`, 0.354 ns): the build of
+  05b53a4 has no pin over the limit after one ECO round (runs/release.rst).
 - Slice views without the SDC's output load and driving cell in their arcs,
   and top views whose clock-tree arcs count a slice's registers through its
   view; the release build's top was built, repaired and signed off on them.
 - `make signoff` carries on from its stamps after a stop.
+- Flat timing across both levels: the hold misses of release 1.0 from slice
+  2 into the spine (-3.1 ps at FF) are gone in the build of 05b53a4, whose
+  top was repaired against slice views with the early derate of bd1eefd
+  (runs/flat-timing.rst).
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
   (`make check-rtl-rules`, in CI).
 
@@ -144,45 +134,21 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
-- Top slew: `place13948/A` at 0.354 ns (SS), 0.341 ns (TT) and 0.336 ns
-  (FF) against 0.32 ns. Its net (`net13949`, about 267 um, an input shared
-  by slices 0 and 3) is kept from the flow's repair because it crosses the
-  hardened blocks, and sign-off's extraction gave it 35.3 fF before the
-  top's ECO and 40.7 fF after, on the same route: the ECO's new wires beside
-  it. The ECO's own estimate covers only the endpoints it repairs, so no
-  second round followed (runs/release.rst). Since 62f6712, `make signoff`
-  runs a timing-only sign-off after the first round and a second round when
-  its slack or electrical check fails, and the ECO's detailed route stops
-  after 16 iterations and leaves its markers to the marker route. A scratch
-  second round on a copy of the release build's top, with the constraints of
-  bd1eefd, left no pin over the limit and met slack in all 45 items of a
-  timing-only sign-off (runs/release.rst, "Fixes after the release"). The
-  `gse:electrical` row was then taken out of signoff/pending, since the
-  tool fails a row under which nothing fails; no full build has finished
-  with the fix.
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent by the project's own check, equivalent at the ports, or breach
   only internal design rules that the sign-off bench may not look at. The
   tool replaces an equivalent mutant only on its own proof, which runs on
   the whole flattened top under a 20 s CPU limit that patience does not
-  raise (the same limit at patience 4 and 60), and decides none of them. The
+  raise (the same limit at patience 4 and 60, and again under signoff
+  1.6d), and decides none of them. The
   pending row is a `tool:` row; `make check-norm-equiv` (mutants 4, 7 and
   13) and `make check-rtl-rules` (10 and 25) stand in. A bench check of the
   outputs at falling clock edges was tried for mutant 10 and caught nothing
   (runs/mutants.rst).
-- Flat timing: hold at FF in func and mbist, -3.1, -1.3 and -0.7 ps at
-  `g_row[0].u_drain_spine.merged[0][276]`, `[290]` and `[311]`, from
-  `dr_data[95]`, `[109]` and `[130]` of slice 2, which the top's sign-off
-  read at +7.2 to +9.9 ps through the slice's fast view. Cause: the views'
-  clock-to-output arcs are the late arrivals (runs/flat-timing.rst). With the
-  early derate of bd1eefd, a timing-only sign-off of the release build's top
-  reads the worst at -8.2 ps on 8 endpoints at FF, so the top's repair now
-  sees them. The scratch second ECO round on a copy of that top repaired
-  them: flat timing passed in all six sessions (hold +2.1 ps at FF), as did
-  slack in the top's own timing-only sign-off (runs/flat-timing.rst); no
-  full build has finished with it.
 - The hold ECO reads sign-off's func mode only; shift and mbist pass in the
-  top's sign-off of the release build.
+  top's sign-off of the build of 05b53a4.
+- CI takes longer than its aim of 20 minutes: 1,422 s (23.7 minutes) at the
+  last landing; it was not trimmed further.
 - The top's own Liberty views give the late clock-to-output arcs too; the
   early arrival at its outputs is as low as 0.706 of the late one at FF, so a
   chip's hold check through them needs an early derate of at most 0.67
