@@ -30,7 +30,8 @@ threads, carried on from its stamps after one stop (started 21:11 UTC on
   clock-tree arcs count its memory macros' clock pins again.
 
 Every figure below names the build of 05b53a4 unless it says otherwise. The
-commits after 05b53a4 change only documents and records.
+commits after 05b53a4 change only documents, records and the wording of
+signoff/pending (its `flat-timing` row taken out once flat timing passed).
 
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
 sign-off ends with SIGNOFF OPEN: every check passes but mutants (23 of 30
