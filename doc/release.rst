@@ -11,8 +11,7 @@ carried on from its stamps after one stop (runs/release.rst, "Build of
 (62f6712), an early cell-delay derate of 0.88 that the top's constraints put
 on the slice views together with the check of that derate in each view
 session, the memory macros' clock pins in the slice's clock-tree arcs
-(bd1eefd), and the removal of the ``gse:electrical`` pending row. It is not
-tagged.
+(bd1eefd), and the removal of the ``gse:electrical`` pending row.
 
 The slice has SIGNOFF PASS with the figures of release 1.0. The top's
 sign-off reads SIGNOFF OPEN: every check passes but mutants, whose pending
@@ -92,11 +91,12 @@ Release 1.0
 
 Release 1.0 of the grid-sample engine is the design of commit f624828, as
 built by one ``make signoff`` from a clean clone of that commit with an empty
-build folder (the release build of f624828, runs/release.rst). The release is
-tagged ``v1.0`` on the commit that carries this record; the commits between
-f624828 and the tag change only documents and records (``git diff --stat
-f624828 v1.0`` lists no file under rtl/, tb/, model/, flow/, constraints/,
-checks/, signoff/ other than signoff/pending, tests/ or the Makefiles).
+build folder (the release build of f624828, runs/release.rst). The
+repository keeps no tags, so the release is named by its commit. Its record
+landed in commit c38bd8b, and the commits between f624828 and c38bd8b change
+only documents and records (``git diff --stat f624828 c38bd8b`` lists no file
+under rtl/, tb/, model/, flow/, constraints/, checks/, signoff/ other than
+signoff/pending, tests/ or the Makefiles).
 
 Release 1.0 is not signed off. The slice ``gse_slice`` is signed off
 (SIGNOFF PASS). The top ``gse`` ended with SIGNOFF FAIL on one pin over the

@@ -11,12 +11,13 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
 ![routed top of the build of 05b53a4](runs/gse_final.png)
 
-Release 1.0 (tag `v1.0`, doc/release.rst) is the release build of f624828.
+Release 1.0 (doc/release.rst) is the release build of commit f624828; the
+repository keeps no tags, so each release is named by its commit.
 The latest clean build is that of 05b53a4: one `make signoff` from a clean
 clone of 05b53a4 with an empty build folder and an empty HOME, at 12
 threads, carried on from its stamps after one stop (started 21:11 UTC on
 2026-12-26, ended 06:21 UTC on 2026-12-27; runs/release.rst, "Build of
-05b53a4"). 05b53a4 carries the two fixes made after the tag:
+05b53a4"). 05b53a4 carries the two fixes made after release 1.0:
 
 - 62f6712: the top's second ECO round follows a timing-only sign-off of the
   first whenever that run's slack or electrical check fails, and the ECO's
