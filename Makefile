@@ -16,8 +16,10 @@ include checks/handoff.mk
 
 .PHONY: signoff-verdicts own-checks ci check-view-deltas lint check-function check-function-slice check-function-top check-flow check-early check-early-slice check-early-top check-floorplan check-sanity check-rule-faults slice-build top-build signoff-slice signoff-top signoff
 
-# the checks that every landing passes
-ci: check-function check-flow check-early check-norm-equiv check-norm-equiv-fault check-rtl-rules check-rtl-rules-fault check-view-deltas
+# The checks that every landing passes. Make starts them in the order given,
+# and the slice's placement with the top's early check behind it is the
+# longest chain, so the early checks come first.
+ci: check-early check-function check-flow check-norm-equiv check-norm-equiv-fault check-rtl-rules check-rtl-rules-fault check-view-deltas
 
 # the derate correction that flow/scripts/views.tcl makes to the timing views,
 # on a small Liberty file and on one whose constraints it cannot find
@@ -29,7 +31,7 @@ lint:
 
 # The two levels' function checks and the slice's placement share nothing, so
 # CI runs them side by side (make -j3 ci).
-check-function: check-function-slice check-function-top
+check-function: check-function-top check-function-slice
 
 check-function-slice:
 	$(SIGNOFF) run signoff/gse_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gse_slice.function
@@ -41,8 +43,19 @@ check-function-top:
 SLICE_GP_ODB = $(FLOW_SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_SYNTH_STAT = $(FLOW_WORK)/reports/asap7/gse_slice/base/synth_stat.txt
 
+# CI places the slice without the flow's metrics reports, which no check
+# reads and which take about a minute of its floorplan and placement. The
+# databases are the same as with them.
 $(SLICE_GP_ODB):
-	$(call flow_run,gse_slice) $(SLICE_GP_ODB)
+	$(call flow_run,gse_slice) SKIP_REPORT_METRICS=1 $(SLICE_GP_ODB)
+
+# CI's openroad runs take four threads, fewer than a release build. The
+# slice's global placement gives the same database at 3, 5 and 10 threads and
+# takes about as long at each on an idle machine. Beside the function checks,
+# ten threads slowed it more than four.
+CI_CORES = 4
+$(SLICE_GP_ODB) check-sanity check-rule-faults check-early-top: FLOW_CORES = $(CI_CORES)
+check-early-top: TOP_CORES = $(CI_CORES)
 
 check-flow: check-sanity check-floorplan check-rule-faults
 
@@ -75,14 +88,17 @@ check-rule-faults: $(SLICE_GP_ODB)
 	  grep -q "SANITY FAIL $$rule" $(BUILD)/sanity_damaged.log || { echo "no $$rule failure on the damaged input"; exit 1; }; done
 	@echo "own checks fail on damaged inputs as they should"
 
-check-early: check-early-slice check-early-top
+check-early: check-early-top check-early-slice
 
 check-early-slice: $(SLICE_GP_ODB)
 	$(SIGNOFF) run signoff/gse_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES)
 
-# the top is synthesised against views of the slice's global placement
+# The top is synthesised against views of the slice's global placement. The
+# early check reads the top's netlist and not its database, and the top's
+# flow stops once the netlist is written.
 check-early-top: $(SLICE_GP_ODB)
-	$(MAKE) top-synth SLICE_VIEW_ODB=$(SLICE_GP_ODB)
+	$(MAKE) slice-views SLICE_VIEW_ODB=$(SLICE_GP_ODB) TOP_CORES=$(TOP_CORES)
+	$(call top_run,gse) $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/gse.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # The whole build: each level to GDS, the command at both levels, the

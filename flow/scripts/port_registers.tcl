@@ -23,8 +23,11 @@ proc port_point { bterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# the hardened blocks, found once for every port
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+
 # a point in the core beside a pin, across any hardened block that covers it
-proc beside_pin { bterm inset } {
+proc beside_pin { bterm inset macros } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -35,10 +38,7 @@ proc beside_pin { bterm inset } {
   set px [expr { min(max($px, [$core xMin] + $inset), [$core xMax] - $inset) }]
   set py [expr { min(max($py, [$core yMin] + $inset), [$core yMax] - $inset) }]
   set crossed 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
+  foreach inst $macros {
     set box [$inst getBBox]
     if { $px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax] } {
       continue
@@ -112,7 +112,7 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" } {
     continue
   }
-  lassign [beside_pin $bterm $inset] px py crossed
+  lassign [beside_pin $bterm $inset $macros] px py crossed
 
   # output: the register and its buffers, or else the port's own buffer
   # input: the port's buffer
