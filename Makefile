@@ -93,11 +93,11 @@ check-early: check-early-top check-early-slice
 check-early-slice: $(SLICE_GP_ODB)
 	$(SIGNOFF) run signoff/gse_slice.toml --early $(SLICE_GP_ODB) -j $(SIGNOFF_CORES)
 
-# The top is synthesised against views of the slice's global placement. The
-# early check reads the top's netlist and not its database, and the top's
-# flow stops once the netlist is written.
+# The top is synthesised against the late views of the slice's global
+# placement. The early check reads the top's netlist and not its database,
+# and the top's flow stops once the netlist is written.
 check-early-top: $(SLICE_GP_ODB)
-	$(MAKE) slice-views SLICE_VIEW_ODB=$(SLICE_GP_ODB) TOP_CORES=$(TOP_CORES)
+	$(MAKE) slice-views SLICE_VIEW_ODB=$(SLICE_GP_ODB) TOP_CORES=$(TOP_CORES) VIEW_EARLY=0
 	$(call top_run,gse) $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/gse.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 

@@ -3,7 +3,8 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
 HANDOFF_MODES = func shift mbist
 HANDOFF_PARTS = views $(addprefix spef_,$(HANDOFF_CORNERS)) $(addprefix sdc_,$(HANDOFF_MODES))
-HANDOFF_VIEWS = netlist lef gds liberty_slow liberty_typical liberty_fast $(filter-out views,$(HANDOFF_PARTS))
+HANDOFF_VIEWS = netlist lef gds liberty_slow liberty_typical liberty_fast liberty_slow_early liberty_typical_early liberty_fast_early \
+	$(filter-out views,$(HANDOFF_PARTS))
 
 # The kit's lists for a level come from ORFS itself. The top links against the
 # slice views in the folder under check.
@@ -36,8 +37,9 @@ check-handoff:
 	@$(call handoff_verdict,gse_slice gse,$(HANDOFF_CHECK_OUT))
 
 # a copy of the slice's views with a pin taken out of the abstract, the slow
-# Liberty cut in half and the fast one left out, one net's parasitics missing
-# at the slow corner, a port that does not exist in the functional SDC and a
+# Liberty cut in half and the fast one left out, a clock-to-output value of
+# the typical early view above the late one, one net's parasitics missing at
+# the slow corner, a port that does not exist in the functional SDC and a
 # source line in the shift SDC
 HANDOFF_DAMAGED = $(HANDOFF_CHECK_OUT)/damaged
 
@@ -49,6 +51,7 @@ check-handoff-faults:
 	if ($(call handoff_verdict,gse_slice,$(HANDOFF_DAMAGED))) > $(HANDOFF_DAMAGED)/verdict.log; then \
 	  echo "the read-back passed damaged views"; exit 1; fi
 	cat $(HANDOFF_DAMAGED)/verdict.log
-	for view in lef liberty_slow liberty_fast spef_SS sdc_func sdc_shift; do \
+	for view in lef liberty_slow liberty_fast liberty_typical_early spef_SS sdc_func sdc_shift; do \
 	  grep -q "^HANDOFF FAIL gse_slice $$view:" $(HANDOFF_DAMAGED)/lines.log || { echo "no $$view failure on the damaged views"; exit 1; }; done
+	grep -q "^HANDOFF FAIL gse_slice liberty_typical_early: .* is over the late view's" $(HANDOFF_DAMAGED)/lines.log || { echo "the typical early view failed for another reason"; exit 1; }
 	@echo "the hand-off read-back fails on damaged views as it should"

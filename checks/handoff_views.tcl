@@ -104,6 +104,88 @@ proc pin_problems { pins {supplies {}} } {
   return $problems
 }
 
+# the tables of a Liberty file as written by the timing model, as a dict of
+# {pin related_pin timing_type table} and {index values}
+proc liberty_tables { path } {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set tables {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+    } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set related ""
+      set type ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+    } elseif { [regexp {^\s*index_1\("([^"]*)"\);} $line -> numbers] } {
+      set index [lmap number [split $numbers ","] { string trim $number }]
+    } elseif { [regexp {^\s*values\(} $line] } {
+      if { ![regexp {^\s*values\("([^"]*)"\);\s*$} $line -> numbers] } {
+        error "[file tail $path]: unread table line: [string trim $line]"
+      }
+      dict set tables [list $pin $related $type $table] [list $index [lmap number [split $numbers ","] { string trim $number }]]
+    } elseif { [regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table] } {
+      set index {}
+    }
+  }
+  return $tables
+}
+
+# Compares an early view's tables with the late view's of the same corner.
+proc early_problems { late early } {
+  set problems {}
+  set clocked 0
+  dict for {key table} $late {
+    if { ![dict exists $early $key] } {
+      lappend problems "no early table for $key"
+    }
+    if { [lindex $key 2] in {rising_edge falling_edge} } {
+      incr clocked
+    }
+  }
+  if { $clocked == 0 } {
+    lappend problems "no clock-to-output table in the late view to compare with"
+  }
+  dict for {key table} $early {
+    if { ![dict exists $late $key] } {
+      lappend problems "table $key is not in the late view"
+      continue
+    }
+    lassign $table index values
+    lassign [dict get $late $key] late_index late_values
+    lassign $key pin related type name
+    if { [llength $index] != [llength $late_index] || [llength $values] != [llength $late_values] } {
+      lappend problems "$name of $pin is not the late view's size"
+      continue
+    }
+    foreach point $index late_point $late_index {
+      if { abs($point - $late_point) > 1e-5 } {
+        lappend problems "$name of $pin has another index than the late view's"
+        break
+      }
+    }
+    if { $type ni {rising_edge falling_edge} } {
+      if { $values != $late_values } {
+        lappend problems "$type $name of $pin differs from the late view's"
+      }
+    } elseif { $name in {cell_rise cell_fall} } {
+      foreach value $values late_value $late_values load [expr { $index == {} ? 0 : $index }] {
+        if { $value > $late_value + 1e-5 } {
+          lappend problems "$name of $pin from $related, $value ps at $load fF, is over the late view's $late_value ps"
+        }
+      }
+    }
+  }
+  return $problems
+}
+
 if { $part == "views" } {
   # abstract
   set outline {}
@@ -174,6 +256,49 @@ if { $part == "views" } {
         }
       }
       pin_problems $pins $supplies
+    }
+  }
+
+  # early timing views
+  # An early view holds the late view's pins and every group of it, its
+  # clock-to-output tables on the same index with no value above the late
+  # one, and every other table, the hold constraints among them, as the late
+  # view has it.
+  foreach corner {slow typical fast} {
+    view_check liberty_${corner}_early {
+      set early_name ${level}_${corner}_early
+      read_liberty [view_file $early_name.lib]
+      set library [sta::find_liberty $early_name]
+      if { $library == "NULL" || [$library find_liberty_cell $level] == "NULL" } {
+        error "no library $early_name with a cell $level"
+      }
+      if { [sta::find_liberty ${level}_$corner] == "NULL" } {
+        error "no late view ${level}_$corner to compare with"
+      }
+      set pins {}
+      foreach pin [get_lib_pins $early_name/$level/*] {
+        if { ![$pin is_bus] && ![$pin is_bundle] && ![$pin is_pwr_gnd] } {
+          dict set pins [get_name $pin] [get_property $pin direction]
+        }
+      }
+      set problems [pin_problems $pins $supplies]
+      set late_pins {}
+      foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+        if { ![$pin is_bus] && ![$pin is_bundle] && ![$pin is_pwr_gnd] } {
+          dict set late_pins [get_name $pin] [get_property $pin direction]
+        }
+      }
+      dict for {name direction} $late_pins {
+        if { ![dict exists $pins $name] || [dict get $pins $name] != $direction } {
+          lappend problems "pin $name of the late view differs or is missing"
+        }
+      }
+      dict for {name direction} $pins {
+        if { ![dict exists $late_pins $name] } {
+          lappend problems "pin $name is not in the late view"
+        }
+      }
+      concat $problems [early_problems [liberty_tables [view_file ${level}_$corner.lib]] [liberty_tables [view_file $early_name.lib]]]
     }
   }
 } elseif { [regexp {^spef_(.*)$} $part -> corner] } {

@@ -71,11 +71,17 @@ delivered top is the one after its last hold ECO round.
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
        (flow/scripts/views.tcl)
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), libraries named ``LEVEL_CORNER``
+     - Late timing models, for setup, at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C), libraries named ``LEVEL_CORNER``
      - ``write_timing_model`` on the final database with the flow's SPEF,
        propagated clocks and the level's ``flow.sdc``, one OpenROAD session
        for each corner (flow/scripts/views.tcl)
+   * - ``LEVEL_slow_early.lib``, ``LEVEL_typical_early.lib``,
+       ``LEVEL_fast_early.lib``
+     - Early timing models, for hold, at the same corners, libraries named
+       ``LEVEL_CORNER_early``
+     - The late view of the same session, with its clock-to-output tables
+       taken from the early arrivals (flow/scripts/views.tcl)
    * - ``LEVEL.v``
      - Final netlist, with the stitched scan chains and the clock tree
      - The flow's ``6_final.v``, copied
@@ -125,6 +131,56 @@ ps late at SS before 065604c; runs/release.rst). The script also
 The views of both levels in the release build of f624828 were written with
 all of these.
 
+Each corner has a late and an early view of the same cell. The late view is
+the one described above and serves setup. The early view serves hold. Its
+library has a name of its own and its cell ``LEVEL`` has the late view's
+pins, so that a tool can read the two as the maximum and minimum library of
+one corner (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``
+before the netlist is linked). The early view is the late view with the delay
+and transition tables of every clock-to-output arc written again. Its setup
+and hold constraints and its clock-tree paths are the late view's, since the
+hold constraints already give each input's worst hold requirement with the
+derate correction above. The early view needs no derate of its own, and a
+tool's global early derate on it only adds margin.
+
+Both views of a corner come from the same session, in which the top reads
+the slice's view of that corner. Once the late view is
+written, the SDC's derates are set again (0.95 early, 0.90 on the memory
+macros and, at the top, 0.88 on the slice views) and the input delays are
+removed, as ``write_timing_model`` removes them. For each output the script
+then sets a load on the port at zero, at each index point of the late table
+and halfway between the points, and reads the earliest arrival after the
+clock edge and the smallest transition at the port. This is done with an
+edge of 8, 30 and 60 ps on each clock port (``VIEW_CLOCK_MIN_SLEW``,
+``VIEW_CLOCK_SLEW``, ``VIEW_CLOCK_MAX_SLEW``), and each table value is the
+lowest of the three, because the table has no index for that edge. A tool
+reads the table linearly between its points. Where the chord of two points
+lies above the value measured halfway, both points are lowered by twice the
+difference, which covers a curve that is convex between them, and an
+extrapolation to zero load above the value there lowers the first two
+points. Every early delay is then taken 1 ps lower, because the early
+arrival can step down by a fraction of a ps between two measured loads,
+where the delay calculation of the net changes course. An early delay above
+the late view's at the same load would be held at the late one. The session
+reports the lowering and the smallest ratio of early to late delay
+(FLW-949).
+
+The early views came after release 1.0 and have been written for the slice
+only, in a ``make handoff`` into a scratch folder on the routed slice of the
+build of 16214de before its timing ECO, with the flow's own SPEF in place of
+sign-off's extraction. That run stopped at the top, which was not built. The
+chords were lowered by at most 2.47 ps in the delays and 3.10 ps in the
+transitions, no delay was held at the late one, and the smallest ratio of
+early to late delay was 0.873 to 0.875 over the three corners (``dr_valid``
+at 5.76 fF). A separate OpenSTA session on that database then set 54 other
+loads on every output, from zero to the last index point, with edges of 8,
+15, 30, 45 and 60 ps on ``clk``, and read the early arrival at each output.
+A first run of it, before the 1 ps was taken off, found the table up to 0.33
+ps above the arrival (``dr_data[4]`` at 2.7 fF, SS). With it, in 107,460
+comparisons at each corner, no early delay of the views came within 0.74 ps
+of the arrival at SS, 0.94 ps at TT and 0.99 ps at FF. The top's early views
+are written by the same code, but no top has yet been built with it.
+
 The project's own SDC files are not delivered, because they compute the port
 delays with ``at_mean_arrival`` from a file of the sign-off machine. The
 written SDC holds the result: every port delay names as its
@@ -138,10 +194,12 @@ because the kit has one set of extraction rules.
 every view back, in one OpenROAD session for the views of a level, one for
 each corner's SPEF and one for each mode's SDC. A view fails on any warning or
 error that the tools print while it is read, as well as on the checks below.
-The verdict is ``HANDOFF PASS all views`` only when each of the 24 views
-(twelve at each level) has printed its own PASS line. ``HANDOFF_CHECK_DIR``
+The verdict is ``HANDOFF PASS all views`` only when each of the 30 views
+(fifteen at each level) has printed its own PASS line. ``HANDOFF_CHECK_DIR``
 names another folder to check, and ``make check-handoff-faults`` runs the same
-reads on a damaged copy of the slice's views, which must fail.
+reads on a damaged copy of the slice's views, which must fail. One of its
+faults is a clock-to-output delay of the typical early view raised above the
+late view's.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +220,12 @@ reads on a damaged copy of the slice's views, which must fail.
    * - liberty_slow, liberty_typical, liberty_fast
      - The library and its cell read, and the cell's pins match the netlist's
        ports
+   * - liberty_slow_early, liberty_typical_early, liberty_fast_early
+     - The library and its cell read, the cell's pins match the netlist's
+       ports and the late view's pins, every table of the late view is there
+       on the same index, no clock-to-output delay is above the late view's,
+       and every other table, the hold constraints among them, equals the
+       late view's
    * - spef_SS, spef_TT, spef_FF
      - The header names the level, no driver is partly annotated, and every
        driver without parasitics has no load
@@ -173,7 +237,11 @@ In the release build of f624828, ``make handoff`` wrote the views of both
 levels and ``make check-handoff`` printed ``HANDOFF
 PASS all views``. ``make
 check-handoff-faults`` was not run in that build; it runs on the slice's
-views of a build folder on demand.
+views of a build folder on demand. On the scratch hand-off of the 16214de
+slice above, ``make check-handoff`` printed a PASS line for each of the
+slice's fifteen views and a FAIL line for each view of the missing top, and
+``make check-handoff-faults`` passed, the typical early view failing on its
+raised delay.
 
 Outline and pins
 ----------------
@@ -946,9 +1014,6 @@ The following limits hold for the delivered views and figures:
   clock edge and an ideal data edge. A top whose edge at a slice's clock pin
   differs from 30 ps is read about 0.2 ps of hold per ps of difference away
   from its flat timing, which ``make check-flat-timing`` measures.
-- The top's typical view is written with the slice's slow view, because the
-  top's flow configuration gives it no typical slice library. Its arcs through
-  the slices (scan chains 0 to 11) are therefore at the slice's slow corner.
 - The clock tree path arcs of the top's views count from the clock port
   without its driving cell and without derates, while sign-off's register
   arrivals (Clocks) are taken with the BUFx4 driver.
@@ -968,14 +1033,15 @@ The following limits hold for the delivered views and figures:
   maximum, where the views before gave 319.1 ps. Since bd1eefd the script leaves out only the block whose view it
   is given (``VIEW_BLOCK_LIB``), and the slice's slow maximum is 319.1 ps
   again on the f624828 slice (scratch views); no build has used it yet.
-- Every clock-to-output arc of the Liberty views, the top's among them, is
-  the late arrival at that output (``write_timing_model``), and a tool that
-  checks hold through a view counts it for the early path too. Without
-  derates, the early arrival at the top's outputs in the release build is as
-  low as 0.706 of the late one at FF (``m_axis_tdata[172]``, 482.0 against
-  683.0 ps, at an 8 ps clock edge against 30 ps) and 0.726 at SS (scratch
-  OpenSTA sessions on that build's final database, runs/flat-timing.rst), as
-  the output mux picks between the ``primary`` and ``spare`` registers. A
-  chip that checks hold at the engine's outputs through its view should
-  derate the view's early delays to at most 0.67 (0.95 times 0.706), or time
-  those paths from the delivered netlist and SPEF.
+- Every clock-to-output arc of the late Liberty views, the top's among them,
+  is the late arrival at that output (``write_timing_model``), so a tool that
+  checks hold through a late view alone counts it for the early path too.
+  Without derates, the early arrival at the top's outputs in the release
+  build is as low as 0.706 of the late one at FF (``m_axis_tdata[172]``,
+  482.0 against 683.0 ps, at an 8 ps clock edge against 30 ps) and 0.726 at
+  SS (scratch OpenSTA sessions on that build's final database,
+  runs/flat-timing.rst), as the output mux picks between the ``primary`` and
+  ``spare`` registers. Hold is therefore checked through the early views
+  (Hand-off views), which need no derate of their own. They hold for loads
+  from zero to the last index point of each table and for edges of 8 to 60
+  ps at the clock pins.

@@ -25,12 +25,15 @@ VIEW_CLOCK_MAX_SLEW ?= 60
 # against them (flow/scripts/views.tcl).
 VIEW_CLOCK_MIN_SLEW ?= 8
 VIEW_EARLY_DERATE_SDC = $(FLOW_ROOT)/constraints/gse/clocks.sdc
+# early views for hold beside the late ones; CI's views feed only the top's
+# synthesis and leave them out
+VIEW_EARLY ?= 1
 slice_view = $(call top_run,gse_slice) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(FLOW_ROOT)/constraints/gse_slice/flow.sdc \
 	VIEW_DIR=$(SLICE_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2) VIEW_SLICE_PINS=1 \
 	VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) VIEW_CLOCK_MAX_SLEW=$(VIEW_CLOCK_MAX_SLEW) \
-	VIEW_CLOCK_MIN_SLEW=$(VIEW_CLOCK_MIN_SLEW) VIEW_EARLY_DERATE_SDC=$(VIEW_EARLY_DERATE_SDC)
+	VIEW_CLOCK_MIN_SLEW=$(VIEW_CLOCK_MIN_SLEW) VIEW_EARLY_DERATE_SDC=$(VIEW_EARLY_DERATE_SDC) VIEW_EARLY=$(VIEW_EARLY)
 
 .PHONY: slice-views top-synth top-floorplan top-place top-finish top-images top-congestion handoff
 
@@ -77,18 +80,21 @@ top-congestion:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_CORES) -exit $(FLOW_ROOT)/flow/scripts/congestion_map.tcl
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist,
-# the SPEF of each extraction corner and one SDC for each mode
+# hand-off views of both levels: GDS, LEF, a late and an early Liberty view
+# at each corner, netlist, the SPEF of each extraction corner and one SDC for
+# each mode
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_SIGNOFF ?= $(FLOW_ROOT)/build/signoff
 HANDOFF_CORNERS = SS TT FF
 TOP_VIEW_DIR = $(HANDOFF_DIR)/gse
 
+# The top's early views hold for edges from VIEW_CLOCK_MIN_SLEW to
+# VIEW_CLOCK_MAX_SLEW at its clock pins, as the slice's do.
 top_view = $(call top_run,gse) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(FLOW_ROOT)/constraints/gse/flow.sdc \
 	VIEW_DIR=$(TOP_VIEW_DIR) VIEW_CORNER=$(1) VIEW_LEF=$(2) \
-	VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) VIEW_CLOCK_MAX_SLEW=$(VIEW_CLOCK_MAX_SLEW) \
+	VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) VIEW_CLOCK_MAX_SLEW=$(VIEW_CLOCK_MAX_SLEW) VIEW_CLOCK_MIN_SLEW=$(VIEW_CLOCK_MIN_SLEW) \
 	VIEW_BLOCK_LIB=$(SLICE_VIEW_DIR)/gse_slice_$(1).lib VIEW_BLOCK_CLOCK_PIN=clk
 
 # The parasitics are sign-off's own extraction, so sign-off of the level must

@@ -9,7 +9,15 @@ set design $::env(DESIGN_NAME)
 switch -- $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
   fast { set libraries $::env(FAST_LIB_FILES) }
-  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typical {
+    # ADDITIONAL_LIBS holds a hardened block's slow view, whose arcs would
+    # stand in the typical views of a level above it
+    if { [info exists ::env(VIEW_BLOCK_LIB)] } {
+      set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(VIEW_BLOCK_LIB)]
+    } else {
+      set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+  }
   default { utl::error FLW 960 "unknown corner $corner" }
 }
 foreach library $libraries {
@@ -29,8 +37,17 @@ foreach command {set_driving_cell set_load} {
   rename $command sta_$command
   proc $command { args } { }
 }
+
+# the SDC's derates, kept to be set again for the early views
+set sdc_derates {}
+rename set_timing_derate sta_set_timing_derate
+proc set_timing_derate { args } {
+  lappend ::sdc_derates $args
+  sta_set_timing_derate {*}$args
+}
+
 source $::env(VIEW_SDC)
-foreach command {set_driving_cell set_load} {
+foreach command {set_driving_cell set_load set_timing_derate} {
   rename $command {}
   rename sta_$command $command
 }
@@ -459,6 +476,176 @@ proc view_missed_deltas { deltas changed } {
   return $missed
 }
 
+# early views
+# Each corner also gets an early view for hold, the late view with the tables
+# of its clock-to-output arcs written again from the session's early
+# arrivals. Every other group, the hold constraints among them, stays as the
+# late view has it.
+
+# the clock-to-output tables of a Liberty file, as a dict of
+# {pin related_pin timing_type table} and {index values}; a scalar table
+# has an empty index
+proc view_output_tables { lib_file } {
+  set in [open $lib_file r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set tables {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set related ""
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table] } {
+      set index {}
+    } elseif { [regexp {^\s*index_1\("([^"]*)"\)} $line -> numbers] } {
+      set index [lmap number [split $numbers ","] { string trim $number }]
+    } elseif { [regexp {^\s*values\("([^"]*)"\)} $line -> numbers] } {
+      if { $table != "" && $type in {rising_edge falling_edge} } {
+        set values [lmap number [split $numbers ","] { string trim $number }]
+        dict set tables [list $pin $related $type $table] [list $index $values]
+      }
+    } elseif { [regexp {^\s*\w+\(} $line] } {
+      set table ""
+    }
+  }
+  return $tables
+}
+
+# writes the Liberty file as library early_library into early_file with the
+# values of the clock-to-output tables in early (a dict as view_output_tables
+# gives, of value lists) and returns the number of tables written
+proc view_write_early { lib_file early_file early_library early } {
+  set in [open $lib_file r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out_lines {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set count 0
+  foreach line $lines {
+    if { [regexp {^library\s*\(\s*[^)]+\)(.*)$} $line -> rest] } {
+      set line "library ($early_library)$rest"
+    } elseif { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set related ""
+      set type ""
+      set table ""
+    } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related] } {
+    } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type] } {
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table] } {
+    } elseif { [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail] } {
+      set key [list $pin $related $type $table]
+      if { $table != "" && [dict exists $early $key] } {
+        set line "$head[join [lmap value [dict get $early $key] { format %.5f $value }] {, }]$tail"
+        incr count
+      }
+    } elseif { [regexp {^\s*index_1\(} $line] } {
+    } elseif { [regexp {^\s*\w+\(} $line] } {
+      set table ""
+    }
+    lappend out_lines $line
+  }
+  set out [open $early_file w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+  return $count
+}
+
+# the early arrival after the clock edge and the early transition at the
+# outputs of the tables, for the loads and clock edge set now, as a dict of
+# table key and value
+proc view_early_values { tables } {
+  set groups {}
+  dict for {key table_data} $tables {
+    lassign $key pin related type
+    dict set groups [list $related $type] $pin 1
+  }
+  set values {}
+  dict for {group pins} $groups {
+    lassign $group related type
+    set ports [get_ports [dict keys $pins]]
+    foreach clock [all_clocks] {
+      if { [lsearch -exact [lmap source [get_property $clock sources] { get_full_name $source }] $related] < 0 } {
+        continue
+      }
+      lassign [lmap time [$clock waveform] { sta::time_sta_ui $time }] rise_time fall_time
+      set edge_time [expr { $type == "rising_edge" ? $rise_time : $fall_time }]
+      set from [expr { $type == "rising_edge" ? "-rise_from" : "-fall_from" }]
+      foreach to {-rise_to -fall_to} table {cell_rise cell_fall} {
+        set ends [find_timing_paths -path_delay min $from $clock $to $ports -unconstrained \
+          -group_path_count [llength $ports] -endpoint_path_count 1]
+        foreach end $ends {
+          set key [list [get_full_name [$end pin]] $related $type $table]
+          set arrival [expr { [sta::time_sta_ui [$end data_arrival_time]] - $edge_time }]
+          if { [dict exists $tables $key] && (![dict exists $values $key] || $arrival < [dict get $values $key]) } {
+            dict set values $key $arrival
+          }
+        }
+      }
+    }
+  }
+  dict for {key table_data} $tables {
+    lassign $key pin related type table
+    if { $table in {rise_transition fall_transition} } {
+      set edge [lindex [split $table _] 0]
+      dict set values $key [get_property [sta::get_port_pin [get_ports $pin]] slew_min_$edge]
+    }
+  }
+  return $values
+}
+
+# A tool reads the table linearly between its index points and beyond them,
+# while the early arrival is measured at the index points, at zero load and
+# halfway between the points (points, a dict of load and value). A chord
+# that lies above the measured value halfway lowers both of its ends by twice
+# the difference, because over a convex stretch a chord lies at most twice as
+# far above the curve anywhere as it does halfway. An extrapolation to zero
+# above the value there lowers the first two points by the difference.
+# Returns the values and the largest lowering.
+proc view_early_table { index points } {
+  set value_at {}
+  dict for {load value} $points {
+    dict set value_at [format %.6f $load] $value
+  }
+  set values [lmap load $index { dict get $value_at [format %.6f $load] }]
+  set count [llength $index]
+  set at_zero [dict get $value_at [format %.6f 0]]
+  if { $count < 2 } {
+    set excess [expr { $count == 0 ? 0.0 : max(0.0, [lindex $values 0] - $at_zero) }]
+    return [list [list [expr { $count == 0 ? $at_zero : [lindex $values 0] - $excess }]] $excess]
+  }
+  set lower [lrepeat $count 0.0]
+  for { set i 0 } { $i < $count - 1 } { incr i } {
+    set low [lindex $index $i]
+    set high [lindex $index [expr { $i + 1 }]]
+    set chord [expr { ([lindex $values $i] + [lindex $values $i+1]) / 2.0 }]
+    set excess [expr { 2.0 * ($chord - [dict get $value_at [format %.6f [expr { ($low + $high) / 2.0 }]]]) }]
+    if { $i == 0 && $low > 0 } {
+      set slope [expr { ([lindex $values 1] - [lindex $values 0]) / ($high - $low) }]
+      set excess [expr { max($excess, [lindex $values 0] - $slope * $low - $at_zero) }]
+    }
+    foreach j [list $i [expr { $i + 1 }]] {
+      lset lower $j [expr { max([lindex $lower $j], $excess) }]
+    }
+  }
+  set values [lmap value $values amount $lower { expr { $value - $amount } }]
+  return [list $values [tcl::mathfunc::max {*}$lower]]
+}
+
 # views
 # The slack queries above have updated the timing. Written as the first
 # timing command of a session, the model's clock-to-output arcs came out 16 to
@@ -513,6 +700,126 @@ if { $stage >= 4 && [info exists ::env(VIEW_CLOCK_MIN_SLEW)] } {
     utl::info FLW 958 [format "the top's early derate on the view, %.4f, is at most %.4f" $block [expr { $global * $ratio }]]
   }
 }
+
+# early view, left out where only the late views are read (VIEW_EARLY=0)
+if { ![info exists ::env(VIEW_EARLY)] || $::env(VIEW_EARLY) } {
+  # early view
+  # The input delays are removed, as write_timing_model removes them, so that
+  # no path from an input counts as a clock-to-output path.
+  foreach derate $sdc_derates {
+    set_timing_derate {*}$derate
+  }
+  unset_input_delay [all_inputs -no_clocks]
+
+  # loads of each output: zero, the index points and halfway between them
+  set late_tables [view_output_tables $lib_file]
+  if { [dict size $late_tables] == 0 } {
+    utl::error FLW 945 "no clock-to-output arc in [file tail $lib_file]"
+  }
+  set samples {}
+  dict for {key table_data} $late_tables {
+    set pin [lindex $key 0]
+    set index [lindex $table_data 0]
+    set loads [list 0 {*}$index]
+    foreach low [lrange $index 0 end-1] high [lrange $index 1 end] {
+      lappend loads [expr { ($low + $high) / 2.0 }]
+    }
+    if { [dict exists $samples $pin] } {
+      set loads [concat [dict get $samples $pin] $loads]
+    }
+    dict set samples $pin [lsort -real -unique [lmap load $loads { format %.6f $load }]]
+  }
+
+  # each output is loaded on its own port, which holds only on a net of its own
+  set block [ord::get_db_block]
+  foreach pin [dict keys $samples] {
+    if { [llength [[[$block findBTerm $pin] getNet] getBTerms]] > 1 } {
+      utl::error FLW 946 "$pin shares its net with another port, so its early arcs cannot be measured alone"
+    }
+  }
+
+  # A table has no index for the clock pin's edge, so each value is the
+  # lowest over the edges that a top may give the clock pins
+  # (VIEW_CLOCK_MIN_SLEW to VIEW_CLOCK_MAX_SLEW) and the view's own edge.
+  set clock_edges {}
+  foreach name {VIEW_CLOCK_MIN_SLEW VIEW_CLOCK_SLEW VIEW_CLOCK_MAX_SLEW} {
+    if { [info exists ::env($name)] } {
+      lappend clock_edges $::env($name)
+    }
+  }
+  set steps [tcl::mathfunc::max {*}[lmap loads [dict values $samples] { llength $loads }]]
+  set points {}
+  foreach edge [expr { $clock_edges == {} ? {{}} : $clock_edges }] {
+    foreach port [expr { $edge == "" ? {} : $clock_ports }] {
+      set_input_transition $edge [get_ports $port]
+    }
+    for { set step 0 } { $step < $steps } { incr step } {
+      dict for {pin loads} $samples {
+        if { $step < [llength $loads] } {
+          set_load -pin_load [lindex $loads $step] [get_ports $pin]
+        }
+      }
+      dict for {key value} [view_early_values $late_tables] {
+        set loads [dict get $samples [lindex $key 0]]
+        if { $step >= [llength $loads] } {
+          continue
+        }
+        set load [lindex $loads $step]
+        if { ![dict exists $points $key $load] || $value < [dict get $points $key $load] } {
+          dict set points $key $load $value
+        }
+      }
+    }
+  }
+
+  # The early arrival is not smooth in the load everywhere: on the routed slice
+  # of 16214de at SS, the one at dr_data[4] stays at 334.51 ps up to 2.6 fF,
+  # steps down to 334.17 ps at 2.7 fF and rises from there, so the table lay
+  # 0.33 ps above it between two measured loads. Every early delay is
+  # therefore taken 1 ps under the measured table. An early delay above the
+  # late view's is held at the late one, which is then below the early arrival
+  # too.
+  set early_guard 1.0
+  set early {}
+  set lowering {cell 0.0 transition 0.0}
+  set held 0
+  set worst {}
+  dict for {key table_data} $late_tables {
+    lassign $table_data index late_values
+    set pin [lindex $key 0]
+    if { ![dict exists $points $key] || [dict size [dict get $points $key]] != [llength [dict get $samples $pin]] } {
+      utl::error FLW 947 "no early arrival or transition for [lindex $key 3] of $pin at every load"
+    }
+    lassign [view_early_table $index [dict get $points $key]] values table_lowering
+    set kind [expr { [lindex $key 3] in {cell_rise cell_fall} ? "cell" : "transition" }]
+    dict set lowering $kind [expr { max([dict get $lowering $kind], $table_lowering) }]
+    if { $kind == "cell" } {
+      set values [lmap value $values late $late_values {
+        set value [expr { $value - $early_guard }]
+        if { $value > $late } {
+          incr held
+          set late
+        } else {
+          set value
+        }
+      }]
+      foreach value $values late $late_values load [expr { $index == {} ? 0 : $index }] {
+        if { $late > 0 && ($worst == {} || $value / $late < [lindex $worst 0]) } {
+          set worst [list [expr { $value / $late }] $pin [lindex $key 3] $load]
+        }
+      }
+    }
+    dict set early $key $values
+  }
+  set early_library ${design}_${corner}_early
+  set tables [view_write_early $lib_file $view_dir/$early_library.lib $early_library $early]
+  if { $tables != [dict size $late_tables] } {
+    utl::error FLW 948 "$tables of [dict size $late_tables] clock-to-output tables written into $early_library.lib"
+  }
+  utl::info FLW 949 [format "%s.lib: %d tables of %d outputs from early arrivals at %d loads and clock edges of %s ps, chords lowered by up to %.2f ps (delays) and %.2f ps (transitions), delays lowered by %.1f ps more, %d values held at the late view's; early against late at least %.4f (%s %s at %s fF)" \
+    $early_library $tables [dict size $samples] $steps [join $clock_edges ", "] [dict get $lowering cell] [dict get $lowering transition] $early_guard $held {*}$worst]
+}
+
 if { [info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) } {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
