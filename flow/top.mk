@@ -73,6 +73,23 @@ top-images:
 	$(call top_image,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/gse_place.png,0,0.2)
 	$(call top_image,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/gse_final.png,0,0.5)
 
+# hold endpoints of the routed top by class, against a sign-off run's
+# parasitics of the same layout (flow/scripts/hold_classes.tcl)
+HOLD_CLASSES_ODB ?= $(TOP_RESULTS)/6_final.odb
+HOLD_CLASSES_SIGNOFF ?= $(BUILD)/signoff_eco/gse
+HOLD_CLASSES_OUT ?= $(BUILD)/hold_classes
+hold_classes = $(call top_run,gse) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/hold_classes.tcl \
+	RUN_LOG_NAME_STEM=hold_classes_$(1) HOLD_CORNER=$(1) HOLD_ODB=$(HOLD_CLASSES_ODB) \
+	HOLD_SPEF=$(abspath $(HOLD_CLASSES_SIGNOFF))/parasitics/$(2).spef HOLD_ROOT=$(FLOW_ROOT) \
+	HOLD_SDC=constraints/gse/func.sdc HOLD_SLACK_PS=60 HOLD_OUT=$(abspath $(HOLD_CLASSES_OUT))/$(2)
+
+.PHONY: top-hold-classes
+top-hold-classes:
+	mkdir -p $(HOLD_CLASSES_OUT)
+	$(call hold_classes,slow,SS)
+	$(call hold_classes,fast,FF)
+	python3 flow/scripts/hold_classes.py 0.95 1.05 10 $(HOLD_CLASSES_OUT)/SS $(HOLD_CLASSES_OUT)/FF | tee $(HOLD_CLASSES_OUT)/classes.txt
+
 # the global-route congestion map of the top, on its database after global
 # routing and its repairs
 top-congestion:
