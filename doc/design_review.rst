@@ -198,3 +198,112 @@ Second review
        feeds a third stage that resets the core.
      - ``resets``; sign-off crossings on the final netlists, passed at both
        levels (the release build of f624828)
+
+Review of the top's clock tree
+------------------------------
+
+The clock plan of the top (the specification, Clock tree of the top) was
+reviewed before it was built into a release, by a reader who had only the
+requirements and the plan. Rows whose last column says open are not yet
+covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The plan's estimate of 30 ps at SS for a slice output into the spine
+       left out the early derate of 0.88 on the views' arcs, which holds the
+       slice's own tree: 0.12 x 272 ps alone is 33 ps at SS. With the spine
+       registers later than the slices' at SS, the two directions across
+       the edge need different delays.
+     - The plan counts the view derate (48 ps at SS, 31 ps at FF). The
+       column delay keeps the spine registers as far behind the slices' at
+       SS as ahead at FF. Moving them earlier at both corners, which the
+       review proposes, needs the setup slack of the slice outputs and is
+       not yet tried.
+     - Tree-step trial C: slice outputs 354 repair buffers against 903, no
+       slice input within 60 ps of failing (runs/top-clock-trunk.rst); the
+       earlier spine registers: open
+   * - C2
+     - high
+     - Scan hops from a slice's ``scan_out`` into a spine register's ``SI``
+       are short wires that need the full hold requirement in shift mode,
+       and a flow that holds scan enable at 0 never repairs them.
+     - The flow's constraints leave scan enable free, so the tree step's
+       repair sees the ``SI`` checks, and the hold ECO reads the shift mode
+       as well as func and mbist.
+     - Tree-step trials (repair on the flow constraints); shift mode in the
+       top's sign-off of the release build of 1.1: open
+   * - C3
+     - medium
+     - Clock gates over many port registers sit a gate and its tree ahead
+       of the registers' mean arrival, which the port skew limit of 44.4 ps
+       might count, and their enables can come from ports.
+     - The gated groups are balanced against the ungated ones at both
+       corners, so the port registers stay at the mean arrival. The gates
+       themselves are not port registers.
+     - Port skew in the top's sign-off of the release build of 1.1: open
+   * - C4
+     - medium
+     - Two spine registers on either side of a cut between taps part on the
+       trunk, about 330 ps each behind the node, and need about 51 ps of
+       hold at SS.
+     - Cuts lie half way between columns. The paths across them are counted
+       in the classes of the hold record.
+     - Tree-step trial C: drain spine 31 and normalizers 336 repair buffers
+       against 263 and 1,627 (runs/top-clock-trunk.rst)
+   * - C5
+     - medium
+     - The middle column's two taps were not assigned, so one of its slices
+       parts from its column's registers at the centre.
+     - The west tap drives slice 1 and the spine west of the column, the
+       east tap slice 4 and the spine east of it, as the plan now states.
+     - Tree-step trial C: slice pins within 8.5 ps at SS and 3.1 ps at FF
+   * - C6
+     - medium
+     - The clock port's BUFx4 drives about 125 um of wire across the lower
+       slice to the root buffer, whose input edge is slow, and the pin
+       drivers give the slices a faster edge than the views' 30 ps.
+     - No cell can stand under the lower slice, whose edge is the core's.
+       The root's input is no register or slice clock pin, and flat timing
+       measures the edge at the slice pins against the views.
+     - Sign-off clock-pin slew and ``make check-flat-timing`` in the release
+       build of 1.1: open; tree-step trial C reads 205 ps at the root input
+       on placement parasitics
+   * - C7
+     - medium
+     - Trees of different depth scale differently from SS to FF, so a
+       balance at one corner leaves taps apart at the other, and "nearer at
+       both corners" had no measure.
+     - Each delay buffer is kept only while it lowers the sum of the
+       group's distances to its target at SS and FF.
+     - Tree-step trials A and C: 54 ps between columns at FF with an SS
+       balance, 3.1 ps with both corners (runs/top-clock-trunk.rst); the
+       routed figures: open
+   * - C8
+     - medium
+     - The plan did not say what the hold repair margin covers.
+     - The margin covers the parasitic estimate only, measured on a routed
+       top as 9.1 ps at the 99th percentile, and stays at 10 ps.
+     - Hold record of the 16214de build (runs/top-clock-trunk.rst)
+   * - C9
+     - medium
+     - The ring clock was not planned.
+     - ``ring_clk`` keeps the tree builder's tree from its own port, and
+       its registers form a scan chain of their own, so no chain changes
+       clock.
+     - Crossings and the scan trace in the release build of 1.1: open
+   * - C10
+     - low
+     - The plan gave no limits that a run could fail on.
+     - The plan states limits for the slice pin spread, the groups, the
+       column delay, port skew and clock-pin slew, and the tree step logs
+       the first three.
+     - Tree-step trial C log (FLW-1016 to FLW-1019)

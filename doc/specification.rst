@@ -302,11 +302,118 @@ Every memory macro's clock pin is taken off the tree builder's macro tree and
 hung on a leaf buffer of its own beside the pin, driven from the same net as
 the nearest register leaf's buffer, so that the macros and the registers
 around them see one insertion delay and no register leaf carries a macro's
-pin. The slices' clock pins at the top stay on the tree builder's macro tree,
-because each slice adds its own insertion delay (261 ps at SS in the first
-routed slice) behind its pin. The top's register tree is then set so that
-its mean register arrival lies as far ahead of the slices' registers at the
-slow corner as behind them at the fast one.
+pin.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+A hold check between two registers counts on-chip variation on the part of
+their clock paths that they do not share. With the early and late derates of
+0.95 and 1.05, a launch path of delay U\ :sub:`L` and a capture path of
+delay U\ :sub:`C` behind their last common point ask for a data delay of
+about
+
+   0.05 (U\ :sub:`L` + U\ :sub:`C`) + t\ :sub:`hold` + 8 ps
+
+beyond the skew between them, where 8 ps is the hold uncertainty. Each
+slice adds its own insertion delay behind its ``clk`` pin, 272.4 ps at SS and
+172.8 ps at FF (the mean of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the slice's views), so a path across a
+slice's edge always has that much on the slice's side. The tree builder's
+own structure gives the slices' pins a macro tree that parts from the
+register tree at the clock root, so that the whole insertion delay, about
+700 ps at SS on each side, was uncommon, and every slice-to-spine and
+ingress path needed about 70 ps of data delay at SS.
+
+The top's clock is therefore a trunk of strong buffers with late branches
+(flow/scripts/cts_trunk.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells and place
+     - Drives
+   * - Root buffer
+     - BUFx16f (SLVT), where the ``clk`` wire from the south edge enters the
+       spine
+     - The centre buffer on the spine's middle line above it
+   * - Two half trunks
+     - BUFx16f (SLVT) at most 100 um apart along the spine's middle line
+     - Each half: a node half way between its outer taps, then its taps
+   * - Taps
+     - One BUFx16f (SLVT) a slice column, on the middle line at the column's
+       ``clk`` pins; the middle column of three has two taps, one for each
+       pin
+     - A driver beside each slice ``clk`` pin of the column, and the column
+       buffer
+   * - Column buffer and column delay
+     - BUFx16f (SLVT) at the tap, behind a chain of BUFx2 (SLVT)
+     - A register driver and a gate driver
+   * - Register and gate drivers
+     - BUFx16f (SLVT), each behind its own chain of BUFx2 (SLVT)
+     - The tree builder's trees to the registers, and to the clock gates of
+       the column's share of the spine, cut half way between taps
+
+Every tap lies behind the same number of trunk buffers and about the same
+length of wire, so that the six slice pins arrive within a few picoseconds
+of each other at every corner, and no delay buffer stands on the trunk. The
+delays are set after the tree builder has built the trees below the drivers
+(flow/scripts/cts_trunk_balance.tcl). First, the registers behind each clock
+gate and the ungated registers of a tap are brought to the latest group of
+that tap, by BUFx2 (SLVT) buffers ahead of the gate or the register driver.
+Each buffer is kept only while it brings the group's mean arrival nearer to
+the latest group's at SS and FF together, because a delay buffer and a tree
+scale differently between the corners. Then the column delay puts the mean
+of the tap's registers as far behind the slices' registers at SS as ahead
+of them at FF, where a slice's registers are taken at its pin's arrival plus
+the insertion delay above. The port registers belong to the same groups, so
+they stay at the mean arrival from which the port budgets count.
+
+The middle column's west tap drives the upper slice's pin (slice 1) and the
+spine from the west cut to the column, its east tap the lower slice's pin
+(slice 4) and the spine east of the column. The cuts between taps lie half
+way between their columns.
+
+A path from a slice into the spine, or back, then parts at the tap of its
+column, or for slice 1 and 4 with the other half of the middle column at the
+centre buffer. Its slice side is the pin driver and the slice's own tree,
+which lies inside the view's clock-to-output arc, and its spine side the
+column delay, the driver and the register tree, which the column delay
+makes about as long. The view's arc carries the early derate of 0.88 that
+the top's constraints put on the slice views, so a slice output into the
+spine asks for about
+0.12 x 272 + 0.05 x 300 = 48 ps at SS and 31 ps at FF, against about 90 and
+60 ps with the tree builder's structure. Paths between taps part on the
+trunk, and paths from the input ports have no common part at all, because
+their input delay counts from a register's clock pin, and they ask for 0.1
+times the insertion delay. That is the reason to keep the trunk short.
+
+The flow repairs hold after the tree and after global routing with the
+kit's hold buffers HB1xp67 to HB4xp67 (RVT), which the platform's dont-use
+list bars with its other small cells, and with BUFx2. HB4xp67 delays about
+34 ps at FF against 13 ps for BUFx2, so each input takes about one cell
+where it took four. The margin is 10 ps. Timed on the
+same routed top with placement parasitics and with sign-off's extraction,
+the hold slack of the endpoints near failing differed by 9.1 ps or less for
+99% of them at FF, and flat timing reads the slice edges as the views do, so
+the margin covers the parasitic estimate alone (runs/top-clock-trunk.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS and FF, placement parasitics in the flow log
+     - Limit
+   * - Spread of the six slice ``clk`` pins
+     - 10 ps
+   * - Mean of a register group against the latest group of its tap
+     - One BUFx2 (SLVT) step
+   * - Spine registers after the slices' registers, each tap
+     - Equal and opposite at SS and FF, within one BUFx2 (SLVT) step
+   * - Port registers against the mean arrival, extracted
+     - 44.4 ps (port skew)
+   * - Slew at register and slice ``clk`` pins, extracted
+     - 60 ps
 
 Registers that drive an output port through at most a few buffers or
 inverters stand beside the port's pin, so that the output budget is spent on

@@ -62,23 +62,28 @@ export SCAN_CHAINS_clk = 12
 export SCAN_CHAINS_ring_clk = 13
 
 # clock tree
-# The register tree is set against the slices' insertion delay from their
-# Liberty views (flow/scripts/cts_block_latency.tcl), and the port registers
-# against their mean arrival (flow/scripts/cts_port_balance.tcl). Hold repair
-# may add buffers up to 40% of the cells; the tree of 4dd0728 stopped at the
-# tool's 20% (8,986 buffers) with hold still missed.
+# A trunk of BUFx16f (SLVT) runs from the clock port to a tap at each slice
+# column, every tap behind two trunk buffers, with at most 100 um of wire
+# between them. Each tap drives its slice clock pins and, behind a column
+# delay, its share of the spine's registers and clock gates
+# (flow/scripts/cts_trunk.tcl, cts_trunk_balance.tcl, and the specification,
+# Clock tree of the top). Hold is repaired to 10 ps, which covers the
+# difference between placement parasitics and extraction on a routed top,
+# with the kit's hold buffers, which the platform's dont-use list bars with
+# the other small cells: at the tree step of the 16214de placement HB4xp67
+# took 2,025 cells where BUFx2 took 4,383.
+export CTS_TRUNK_CLOCK = clk
+export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_UM = 100
+export CTS_TRUNK_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export CTS_TRUNK_SHARED = 0
 export HOLD_SLACK_MARGIN = 10
-export REPAIR_BUFFER_PERCENT = 40
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_BLOCK_VIEWS = $(SLICE_VIEWS)/gse_slice_slow.lib $(SLICE_VIEWS)/gse_slice_fast.lib
 export CTS_BLOCK_CLOCK_PIN = clk
-export CTS_BLOCK_CLOCK = clk
-export CTS_PORT_CLOCK = clk
-export CTS_PORT_TOLERANCE_PS = 20
-# Each slice's clock pin gets a driver of its own close by, and the wires to
-# it are buffered every 80 um with BUFx16f (SLVT): on the tree of the abac8d2
-# build that gave the pins edges of 21 to 26 ps on placement parasitics, in
-# place of 21 to 121 ps, and moved their arrivals by -6 to +15 ps
-# (flow/scripts/cts_block_wires.tcl).
+# Any slice clock wire longer than 80 um gets a BUFx16f (SLVT) driver
+# (flow/scripts/cts_block_wires.tcl); the trunk's pin drivers stand beside
+# the pins, so it adds none unless a repair moves them.
 export CTS_BLOCK_WIRE_UM = 80
 export CTS_BLOCK_WIRE_CELL = BUFx16f_ASAP7_75t_SL
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl

@@ -14,8 +14,8 @@
 # stretch of the chain from the tree's shared buffers to the pin that is
 # longer than CTS_BLOCK_WIRE_UM gets a buffer of CTS_BLOCK_WIRE_CELL, one at a
 # time half way along the line between driver and load, until no stretch is
-# longer. Run once the tree is built, before its latency is set against the
-# blocks' (cts_block_latency.tcl), and again after the long-net repair.
+# longer. Run once the tree is built, before the trunk's delays are set
+# (cts_trunk_balance.tcl), and again after the long-net repair.
 #
 # The cell and the length keep the blocks' latency: on the tree of abac8d2,
 # BUFx12 (LVT) every 35 um put slice 5's clock pin 200 ps later at SS (644

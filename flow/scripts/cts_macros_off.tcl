@@ -22,3 +22,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "macro clock pins held out of the tree: [llength $::macro_clock_pins]"
+
+# the top's clock trunk
+if { [info exists ::env(CTS_TRUNK_CLOCK)] } {
+  source [file dirname [info script]]/cts_trunk.tcl
+}

@@ -107,14 +107,9 @@ if { [info exists ::env(CTS_BLOCK_WIRE_UM)] } {
 global_connect
 detailed_placement
 
-# the register tree against the hardened blocks' insertion delay
-if { [info exists ::env(CTS_BLOCK_VIEWS)] } {
-  source [file dirname [info script]]/cts_block_latency.tcl
-}
-
-# port registers against their mean arrival
-if { [info exists ::env(CTS_PORT_CLOCK)] } {
-  source [file dirname [info script]]/cts_port_balance.tcl
+# delays on the clock trunk
+if { [info exists ::env(CTS_TRUNK_CLOCK)] } {
+  source [file dirname [info script]]/cts_trunk_balance.tcl
 }
 
 # port budgets from the built tree
@@ -124,6 +119,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# hold repair with the kit's hold buffers, which the platform's
+# dont-use list bars with every other small cell
+if { [info exists ::env(HOLD_REPAIR_CELLS)] } {
+  unset_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+}
 source [file dirname [info script]]/repair_tolerant.tcl
 repair_timing_helper
 if { [info exists ::env(LONG_NET_FRACTION)] } {

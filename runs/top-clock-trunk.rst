@@ -1,0 +1,192 @@
+Hold endpoints of the top and the clock trunk
+=============================================
+
+Where the hold time goes
+------------------------
+
+A clean build of 16214de (``/var/cache/base``, 11 threads, ``make
+build/stamps/top-flow``) ran the slice and the top through detailed routing,
+with the same placement, tree and repairs as the build of 05b53a4: the tree
+step found 4,327 endpoints under its 10 ps margin and added 13,908 hold
+buffers, and global routing added 586. A timing-only sign-off of the routed
+top before any ECO (``signoff run signoff/gse.toml --only timing``) gave the
+figures of that build again::
+
+   FAIL  slack        40 of 45 items passed, 210 s
+         fail setup/func/SS: -0.005449 ns (at least 0), g_row[0].u_drain_spine.merged[0][259]$_DFF_P_/QN to g_row[0].u_normalizer.g_pixel[0].u_pixel.u_reciprocal.offset[6]$_DFF_P_/D; 12 of 22246 endpoints miss, by 0.02779 ns in all
+         fail hold/func/FF: -0.004742 ns (at least 0), s_axis_tdata[258] to u_ingress.entry[258]$_DFF_P_/D; 72 of 22241 endpoints miss, by 0.07884 ns in all
+
+``make top-hold-classes`` (flow/scripts/hold_classes.tcl and
+hold_classes.py) read that layout with sign-off's SS and FF parasitics and
+func constraints, one corner a session, and sorted the hold endpoints into
+classes. For each class it gives the endpoints, those under the 10 ps
+repair margin, the repair buffers on the worst hold paths of its endpoints,
+and, over the paths within 60 ps of failing, the mean launch and capture
+clock arrivals with their derates, the on-chip variation left after the
+reconvergence credit, the uncertainty, the cells' own hold time and the
+buffers on each path. At FF:
+
+.. code-block:: text
+
+   class                              endp  <marg   bufs  paths  launch capture  common    ocv   unc  hold on path   worst
+   s_axis into entry                   524    518   1968    524   398.5   448.7     0.0   42.3   8.0   4.8    3.76   -12.2
+   skid                               1050     10   1010    949   387.0   433.9   355.1    5.5   8.0   5.0    1.54     6.3
+   ingress, other                     3028     13   3493   2420   396.5   459.0   383.2    4.4   8.0   5.2    1.54     3.0
+   slice outputs into drain spine      423      6    903    423   238.9   464.0    57.7   28.9   8.0   4.8    2.13     8.0
+   drain spine, other                 1093      5    263    922   416.0   469.5   486.6   -4.4   8.0   5.2    0.30    -9.8
+   normalizers                        6760     81   1627   5498   415.4   469.6   476.8   -3.5   8.0   5.3    0.35     1.4
+   egress primary                      522      4     23    521   413.8   468.4   447.2   -0.6   8.0   4.8    0.04     9.6
+   slice inputs                       3354      0      6     48   399.3   289.3    50.5   29.7   8.0 113.6    0.17    24.3
+   rest                               5774     39    357   3928   368.8   416.8   382.6    1.0   8.0   4.7    0.10     4.3
+   all                               22528    676  14490  15233
+   repair buffers on no listed path: 4840
+
+The ``common`` column divides the reconvergence credit by the derate
+difference and so also counts the difference of early and late slews; it
+reads high and is only a guide. The ``ocv`` column is the part of the
+capture's lateness over the launch that the derates make, less that credit.
+The ``launch`` of a slice output is the slice's clock pin, because the
+slice's own tree lies inside the view's arc, which carries the early derate
+of 0.88.
+
+Three things stand out:
+
+- The ``s_axis`` inputs into the entry registers take 1,968 buffers, 3.8 on
+  each input. Their input delay counts from a register's clock pin, so the
+  timer gives them no reconvergence credit at all, and the derates alone ask
+  for 0.1 times the insertion delay (42.3 ps at FF on 449 ps). Only a shorter
+  insertion delay helps them.
+- The slice outputs take 903 buffers, 2.1 a path. Launch and capture part at
+  the clock root: the slice pins are on the tree builder's macro tree, 57.7
+  ps of credit against about 400 ps of capture delay at FF.
+- The ingress, the drain spine and the normalizers take 5,383 buffers, and
+  4,840 more lie on no path within 60 ps of failing. These registers share
+  the long delay chain at the root of the register tree and most of the tree
+  below it, yet on the ingress paths the capture comes 62.5 ps after the
+  launch at FF, of which the derates make about 43 ps and the credit takes
+  back 38 ps, so about 20 ps is skew between branches of the tree.
+
+Repair margin
+~~~~~~~~~~~~~
+
+The same routed database was also timed at FF with placement parasitics
+(``HOLD_SPEF`` empty), which are what the tree step's repair sees. For the
+11,037 endpoints within 30 ps of failing at sign-off, the estimate less
+sign-off's slack was 0.27 ps at the median, 2.71 ps at the 90th percentile,
+9.14 ps at the 99th and 20.6 ps at the 99.9th (41.97 ps at most). Flat
+timing of the build of 05b53a4 read the slice edges the same as the top's
+sign-off through the views (runs/flat-timing.rst), so the views need no
+margin of their own. A repair margin of 10 ps therefore leaves about 1% of
+the endpoints near failing to the routed repair and the ECO, which is why
+the flow keeps it.
+
+The trunk at the tree step
+--------------------------
+
+Each trial below ran the top's tree step (``do-cts``, 3 to 6 threads) on the
+placement of the 16214de build with the work tree's scripts
+(flow/scripts/cts_trunk.tcl, cts_trunk_balance.tcl), and was judged by the
+tree step's own hold repair with the 10 ps margin. Arrivals are from a
+scratch session on each tree step's database with placement parasitics and
+the flow SDC's derates, and are not sign-off's.
+
+============== ======================= ============ ========= ==================== ====================
+Tree           Structure               Endpoints    Hold      Block pins, SS / FF  Registers, SS / FF
+                                       under margin buffers   (ps)                 mean (ps)
+============== ======================= ============ ========= ==================== ====================
+16214de        tree builder, macro     4,327        13,908    450.5-540.5 /        820.1 / 468.9
+               tree for the slices                            275.0-336.4
+A              trunk to three column   2,369        5,081     318.4-320.4 /        614.6 / 364.1
+               taps, middle tap padded                        190.9-214.0
+B              as A, one shared        2,434        5,219     318.6-320.4 /        623.1 / 369.6
+               column delay                                   190.9-214.0
+C              two half trunks, four   2,195        4,383     323.4-331.9 /        616.6 / 375.1
+               taps at equal depth                            219.1-222.2
+D              as C, one shared        2,286        4,714     323.6-335.1 /        617.5 / 376.7
+               column delay                                   215.9-222.2
+============== ======================= ============ ========= ==================== ====================
+
+Trial A chained three trunk buffers from the centre to each outer column and
+padded the middle column's tap with four BUFx4 delay buffers to match them
+at SS. At FF the middle column's registers then came 54 ps ahead of the east
+column's (307 against 361 ps on the failing normalizer and ingress paths),
+since a chain of small buffers speeds up more from SS to FF than a trunk of
+wire and BUFx16f. Trial C gives every tap the same depth instead, two trunk
+buffers from the centre, and balances the register groups at both corners
+together, with BUFx2 (SLVT) steps; its slice pins lie within 8.5 ps of each
+other at SS and 3.1 ps at FF, against 90 and 61 ps in the tree builder's
+tree. A shared column delay (B, D) gave more buffers than one for each tap,
+because the taps' trees differ.
+
+The classes of trial C at FF after its repair, on placement parasitics:
+
+.. code-block:: text
+
+   class                              endp  <marg   bufs  paths  launch capture  common    ocv   unc  hold on path   worst
+   s_axis into entry                   524     15   2149    524   304.8   341.7     0.0   32.3   8.0   4.8    4.10     9.0
+   skid                               1050      3    933   1047   295.2   336.6   335.9   -2.0   8.0   4.9    0.97     8.6
+   ingress, other                     3028     47    508   2441   295.9   345.3   361.3   -4.1   8.0   4.7    0.21     7.1
+   slice outputs into drain spine      386      0    354    386   155.8   350.9   139.2   11.0   8.0   4.2    0.92    15.6
+   drain spine, other                 1130      0     31   1098   306.9   350.5   385.7   -5.7   8.0   4.5    0.03    11.2
+   normalizers                        6760      8    336   5493   305.3   348.8   395.6   -6.9   8.0   4.6    0.06     9.3
+   egress primary                      522      2     15    521   299.0   343.6   373.7   -5.3   8.0   4.8    0.03     9.4
+   slice inputs                       3354      0      0      0     0.0     0.0     0.0    0.0   0.0   0.0    0.00     0.0
+   rest                               5774      2     55   3669   283.2   323.6   363.8   -6.1   8.0   4.8    0.03     8.6
+   all                               22528     77   4383  15179
+   repair buffers on no listed path: 2
+
+The slice outputs need 354 buffers against 903, and the ingress, drain
+spine and normalizers 875 against 5,383. The ``s_axis`` inputs are now half
+of the whole, 4.1 BUFx2 (RVT) buffers an input, each about 11 ps at FF, and
+the skid registers, which capture the entry registers across their two
+gated trees, most of the rest.
+
+Hold buffers of the kit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial E is trial C with the kit's hold buffers HB1xp67 to HB4xp67 (RVT)
+taken off the dont-use list for the repairs after the tree and after global
+routing (``HOLD_REPAIR_CELLS``). The repair chose HB4xp67 alone, about 34 ps
+at FF against about 13 ps for BUFx2 (RVT), and left 2,025 of them where
+trial C left 4,383 BUFx2; its own summary counts them as 8 hold buffers, so
+the figures here are counted in the databases. Its repair stopped at
+-35.5 ps on ``u_ingress.entry[249]`` (-350 ps in all), where trial C reached
+-3.4 ps, because one HB4xp67 more would break the input's setup; global
+routing's repair then finished those inputs with BUFx2.
+
+Global routing and its repairs ran on the tree step's databases of C and E
+(``do-5_1_grt``, 4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Overflow
+     - Endpoints under margin
+     - Hold cells after both repairs
+     - Setup and hold after them
+     - Instances
+   * - 16214de
+     - 0
+     - 821
+     - 14,477 BUFx2 (RVT), 13 SLVT buffers
+     - +0.416 / -14.8 ps
+     - 72,318
+   * - C
+     - 0
+     - 153
+     - 4,534 BUFx2 (RVT)
+     - +0.045 / +10.0 ps
+     - 62,541
+   * - E
+     - 0
+     - 137
+     - 2,025 HB4xp67, 142 BUFx2 (RVT)
+     - +0.704 / +10.0 ps
+     - 60,172
+
+Setup and hold are the final lines of each build's global-route repairs
+(ps, against the 10 ps hold margin), and the cells are counted in each
+``5_1_grt.odb``. The flow now carries trial E's trunk and
+hold buffers. Not yet run on it: the detailed route, the ECO, sign-off and
+flat timing, and the power of the sustained run.
