@@ -13,7 +13,9 @@ of 05b53a4") and in runs/release.rst: its top's sign-off reads SIGNOFF OPEN
 on the mutants row alone (no pin over the slew limit, worst 0.296 ns; setup
 +0.9 ps; hold +2.2 ps), and flat timing passes in every mode and corner. The
 interface, views and procedures below are the same in that build; the
-figures below are those of release 1.0.
+figures below are those of release 1.0. The early Liberty views (Hand-off
+views) and the top's clock trunk came after both builds and are in no
+delivered build yet.
 
 These notes describe the release build of f624828: one ``make signoff`` from a
 clean clone of commit f624828 with an empty build folder and an empty HOME, at

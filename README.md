@@ -30,9 +30,22 @@ threads, carried on from its stamps after one stop (started 21:11 UTC on
   checks the derate against its own early and late arrivals. The slice's
   clock-tree arcs count its memory macros' clock pins again.
 
-Every figure below names the build of 05b53a4 unless it says otherwise. The
-commits after 05b53a4 change only documents, records and the wording of
-signoff/pending (its `flat-timing` row taken out once flat timing passed).
+Every figure below names the build of 05b53a4 unless it says otherwise.
+Release 1.1 is in work, and the flow of the current commit differs from
+05b53a4 in ways that no whole build has yet been through:
+
+- The top's clock is a trunk with late branches (the specification, Clock
+  tree of the top; flow/scripts/cts_trunk.tcl, cts_trunk_balance.tcl), and
+  its hold repairs use the kit's HB cells to a margin of 10 ps set from a
+  measurement, with the resizer's default buffer limit. On the top's
+  placement of a build of 16214de, the tree step and global routing left
+  2,167 hold cells against 14,490 and no overflow, with setup +0.7 ps and
+  hold +10.0 ps on global-route parasitics (runs/top-clock-trunk.rst). The
+  detailed route, ECO and sign-off have not run on it.
+- Each hand-off Liberty view has an early twin for hold (doc/integration.rst,
+  Hand-off views), written and read back on a routed slice of 16214de but
+  not yet on a top.
+- CI starts its longest chain first and gives its flow stages four threads.
 
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
 sign-off ends with SIGNOFF OPEN: every check passes but mutants (23 of 30
@@ -131,6 +144,9 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   (runs/flat-timing.rst).
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
   (`make check-rtl-rules`, in CI).
+- The hold endpoints of the routed top by class (`make top-hold-classes`,
+  runs/top-clock-trunk.rst), on a build of 16214de.
+- Releases named by commit, since the repository keeps no tags.
 
 ## Open
 
@@ -147,14 +163,21 @@ Each sign-off failure has a row in signoff/pending with its figure.
   13) and `make check-rtl-rules` (10 and 25) stand in. A bench check of the
   outputs at falling clock edges was tried for mutant 10 and caught nothing
   (runs/mutants.rst).
-- The hold ECO reads sign-off's func mode only; shift and mbist pass in the
-  top's sign-off of the build of 05b53a4.
-- CI takes longer than its aim of 20 minutes: 1,422 s (23.7 minutes) at the
-  last landing; it was not trimmed further.
-- The top's own Liberty views give the late clock-to-output arcs too; the
-  early arrival at its outputs is as low as 0.706 of the late one at FF, so a
-  chip's hold check through them needs an early derate of at most 0.67
-  (doc/integration.rst, Known limits).
+- Release 1.1 has not been built. Its targets for the top (at most 4,000
+  hold cells from the flow's repairs and the ECO together, and cells, area
+  and the spine's power down with them) stand on the tree step and global
+  route alone (2,167 hold cells, runs/top-clock-trunk.rst).
+- The hold ECO reads sign-off's func mode only in the build of 05b53a4;
+  shift and mbist pass in that build's sign-off.
+- CI took 1,300 to 1,422 s at the last landings. Dry runs on a loaded
+  machine after the reordering took 787 s; no idle run has been timed.
+- The top's early Liberty views have only been written by the code that
+  wrote the slice's. The build of 05b53a4 delivered late views alone, whose
+  clock-to-output arcs need an early derate of at most 0.67 for hold (the
+  early arrival at the top's outputs is as low as 0.706 of the late one at
+  FF in release 1.0).
+- Review rows C1, C2, C3, C6, C7 and C9 of the clock plan wait for the
+  release build of 1.1 (doc/design_review.rst).
 - The lock comparison of `signoff run` was not applicable in the release
   clone, which has no locked limits beside it. `signoff lock` in the work
   tree at the commit of this README gave LOCK PASS (no locked file missing or changed).
@@ -167,11 +190,12 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, and 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build, and 13.1 minutes (the changes of 22baa91 on 16214de) at nice 10 beside an 11-thread build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
 | `make top-congestion`, `make top-images` | The top's global-route congestion map and layout pictures |
+| `make top-hold-classes` | The routed top's hold endpoints by class, with their repair buffers, clock arrivals and the parts of their hold requirement, against a sign-off run's parasitics (`HOLD_CLASSES_SIGNOFF`) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make check-handoff` | Reads every hand-off view back against the netlist and the kit, one PASS or FAIL line a view (`HANDOFF_CHECK_DIR` names another folder); `check-handoff-faults` shows it failing on a damaged copy |
 | `make top-eco-hold`, `make top-eco-ndr` | The top's hold, setup and slew ECO from a sign-off run's own slack (`ECO_HOLD_INPUT=6_1_fill.odb` for a further round), and the route of the markers it leaves |
