@@ -1019,10 +1019,10 @@ The following limits hold for the delivered views and figures:
 - The clock tree path arcs of the top's views count from the clock port
   without its driving cell and without derates, while sign-off's register
   arrivals (Clocks) are taken with the BUFx4 driver.
-- The top's hold and slew ECO reads sign-off's func mode only. Shift and
-  mbist share func's clock tree and data paths apart from the scan and
-  memory-test inputs, and are judged by the top's sign-off and by ``make
-  check-flat-timing`` after the ECO.
+- The top's hold and slew ECO of release 1.0 and of the build of 05b53a4
+  read sign-off's func mode only. It now reads every mode (runs/eco-modes.rst),
+  but leaves out the shift checks on scan flops' data pins that its own
+  session does not time.
 - Every IR figure is an estimate resting on the memory power model.
 - The port delays of the hand-off SDCs count from one register clock pin of
   each clock, chosen at the slow corner. At the fast corner that register's

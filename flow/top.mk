@@ -160,11 +160,14 @@ top-sources:
 top-eco:
 	$(call eco_run,gse,$(TOP_RESULTS),top_run)
 
-# Hold ECO on the routed top from sign-off's own figures of the func mode
+# Hold ECO on the routed top from sign-off's own figures of every mode
 # (flow/scripts/eco_hold.tcl): ECO_HOLD_SIGNOFF is a sign-off run of this
 # layout with parasitics and timing. The routed fill stage is kept as
 # 6_1_fill_route.odb, and the final report and GDS are written again.
 ECO_HOLD_SIGNOFF ?= $(ECO_SIGNOFF)/gse
+# the modes that sign-off times, each read with constraints/gse/MODE.sdc. The
+# ECO stops on a mode that sign-off timed and this list leaves out.
+ECO_HOLD_MODES ?= func shift mbist
 ECO_HOLD_INPUT ?= 6_1_fill_route.odb
 ECO_HOLD_DRY_RUN ?= 0
 # the slew limit of 320 ps with 20 ps in hand
@@ -187,8 +190,8 @@ top-eco-hold:
 	cp -n $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_route.odb
 	$(call top_run,gse) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 	ECO_ODB=$(TOP_RESULTS)/$(ECO_HOLD_INPUT) ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
-	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing/func \
-	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC=constraints/gse/func.sdc ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+	ECO_SPEF_DIR=$(ECO_HOLD_SIGNOFF)/parasitics ECO_TIMING_DIR=$(ECO_HOLD_SIGNOFF)/timing \
+	ECO_ROOT=$(FLOW_ROOT) ECO_MODE_SDC='$(foreach mode,$(ECO_HOLD_MODES),$(mode) constraints/gse/$(mode).sdc)' ECO_HOLD_MARGIN=0.002 ECO_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL ECO_MAX_ADDED=$(ECO_HOLD_MAX_ADDED) ECO_MAX_SLEW=$(ECO_HOLD_MAX_SLEW) ECO_SLEW_CELL=$(ECO_SLEW_CELL) ECO_DRY_RUN=$(ECO_HOLD_DRY_RUN) \
 	ECO_DROUTE_END_ITER=$(ECO_HOLD_DROUTE_END_ITER)
 	[ "$(ECO_HOLD_DRY_RUN)" = 1 ] || { status=0; \

@@ -167,8 +167,9 @@ Each sign-off failure has a row in signoff/pending with its figure.
   hold cells from the flow's repairs and the ECO together, and cells, area
   and the spine's power down with them) stand on the tree step and global
   route alone (2,167 hold cells, runs/top-clock-trunk.rst).
-- The hold ECO reads sign-off's func mode only in the build of 05b53a4;
-  shift and mbist pass in that build's sign-off.
+- The hold ECO now reads every mode (runs/eco-modes.rst); it has run dry on
+  a routed top, and its routed result has not been signed off. The build of
+  05b53a4 used the func-only ECO; shift and mbist pass in its sign-off.
 - CI took 1,300 to 1,422 s at the last landings. Dry runs on a loaded
   machine after the reordering took 787 s; no idle run has been timed.
 - The top's early Liberty views have only been written by the code that
