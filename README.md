@@ -45,6 +45,7 @@ Release 1.1 is in work, and the flow of the current commit differs from
 - Each hand-off Liberty view has an early twin for hold (doc/integration.rst,
   Hand-off views), written and read back on a routed slice of 16214de but
   not yet on a top.
+- The top's hold ECO reads every mode that sign-off times (runs/eco-modes.rst).
 - CI starts its longest chain first and gives its flow stages four threads.
 
 The design is not signed off. The slice is, with SIGNOFF PASS. The top's
@@ -170,8 +171,9 @@ Each sign-off failure has a row in signoff/pending with its figure.
 - The hold ECO now reads every mode (runs/eco-modes.rst); it has run dry on
   a routed top, and its routed result has not been signed off. The build of
   05b53a4 used the func-only ECO; shift and mbist pass in its sign-off.
-- CI took 1,300 to 1,422 s at the last landings. Dry runs on a loaded
-  machine after the reordering took 787 s; no idle run has been timed.
+- CI took 1,300 to 1,422 s at the last landings. Clean-clone dry runs
+  after the reordering took 787 s beside an 11-thread build and 724 s
+  (7e3f861) beside a 4-thread ECO run; no idle run has been timed.
 - The top's early Liberty views have only been written by the code that
   wrote the slice's. The build of 05b53a4 delivered late views alone, whose
   clock-to-output arcs need an early derate of at most 0.67 for hold (the
