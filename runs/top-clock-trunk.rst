@@ -187,6 +187,21 @@ Global routing and its repairs ran on the tree step's databases of C and E
 
 Setup and hold are the final lines of each build's global-route repairs
 (ps, against the 10 ps hold margin), and the cells are counted in each
-``5_1_grt.odb``. The flow now carries trial E's trunk and
-hold buffers. Not yet run on it: the detailed route, the ECO, sign-off and
-flat timing, and the power of the sustained run.
+``5_1_grt.odb``. The flow now carries trial E's trunk and hold buffers.
+
+The detailed route of trial E (``do-5_2_route``, 10 threads) ended with no
+violation after seven iterations, in 29 minutes at a peak of 20.3 GB::
+
+   [INFO DRT-0199]   Number of violations = 16707.
+   [INFO DRT-0199]   Number of violations = 1869.
+   [INFO DRT-0199]   Number of violations = 1017.
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 778562 um.
+
+The top of 05b53a4 took eight iterations and 57 minutes at 12 threads
+(17,515 violations in the first) and 796,665 um of wire. The HB4xp67 cells
+gave the router no trouble. Not yet run on the trunk: the fill and final
+report, the ECO, sign-off, flat timing and the power of the sustained run.

@@ -40,8 +40,9 @@ Release 1.1 is in work, and the flow of the current commit differs from
   measurement, with the resizer's default buffer limit. On the top's
   placement of a build of 16214de, the tree step and global routing left
   2,167 hold cells against 14,490 and no overflow, with setup +0.7 ps and
-  hold +10.0 ps on global-route parasitics (runs/top-clock-trunk.rst). The
-  detailed route, ECO and sign-off have not run on it.
+  hold +10.0 ps on global-route parasitics, and the detailed route ended
+  clean in 29 minutes at 10 threads (runs/top-clock-trunk.rst). Its ECO,
+  sign-off and flat timing have not run.
 - Each hand-off Liberty view has an early twin for hold (doc/integration.rst,
   Hand-off views), written and read back on a routed slice of 16214de but
   not yet on a top.
