@@ -249,7 +249,9 @@ covered by a run.
      - The gated groups are balanced against the ungated ones at both
        corners, so the port registers stay at the mean arrival. The gates
        themselves are not port registers.
-     - Port skew in the top's sign-off of the release build of 1.1: open
+     - Timing-only sign-off of trunk trial E before its ECO: port skew
+       20.7 ps at SS, 17.8 ps at FF (runs/top-clock-trunk.rst); the release
+       build of 1.1: open
    * - C4
      - medium
      - Two spine registers on either side of a cut between taps part on the
@@ -274,9 +276,10 @@ covered by a run.
      - No cell can stand under the lower slice, whose edge is the core's.
        The root's input is no register or slice clock pin, and flat timing
        measures the edge at the slice pins against the views.
-     - Sign-off clock-pin slew and ``make check-flat-timing`` in the release
-       build of 1.1: open; tree-step trial C reads 205 ps at the root input
-       on placement parasitics
+     - Timing-only sign-off of trunk trial E: no register clock pin over
+       60 ps (runs/top-clock-trunk.rst); ``make check-flat-timing`` in the
+       release build of 1.1: open; tree-step trial C reads 205 ps at the
+       root input on placement parasitics
    * - C7
      - medium
      - Trees of different depth scale differently from SS to FF, so a

@@ -203,5 +203,23 @@ violation after seven iterations, in 29 minutes at a peak of 20.3 GB::
 
 The top of 05b53a4 took eight iterations and 57 minutes at 12 threads
 (17,515 violations in the first) and 796,665 um of wire. The HB4xp67 cells
-gave the router no trouble. Not yet run on the trunk: the fill and final
-report, the ECO, sign-off, flat timing and the power of the sustained run.
+gave the router no trouble.
+
+After the flow's fill and final report (``do-6_report``), a timing-only
+sign-off of the routed trunk before any ECO (``signoff run signoff/gse.toml
+--only timing -D top=/var/cache/work/trunkE ...``) met setup in every mode
+and missed hold on two scan hops and the slew limit on two pins, against
+12 setup and 72 hold misses of the 16214de top at the same stage::
+
+   FAIL  electrical   16 of 19 items passed, 98 s
+         fail slew/func/SS: 2 pins over; worst place14267/A 0.3272 ns (at most 0.32), _50090_/Y 0.321 ns (at most 0.32)
+   FAIL  slack        39 of 45 items passed, 98 s
+         fail hold/func/FF: -0.009816 ns (at least 0), u_ingress.stage_data[0][725]$_DFF_P_/QN to u_status_send.data[89]$_SDFFCE_PN0P_/SI; 2 of 22241 endpoints miss, by 0.01404 ns in all
+   PASS  clocks       24 of 24 items passed, 570 s
+   figures: period_ns=0.8889 setup_slack_ns=0.009986 hold_slack_ns=-0.009816 timed_endpoints=67598 exceptions=15 excepted_endpoints=714 max_delays_ns=0.8889
+
+Its port skew was 20.7 ps at SS (port registers' mean 496.9 ps), 15.9 ps at
+TT and 17.8 ps at FF, against 40.1 ps at SS in the build of 05b53a4 (mean
+register 694.7 ps), and no register clock pin was over 60 ps of slew (31.8
+ps at most at TT). The ECO, the full sign-off, flat timing and the power of
+the sustained run have not been run on the trunk.

@@ -41,8 +41,11 @@ Release 1.1 is in work, and the flow of the current commit differs from
   placement of a build of 16214de, the tree step and global routing left
   2,167 hold cells against 14,490 and no overflow, with setup +0.7 ps and
   hold +10.0 ps on global-route parasitics, and the detailed route ended
-  clean in 29 minutes at 10 threads (runs/top-clock-trunk.rst). Its ECO,
-  sign-off and flat timing have not run.
+  clean in 29 minutes at 10 threads. A timing-only sign-off of that routed
+  top before any ECO met setup in every mode (+10.0 ps) and missed hold on
+  two scan hops (-9.8 ps at FF) and slew on two pins (0.327 ns), with port
+  skew 20.7 ps (runs/top-clock-trunk.rst). Its ECO, full sign-off and flat
+  timing have not run.
 - Each hand-off Liberty view has an early twin for hold (doc/integration.rst,
   Hand-off views), written and read back on a routed slice of 16214de but
   not yet on a top.
@@ -180,8 +183,8 @@ Each sign-off failure has a row in signoff/pending with its figure.
   clock-to-output arcs need an early derate of at most 0.67 for hold (the
   early arrival at the top's outputs is as low as 0.706 of the late one at
   FF in release 1.0).
-- Review rows C1, C2, C3, C6, C7 and C9 of the clock plan wait for the
-  release build of 1.1 (doc/design_review.rst).
+- Review rows C1, C2, C3, C6, C7 and C9 of the clock plan wait in part
+  for the release build of 1.1 (doc/design_review.rst).
 - The lock comparison of `signoff run` was not applicable in the release
   clone, which has no locked limits beside it. `signoff lock` in the work
   tree at the commit of this README gave LOCK PASS (no locked file missing or changed).
