@@ -19,7 +19,7 @@ include checks/handoff.mk
 # The checks that every landing passes. Make starts them in the order given,
 # and the slice's placement with the top's early check behind it is the
 # longest chain, so the early checks come first.
-ci: check-early check-function check-flow check-norm-equiv check-norm-equiv-fault check-rtl-rules check-rtl-rules-fault check-view-deltas
+ci: check-early check-function check-flow check-scan-en-early check-scan-en-fault check-norm-equiv check-norm-equiv-fault check-rtl-rules check-rtl-rules-fault check-view-deltas
 
 # the derate correction that flow/scripts/views.tcl makes to the timing views,
 # on a small Liberty file and on one whose constraints it cannot find
@@ -190,7 +190,7 @@ signoff:
 	$(MAKE) -k own-checks signoff-verdicts
 
 # the project's own scripts on the final layouts and netlists
-own-checks: check-sims check-measure check-handoff
+own-checks: check-sims check-measure check-handoff check-scan-en
 
 # each level's verdict, read from its report; an ECO stage that failed fails
 # the run even where the level passes without it
@@ -199,3 +199,6 @@ signoff-verdicts:
 	  [ ! -e $(BUILD)/eco_failed_$$level ] || { echo "$$level: its ECO stage failed"; failed=1; }; \
 	  grep -q '"verdict": *"PASS"' $(BUILD)/signoff/$$level/report.json || { echo "$$level is not signed off"; failed=1; }; \
 	done; exit $${failed:-0}
+
+# after SLICE_GP_ODB, which its prerequisites name
+include checks/scan_en.mk

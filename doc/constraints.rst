@@ -48,7 +48,7 @@ Modes
    * - shift
      - 10 ns
      - 10 ns
-     - ``scan_en`` and ``test_mode`` at 1, ``mbist_en`` at 0
+     - ``test_mode`` at 1, ``mbist_en`` at 0; ``scan_en`` free
    * - mbist
      - 888.9 ps
      - 10 ns
@@ -56,9 +56,11 @@ Modes
 
 The slice has no ``ring_clk``, and its memory test strap is ``bist_mode``,
 held as ``mbist_en`` is at the top. In shift the memory test is held off,
-because the tester keeps ``mbist_en`` low while the chains shift. Capture is
-timed by func, whose case analysis leaves the scan flip-flops on their
-functional inputs.
+because the tester keeps ``mbist_en`` low while the chains shift. Shift
+leaves ``scan_en`` free, so at 10 ns it times the chains, the capture paths
+and ``scan_en`` itself, from its port to every flip-flop's scan enable and
+every clock gate's test enable. Capture at the core clock is timed by func,
+whose case analysis leaves the scan flip-flops on their functional inputs.
 
 Every clock has an uncertainty of 27 ps for setup and 8 ps for hold. Cells
 and nets are derated by 5% early and late. The memory macros
@@ -70,11 +72,11 @@ The flow's SDC (``flow.sdc``) has the func periods and no case analysis.
 In the slice, ``scan_en``, ``test_mode`` and ``bist_mode`` are timed as inputs
 with no outside delay, so that placement and repair build their fanout and
 also fix the shift paths (hold above all) and the collar paths. At the top,
-``scan_en``, ``test_mode`` and ``mbist_en`` have a false path from their
-ports. ``mbist_en`` and ``test_mode`` are straps fixed in every sign-off mode,
-and ``scan_en`` timed at the core clock would ask for a tree to about 10,000
-flip-flops that no mode needs. Their nets are still buffered for slew and
-capacitance by the flow's repair. The flow reads a copy of the file from its
+``test_mode`` and ``mbist_en`` have a false path from their ports, since
+they are straps fixed in every sign-off mode, and ``scan_en`` a setup false
+path, since its setup at the core clock would ask for a tree to about 10,000
+flip-flops that no mode needs; its hold is timed and repaired. Their nets are
+still buffered for slew and capacitance by the flow's repair. The flow reads a copy of the file from its
 results folder, so ``flow.sdc`` finds the files beside it through
 ``SDC_FILE`` when its own folder does not hold them.
 
@@ -112,6 +114,10 @@ meets hold at its ports on its own.
      - ``clk``; the last chain ``ring_clk``
      - 4.5 ns
      - shift
+   * - ``scan_en``
+     - ``clk`` and ``ring_clk``, each for its own flip-flops
+     - 4.5 ns
+     - shift
    * - ``scan_in``, ``scan_out``
      - ``clk``; the last chain ``ring_clk``
      - 250 ps
@@ -129,7 +135,7 @@ meets hold at its ports on its own.
      - ``clk``
      - 550 ps
      - all
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk``
      - 5.0 ns
      - shift
@@ -205,6 +211,9 @@ Slice
 
    In shift the top's scan pins have 4.5 ns outside, and the wire from a
    south pin to a slice adds up to 0.5 ns, which gives the slice's 5.0 ns.
+   ``scan_en`` has the same budgets: the tester changes it within 4.5 ns of
+   a shift clock edge, and each flip-flop's scan enable must settle before
+   the next edge.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -244,9 +253,13 @@ Each exception has its reason beside it in the SDC.
        after the request is first sampled, so a bound of one core period
        lets it settle first
 
-The sign-off modes have no other false path, multicycle path or clock
-group, and the top's ``flow.sdc`` adds only the three false paths from the
-test straps (see Modes). The scan pins are timed in every mode rather than cut
+The top's shift mode adds one false path each way from a clock through
+``scan_en`` to the other clock: each clock's flip-flops take ``scan_en``
+against that clock's own edge, and the input delay taken against the other
+clock would be a crossing under the one-period bound above. The sign-off
+modes have no other false path, multicycle path or clock group, and the
+top's ``flow.sdc`` adds only the false paths from ``test_mode`` and
+``mbist_en`` and the setup false path from ``scan_en`` (see Modes). The scan pins are timed in every mode rather than cut
 at the core clock, because their paths exist only once the chains are
 stitched, and an exception on them would match nothing before that.
 
@@ -270,7 +283,8 @@ The sign-off configuration lists the crossings that these bounds cover.
    * - qualified
      - ``u_ring_node.u_config_send.data``, ``u_status_send.data``
      - Handshake data, held from the rise of the request to the fall of the
-       acknowledge and captured on the synchronised request
+       acknowledge, through a reset of either domain, and captured on the
+       synchronised request
    * - static
      - ``mbist_en``, ``test_mode`` (top); ``bist_mode``, ``test_mode``
        (slice)

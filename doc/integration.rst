@@ -647,7 +647,11 @@ carries 30 fF.
      - none
      - at most 888.9 ps to the first synchroniser stage, no hold check
      - all
-   * - ``test_mode``, ``scan_en``, ``mbist_en``
+   * - ``scan_en``
+     - ``clk`` and ``ring_clk``, each for its own flip-flops
+     - 4.5 ns in shift; held at 0 by case analysis in func and mbist
+     - all
+   * - ``test_mode``, ``mbist_en``
      - none
      - static, held by case analysis in each mode
      - all
@@ -751,11 +755,16 @@ so a bit leaves the chain as it entered.
 
 Chains shift at 100 MHz (10 ns on both clocks) with ``scan_en`` and
 ``test_mode`` high and ``mbist_en`` low. ``scan_en`` opens every clock gate.
-Capture is timed by the func mode, with ``scan_en`` low. ``test_mode`` must
-stay high through shift and capture: it holds every memory macro of every
-slice disabled, so that scan neither writes nor reads them. ``scan_en`` and
-``test_mode`` are held by case analysis in every sign-off mode and have no
-port budget, so their delay to the flip-flops and macros is not timed.
+``test_mode`` must stay high through shift and capture: it holds every memory
+macro of every slice disabled, so that scan neither writes nor reads them.
+The shift mode leaves ``scan_en`` free with a budget of 4.5 ns on either
+clock: the tester changes it within 4.5 ns after a shift clock edge, and the
+mode times its paths from the port to every flip-flop's scan enable and every
+clock gate's test enable at 10 ns, at both levels, together with the chains
+and the capture paths. Capture at the core clock is timed by the func mode,
+with ``scan_en`` held low. ``test_mode`` is held by case analysis in every
+mode and has no port budget, so its delay to the clock gates and macros is
+not timed.
 
 ``make check-sims`` on the final netlists of the release build of f624828
 shifted every chain of both levels at 10 ns (7,356

@@ -251,11 +251,22 @@ counter holds four credits and the configuration has arrived from the ring.
 
 After a core reset the core takes a configuration only from a request that it
 sees rise after its own reset has ended, while ``ring_rst_n``, synchronised
-into ``clk``, shows the ring out of reset. A request that is already high then
-is acknowledged but not taken, and must fall and rise again. Until such a
-request arrives the configuration counts as missing, so after both resets the
-ingress opens only once the ring node has left reset and sent its defaults,
-whichever reset ends first.
+into ``clk``, shows the ring out of reset; while the ring is seen in reset it
+acknowledges no request. A request that is already high then is acknowledged
+but not taken, and must fall and rise again. Until such a request arrives the
+configuration counts as missing, so after both resets the ingress opens only
+once the ring node has left reset and sent its defaults, whichever reset ends
+first.
+
+Neither handshake's sender is reset with its domain (``gse_handshake_send``).
+Its request and its acknowledge synchroniser have no reset, so a request
+rises only while the acknowledge is low and stays high, with its data, until
+the acknowledge is seen, in reset too; a reset of one domain alone therefore
+never cuts a transfer that the other domain may be capturing. With its start
+input high, the sender's next request is the inverse of its synchronised
+acknowledge, so its state is defined from power-up once the receiver's
+acknowledge is, and the request that it may hold then is acknowledged but not
+taken.
 
 Clocks and modes
 ----------------
@@ -276,8 +287,8 @@ Clocks and modes
    * - shift
      - 10 ns
      - 10 ns
-     - ``scan_en`` = ``test_mode`` = 1
-     - Scan chains
+     - ``test_mode`` = 1; ``scan_en`` free
+     - Scan chains, ``scan_en`` to every scan enable, capture at 10 ns
    * - mbist
      - 888.9 ps
      - 10 ns
@@ -478,6 +489,18 @@ and checked by ``make check-outline``. Changes since the freeze:
        every macro disabled
      - Neither input had a function inside the slice, and a hand-off abstract
        carries no pin that nothing reads
+   * - The handshake sender's request and acknowledge synchroniser leave its
+       reset (``gse_handshake_send``), and the configuration receiver
+       acknowledges no request while the ring is seen in reset
+       (``gse_handshake_receive``)
+     - ``make check-rtl-rules``, with the four-phase rules checked through
+       the sender's own reset: in the resets and config runs the status
+       sender dropped its request before its acknowledge in a core reset
+       alone, reloaded its data while the ring could be capturing it and
+       relaunched while the ring still acknowledged the cut transfer. The
+       receiver's change keeps the four-state reset check passing: with the
+       sender mended alone, a four-state power-up of a generic-gate synthesis of the top
+       left the configuration handshake unknown and ``s_axis_tready`` low
 
 
 .. list-table::

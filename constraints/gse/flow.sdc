@@ -18,9 +18,10 @@ source $constraints/crossings.sdc
 set scan_budget 250
 source $constraints/test.sdc
 
-# Sign-off holds the scan and memory test controls by case analysis. Here they
-# are free with no outside delay, so that the flow builds their fanout and
-# repairs the shift and collar paths at the core clock.
+# Sign-off holds test_mode and mbist_en by case analysis in every mode, and
+# scan_en in func and mbist. Here all three are free with no outside delay,
+# so that the flow builds their fanout and repairs the shift and collar paths
+# at the core clock.
 set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en mbist_en}]
 
 # mbist_en is a strap, set before rst_n is released and held for the whole
@@ -36,7 +37,8 @@ set_false_path -from [get_ports mbist_en]
 set_false_path -from [get_ports test_mode]
 
 # scan_en reaches every scan flip-flop of the top (about 10,000). Sign-off
-# times it in shift at 10 ns and holds it at 0 in the other modes; at the core
-# clock it would ask for a 1 ns tree that no mode needs. Its net is still
-# buffered for slew and capacitance by the flow's design repair.
-set_false_path -from [get_ports scan_en]
+# times it in the shift mode at 10 ns, with 4.5 ns outside, and holds it at 0
+# in func and mbist. At the core clock its setup would ask for a 1 ns tree
+# that no mode needs, so only its hold is timed here and repaired by the
+# flow; its net is buffered for slew and capacitance by design repair.
+set_false_path -setup -from [get_ports scan_en]

@@ -4,9 +4,10 @@ set constraints [file dirname [file normalize [info script]]]
 
 source $constraints/clocks.sdc
 
-# In scan shift every flop takes its scan input and every clock gate is open.
-# The memory test stays off while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode: test_mode holds every clock gate open and the memory test stays
+# off. scan_en is left free, so that this mode times both the shift paths
+# and the capture paths at the shift clock, and scan_en itself from its port
+# to the flip-flops' scan enables and the clock gates' test enables.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports mbist_en]
 
@@ -18,3 +19,16 @@ source $constraints/crossings.sdc
 
 set scan_budget 4500
 source $constraints/test.sdc
+
+# scan_en changes within the scan budget after an edge of either shift
+# clock, and its hold counts from that edge.
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
+# Each clock's flip-flops take scan_en against that clock's edge. The same
+# input delay taken against the other clock would be a crossing, bounded by
+# one core period in crossings.sdc, which the scan budget exceeds.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

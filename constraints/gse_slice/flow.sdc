@@ -17,7 +17,8 @@ source $constraints/bist.sdc
 set scan_budget $port_budget
 source $constraints/test.sdc
 
-# Sign-off holds the scan and memory test controls by case analysis. Here they
-# are free with no outside delay, so that the flow builds their fanout and
-# repairs the shift and collar paths at the core clock.
+# Sign-off holds test_mode and bist_mode by case analysis in every mode, and
+# scan_en in func and mbist. Here all three are free with no outside delay,
+# so that the flow builds their fanout and repairs the shift and collar paths
+# at the core clock.
 set_input_delay {*}$outside 0 [get_ports {test_mode scan_en bist_mode}]

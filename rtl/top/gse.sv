@@ -73,7 +73,7 @@ module gse
   // The raw ring reset is synchronised into clk, because after both resets
   // the core can leave reset before the ring node has entered it. While the
   // ring is seen in reset the configuration counts as missing, and a request
-  // is taken only if it rises after that.
+  // is acknowledged only after that, and taken only if it rises after it.
   gse_reset_sync u_ring_up_sync (
     .clk           (clk),
     .reset_n_async (ring_rst_n),

@@ -26,8 +26,9 @@ module gse_handshake_receive #(
     .q     (req_sync)
   );
 
-  // A request that is already high after reset, or while enable is low, is
-  // acknowledged but not taken.
+  // While enable is low no request is acknowledged. A request that is
+  // already high after reset, or when enable rises, is acknowledged but not
+  // taken.
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       fresh <= 1'b0;
@@ -42,7 +43,7 @@ module gse_handshake_receive #(
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin
-      ack <= req_sync;
+      ack <= req_sync && enable;
     end
   end
 
