@@ -418,8 +418,11 @@ Clocks
      - 10 ns
      - 10 ns
 
-The two clocks are asynchronous. The only paths between them are the reset
-synchronisers and the two four-phase handshakes of the register ring, each
+The two clocks are asynchronous. They may have any phase, and each may run
+at its rated frequency or down to half of it. Either clock may stop outside
+its reset; transfers between the domains wait until it runs again. The only
+paths between them are the reset synchronisers and the two four-phase
+handshakes of the register ring, each
 bounded by a maximum delay of 888.9 ps (timing constraints document,
 Exceptions). Uncertainty is 27 ps for setup and 8 ps for hold. Both clock
 ports are driven by ``BUFx4_ASAP7_75t_R`` in the constraints.

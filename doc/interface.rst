@@ -158,8 +158,9 @@ Top-level ports
 
 Scan chains 2i and 2i+1 run through slice ``g_slice[i].u_slice``. Chain
 2 x NUM_SLICES holds the top's ``clk`` registers and chain 2 x NUM_SLICES + 1
-its ``ring_clk`` registers. The RTL declares the scan ports and ties the top's
-own ``scan_out`` bits low; the chains are stitched after placement.
+its ``ring_clk`` registers. The RTL ties every ``scan_out`` bit low; the
+chains are stitched after placement, and ``scan_out`` is defined only in
+shift mode.
 
 Tile streams
 ------------
@@ -451,8 +452,12 @@ Register ring
 The ring is a daisy chain of nodes on ``ring_clk``. The engine's node copies
 ``ring_in`` and ``ring_in_valid`` to ``ring_out`` and ``ring_out_valid``
 through one register stage, replacing bytes of frames that are addressed to
-it. A frame is four bytes on consecutive cycles with valid high; a cycle with
-valid low between bytes abandons the frame, which then passes unchanged.
+it. A frame is four bytes on consecutive cycles with valid high. A cycle
+with valid low between bytes abandons the frame: it writes and commits
+nothing, and its remaining bytes pass unchanged (byte 2 of a read has already
+been replaced). Frames may follow one another with no idle cycle. After a ring
+reset the node decodes frames from the first valid byte that follows a cycle
+with ``ring_in_valid`` low; bytes before it pass unchanged.
 
 .. list-table:: Ring frame
    :header-rows: 1
@@ -464,7 +469,8 @@ valid low between bytes abandons the frame, which then passes unchanged.
    * - 1
      - Bit 7: 1 write, 0 read. Bits 6:0: register address
    * - 2
-     - Write data. In a read, the node replaces it with the register's value
+     - Write data. In a read, the node replaces it with the register's value,
+       or 0x00 for an unknown address
    * - 3
      - Status, sent as 0. The addressed node sets bit 0 (done) and, for an
        unknown address or a write to a read-only register, bit 1 (error)
@@ -506,8 +512,8 @@ valid low between bytes abandons the frame, which then passes unchanged.
      - CONFIG_COMMIT
      - RW
      - 0x00
-     - Write: send the staged configuration to the core. Read: bit 0 is 1
-       while a transfer is pending or in progress
+     - Write: any value sends the staged configuration to the core. Read:
+       bit 0 is 1 while a transfer is pending or in progress; bits 7:1 read 0
    * - 0x08
      - BAD_TILES
      - RO
@@ -533,8 +539,10 @@ valid low between bytes abandons the frame, which then passes unchanged.
 
 Macro m of a slice is SB0 to SB3 for m = 0 to 3, AB0 to AB3 for 4 to 7 and
 NB0 to NB3 for 8 to 11. The status registers are copies of core registers
-that are refreshed continuously through a handshake, a few ring cycles
-behind the core.
+that are refreshed continuously through a handshake. They follow the core
+within 16 ``ring_clk`` cycles, and within 40 after a reset of either domain
+ends; a reset of one domain never leaves them torn between an old and a new
+copy.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -543,9 +551,13 @@ Writes to 0x04 to 0x06 change the staged configuration and read back at once.
 A write to CONFIG_COMMIT copies the staged configuration to the committed one
 and sends the committed configuration to the core by a four-phase handshake.
 The core captures it in its holding register and acknowledges at once,
-whatever traffic is in flight. Each slice adopts the holding register's value
-at the first beat of each of its tiles, so a tile uses one configuration from
-start to end. A commit during a transfer is sent after it.
+whatever traffic is in flight. A tile takes the configuration that the core
+holds when its first beat leaves the ingress skid buffer for its slice, which
+can be later than its acceptance at ``s_axis`` while the slice has no free
+buffer entry, and uses it from start to end. Every tile whose first beat is
+accepted after CONFIG_COMMIT bit 0 has read 0 uses the new configuration.
+Commits written during a transfer are sent after it as one transfer of the
+last committed value.
 
 Resets
 ------
@@ -604,8 +616,9 @@ Where requests meet
      - Beats of the two rows interleave; each output tile keeps its beats in
        order, and a slice's tiles keep their order
    * - A configuration commit against tiles in flight
-     - Tiles that have started keep their configuration; each slice's next
-       tile uses the new one
+     - Each tile keeps the configuration that it took (Configuration); a tile
+       whose first beat is accepted after CONFIG_COMMIT bit 0 has read 0 uses
+       the new one
    * - Memory test against traffic
      - ``mbist_en`` is set only with the engine idle and before ``rst_n`` is
        released; while it is high ``s_axis_tready`` stays low and the

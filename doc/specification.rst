@@ -15,8 +15,9 @@ Rates
 -----
 
 Each slice processes one pixel per cycle: a sample per output pixel, or a
-splat per source pixel. The fabric serves the slices round-robin with one
-512-bit beat per cycle.
+splat per source pixel. The rates below hold for a fabric that offers one
+512-bit beat per cycle in strict round-robin over the slices and waits while
+``s_axis_tready`` is low, over the steady state of a long run.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +181,8 @@ cycles) before its first tile accumulates; it returns its credits at once, and
 beats wait in the buffer. The drain clears every entry as it reads it, also
 for a malformed tile, whose drain beats carry zeros.
 
-A tile takes the configuration captured with its first beat as the beat
-enters the slice's entry register. The memory test collar shows a fail bit
+A tile takes its configuration as its first beat enters the slice's entry
+register, from the ingress skid buffer (interface, Configuration). The memory test collar shows a fail bit
 three cycles after the read reaches the slice's port.
 
 Clock gating and test

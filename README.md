@@ -78,8 +78,8 @@ on the whole flattened top and decides none of the survivors.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`, sign-off bench of the build of 05b53a4 |
-| Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, same |
+| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`: five tiles a slice in round-robin, from the first cycle at which every slice has delivered an output tile to the last output pixel; sign-off bench of the build of 05b53a4 |
+| Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, the same window; same |
 | Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same |
 | Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, build of 05b53a4 |
 | Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 (42,717 without buffers and ties) | top sign-off, same build |
