@@ -252,14 +252,26 @@ Each exception has its reason beside it in the SDC.
        high. The data is captured at least two edges of the capturing clock
        after the request is first sampled, so a bound of one core period
        lets it settle first
+   * - Top, ``shift.sdc``
+     - ``set_max_delay 10000 -ignore_clock_latency`` from ``scan_en`` to the
+       ``clk`` flip-flops and, once they are scan flip-flops, to the
+       ``ring_clk`` flip-flops' scan enables
+     - ``scan_en`` is taken against both shift clocks; its copy against the
+       other clock is a crossing that the tester does not make, and one
+       shift period bounds its setup
 
-The top's shift mode adds one false path each way from a clock through
-``scan_en`` to the other clock: each clock's flip-flops take ``scan_en``
-against that clock's own edge, and the input delay taken against the other
-clock would be a crossing under the one-period bound above. The sign-off
-modes have no other false path, multicycle path or clock group, and the
-top's ``flow.sdc`` adds only the false paths from ``test_mode`` and
-``mbist_en`` and the setup false path from ``scan_en`` (see Modes). The scan pins are timed in every mode rather than cut
+In the top's shift mode each clock's flip-flops take ``scan_en`` against
+that clock's own edge, with its hold timed so. Its input delay taken against
+the other clock is a crossing that the tester, which holds ``scan_en`` for
+whole shift cycles, does not make, so setup from ``scan_en`` to the
+flip-flops of either clock is bounded by ``set_max_delay 10000
+-ignore_clock_latency`` from the port: one shift period from its input
+delay, in place of the core period above. The bound towards the ``ring_clk``
+flip-flops is set once they are scan flip-flops, since before the scan swap
+``scan_en`` reaches none of them. The sign-off modes have no other false
+path, multicycle path or clock group, and the top's ``flow.sdc`` adds only
+the false paths from ``test_mode`` and ``mbist_en`` and the setup false path
+from ``scan_en`` (see Modes). The scan pins are timed in every mode rather than cut
 at the core clock, because their paths exist only once the chains are
 stitched, and an exception on them would match nothing before that.
 

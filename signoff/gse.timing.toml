@@ -12,8 +12,10 @@ name = "mbist"
 sdc = ["constraints/gse/mbist.sdc"]
 
 [timing]
-# resets and handshakes between clk and ring_clk are bounded by one core period
-max_delay_ns = 0.8889
+# resets and handshakes between clk and ring_clk are bounded by one core
+# period; in shift, scan_en's input delay taken against the other clock by
+# one shift period
+max_delay_ns = 10.0
 
 # In shift the outside delays stay as in the functional modes, because they
 # are wire and the neighbours' registers, which do not scale with the clock.
@@ -41,6 +43,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# scan_en in shift, the same 4.5 ns on either clock; held at 0 in the other modes
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
 
 # at the core clock they carry nothing, and 250 ps leave room for the wire to a
 # slice within the slice's own 550 ps

@@ -18,6 +18,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_en in shift, with the same budget; held at 0 in the other modes
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # every other pin, with a spine register at most about 160 um of wire away
 [[timing.port]]
 name = ["*"]

@@ -27,8 +27,20 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
-# Each clock's flip-flops take scan_en against that clock's edge. The same
-# input delay taken against the other clock would be a crossing, bounded by
-# one core period in crossings.sdc, which the scan budget exceeds.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Each clock's flip-flops take scan_en against that clock's own edge, and its
+# hold is timed so. Its input delay taken against the other clock is a
+# crossing, which the tester's scan_en, held for whole shift cycles, does not
+# make, so setup from scan_en is bounded by one shift period from its port,
+# in place of the core period that crossings.sdc gives the handshakes.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+set ring_scan_enables {}
+foreach pin [all_registers -clock ring_clk -data_pins] {
+  if { [string match */SE [get_full_name $pin]] } {
+    lappend ring_scan_enables $pin
+  }
+}
+if { [llength $ring_scan_enables] > 0 } {
+  # the same bound towards the ring_clk flip-flops, once the flow has swapped
+  # them for scan flip-flops
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to $ring_scan_enables
+}
