@@ -303,7 +303,7 @@ equivalent at the ports and keep every rule that the design must keep:
      - The status register reloads while the request is high (a counter saw
        513,524 extra launch cycles, 9,342 of them with changed status), so
        the ring copy is up to the handshake's length fresher. The interface
-       bounds the status only as a few ring cycles behind the core, which
+       bounds the status copies at 16 ring cycles behind the core, which
        both designs meet
      - The bundled-data rule: the data changes while the request waits for
        its acknowledge, and in silicon the ring node can capture it torn.
@@ -318,8 +318,11 @@ Rule checks inside the design
 * Every clock gate cell (ICGx1, in each Vt that the hold ECO may swap in):
   the gated clock rises only while ``clk`` is high and falls only while it
   is low. Every gate of the design is on ``clk``.
-* Both four-phase senders (``gse_handshake_send``): the data does not change
-  from the rise of the request until the sender sees the acknowledge.
+* Both four-phase senders (``gse_handshake_send``): the request rises only
+  while the acknowledge is low and stays high until the acknowledge is seen,
+  and the data does not change in between, through the sender's own reset
+  (the checker's earlier form, in the runs below, checked the data alone and
+  only outside reset).
 
 A run passes when the bench passes, no rule is breached, and the checkers
 have counted their gates and both handshakes at work, so that a bind that
