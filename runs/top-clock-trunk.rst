@@ -223,3 +223,73 @@ TT and 17.8 ps at FF, against 40.1 ps at SS in the build of 05b53a4 (mean
 register 694.7 ps), and no register clock pin was over 60 ps of slew (31.8
 ps at most at TT). The ECO, the full sign-off, flat timing and the power of
 the sustained run have not been run on the trunk.
+
+The trunk in the build of 9a4148b, and clock gates at their registers
+----------------------------------------------------------------------
+
+The build of 9a4148b (runs/release.rst) placed the top afresh and built the
+trunk on it. Its tree step (``4_1_cts.log``) put the ingress entry and skid
+gates (``u_ingress.u_entry_gate.u_icg``, ``u_skid_gate.u_icg``) on tap 1,
+since global placement had left them at x 225 um, between the ingress
+control logic and the middle column, while their 525 and 524 registers
+stood by the west pins (``port_registers.tcl`` moves port registers there).
+The tree below each gate then ran 200 um west, and the balance held tap 1's
+other registers to it::
+
+   [INFO FLW-1017] trunk balance: clkregs_1, 373 registers from 490.9 to 724.4 ps at the slow corner (latest 726.0), 311.8 to 434.7 ps at the fast one (459.3), 15 delay buffers
+   [INFO FLW-1017] trunk balance: u_ingress.u_entry_gate.u_icg, 566 registers from 675.0 to 724.2 ps at the slow corner (latest 726.0), 426.1 to 451.2 ps at the fast one (459.3), 3 delay buffers
+   [INFO FLW-1018] trunk balance: column delay 1, 0 buffers; spine registers 118.6 ps after the blocks' at the slow corner, 55.9 ps at the fast one
+   [INFO FLW-1019] trunk balance, slow: block pins 323.4 to 332.8 ps, 10005 spine registers 570.6 to 767.6 ps, mean 634.9
+
+The ingress registers so came about 100 ps after the register that the port
+budgets count from. Global route's repairs ended at -122.1 ps of setup on
+``s_axis_tready`` (its register clocked at 676.7 ps at SS against the
+reference's 577.4 ps, and 224 um from its west pin) and -21.4 ps of hold
+on ``u_ingress.entry[31]``, with 3,046 hold cells (1,864 HB4xp67 and 1,182
+BUFx2, counted in ``5_1_grt.odb``) in 60,967 instances. The timing-only
+sign-off of the routed top before its ECO (``build/signoff_eco/gse``)
+failed clocks, slack and electrical::
+
+   clocks port_skew/func/SS/clk | 0.10146 ns (at most 0.044445), u_ingress.s_axis_tready$_SDFF_PN0_/CLK at 0.6139, mean 0.5124; 398 of 1053 port registers over
+   slack output_setup/func/SS | -0.11287 ns (at least 0), u_ingress.s_axis_tready$_SDFF_PN0_/QN to s_axis_tready; 1 of 287 endpoints miss
+   slack setup/func/SS | -0.005307 ns (at least 0), s_axis_tdata[63] to u_ingress.entry[63]$_DFF_P_/D; 5 of 22246 endpoints miss
+   slack hold/func/FF | -0.030025 ns (at least 0), s_axis_tdata[500] to u_ingress.entry[500]$_DFF_P_/D; 515 of 22239 endpoints miss
+   electrical slew/func/SS | 4 pins over; worst _49814_/Y 0.3541 ns (at most 0.32)
+
+Trial E, on the placement of 16214de, had had these gates on tap 0; a gate's
+tap followed only where the placer happened to leave it. The trunk script
+now moves every clock gate to the centre of the clock pins that it drives
+before it sorts gates into taps (``cts_trunk.tcl``, FLW-1009), so that the
+tree below a gate is short and the gate joins the tap of its registers. On
+the same placement of 9a4148b (``do-cts`` and ``do-5_1_grt`` at 3 threads,
+``/var/cache/t1``), the two ingress gates moved 205 and 187 um and the
+egress gates 29 to 38 um, and::
+
+   [INFO FLW-1013] clock trunk: tap 0 at x 93.52 um, 2 block pins, 521 registers, 2 clock gates
+   [INFO FLW-1017] trunk balance: u_ingress.u_entry_gate.u_icg, 566 registers from 557.9 to 607.2 ps at the slow corner (latest 606.6), 344.5 to 369.6 ps at the fast one (375.9), 3 delay buffers
+   [INFO FLW-1018] trunk balance: column delay 1, 10 buffers; spine registers 21.9 ps after the blocks' at the slow corner, -15.7 ps at the fast one
+   [INFO FLW-1019] trunk balance, slow: block pins 324.3 to 331.9 ps, 10005 spine registers 530.8 to 650.6 ps, mean 618.0
+
+.. list-table:: Global route of the top of 9a4148b, as built and with the gates moved
+   :header-rows: 1
+
+   * - Tree
+     - Hold cells after both repairs
+     - Setup and hold after them
+     - Instances
+   * - as built (9a4148b)
+     - 3,046 (1,864 HB4xp67, 1,182 BUFx2)
+     - -122.1 ps (``s_axis_tready``) / -21.4 ps
+     - 60,967
+   * - gates at their registers
+     - 2,824 (1,892 HB4xp67, 932 BUFx2)
+     - -48.1 ps (``s_axis_tready``) / -1.8 ps
+     - 60,745
+
+The ready register is now clocked at 578.6 ps against the reference's
+550.9 ps, and its path to the pin takes about 300 ps on global-route
+parasitics, because the register stands 224 um from its pin: it also feeds
+the ingress's own control, so ``port_registers.tcl``, which moves only a
+register whose one load is the port, leaves it where the placer put it.
+That miss is open; the interface's ingress budget counts on a ready
+register beside the west pins (timing constraints document, Ingress).

@@ -110,8 +110,58 @@ set bounds {}
 foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
   lappend bounds [expr { ([lindex $left 0] + [lindex $right 0]) / 2 }]
 }
+# A clock gate stands where global placement put it, between its enable logic
+# and its registers, and its registers may since have moved beside their
+# pins (port_registers.tcl): in a build of 9a4148b the ingress entry gate
+# stood at x 225 um with its 566 registers by the west pins, and the tree
+# below it reached them at 675 to 724 ps at SS against 529 to 563 ps for the
+# east column's registers. Each gate moves to the centre of the clock pins
+# that it drives, where its tree is short, and joins the tap of that place;
+# the placer's legalisation after the tree settles it.
+proc gate_sink_center { inst } {
+  set out [$inst findITerm GCLK]
+  if { $out == "NULL" || [$out getNet] == "NULL" } {
+    return {}
+  }
+  set count 0
+  set sx 0
+  set sy 0
+  foreach iterm [[$out getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [trunk_center [$iterm getInst]] x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+    incr count
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $sx / $count }] [expr { $sy / $count }] $count]
+}
+
 set sinks [dict create]
 set gates [dict create]
+set moved_gates 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set center [gate_sink_center $inst]
+    if { [llength $center] } {
+      lassign $center gx gy
+      lassign [trunk_center $inst] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr { int($gx - [$master getWidth] / 2) }] [expr { int($gy - [$master getHeight] / 2) }]
+      $inst setPlacementStatus PLACED
+      if { abs($gx - $x) + abs($gy - $y) > [ord::microns_to_dbu 20] } {
+        utl::info FLW 1009 [format "clock trunk: gate %s moved %.1f um to the centre of its %d clock pins" \
+          [$inst getName] [expr { (abs($gx - $x) + abs($gy - $y)) / double($dbu) }] [lindex $center 2]]
+        incr moved_gates
+      }
+    }
+  }
+}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] || ![$iterm isInputSignal] } {
