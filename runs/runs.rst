@@ -528,3 +528,47 @@ figure the run did not produce.
      - 65,819 placed
      - 9,108 (cells)
      - release.rst
+   * - slice of the build of 9a4148b
+     - 9a4148b
+     - sign-off (full, recorded, SIGNOFF PASS)
+     - +2.9 (SS, propagated)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 48,931 synthesised
+     - -
+     - release.rst
+   * - top of the build of 9a4148b, global route
+     - 9a4148b
+     - global route and its repairs
+     - -122.1 (``s_axis_tready``)
+     - -
+     - -21.4, 3,046 hold cells
+     - 0
+     - -
+     - 60,967
+     - -
+     - top-clock-trunk.rst
+   * - top of the build of 9a4148b, routed, before its ECO
+     - 9a4148b
+     - sign-off (timing only)
+     - -112.9 (output ``s_axis_tready``, SS); -5.3 on five inputs
+     - -
+     - -30.0 (FF), 515 endpoints; port skew 101.5 ps
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - release.rst
+   * - top of 9a4148b with the clock gates at their registers (2e1d445)
+     - 2e1d445 on the placement of 9a4148b
+     - global route and its repairs
+     - -48.1 (``s_axis_tready``)
+     - -
+     - -1.8, 2,824 hold cells
+     - 0
+     - -
+     - 60,745
+     - -
+     - top-clock-trunk.rst

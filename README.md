@@ -13,50 +13,65 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 
 Release 1.0 (doc/release.rst) is the release build of commit f624828; the
 repository keeps no tags, so each release is named by its commit.
-The latest clean build is that of 05b53a4: one `make signoff` from a clean
-clone of 05b53a4 with an empty build folder and an empty HOME, at 12
-threads, carried on from its stamps after one stop (started 21:11 UTC on
-2026-12-26, ended 06:21 UTC on 2026-12-27; runs/release.rst, "Build of
-05b53a4"). 05b53a4 carries the two fixes made after release 1.0:
 
-- 62f6712: the top's second ECO round follows a timing-only sign-off of the
-  first whenever that run's slack or electrical check fails, and the ECO's
-  detailed route stops after 16 iterations, leaving its markers to the
-  marker route.
-- bd1eefd: the top gives the slice views an early cell-delay derate of its
-  own (0.88 in place of 0.95), since `write_timing_model` writes each
-  clock-to-output arc from the late path only and the top read hold through
-  the views about 10 ps better than flat timing did; each slice view session
-  checks the derate against its own early and late arrivals. The slice's
-  clock-tree arcs count its memory macros' clock pins again.
+The design is not signed off. The current commit differs from the last
+fully signed-off build, that of 05b53a4, in its RTL, its constraints and
+the top's clock tree, and no build of it has finished:
 
-Every figure below names the build of 05b53a4 unless it says otherwise.
-Release 1.1 is in work, and the flow of the current commit differs from
-05b53a4 in ways that no whole build has yet been through:
+- ab6e098: the handshake sender (`gse_handshake_send`) is no longer reset
+  with its domain. Its request rises only while the acknowledge is low and
+  stays high, with its data, until the acknowledge is seen, in reset too, so
+  a core reset alone no longer tears the status transfer to the ring. The
+  configuration receiver acknowledges no request while the ring is seen in
+  reset, which keeps the four-state power-up defined (doc/specification.rst,
+  "Reset sequence" and "Outline and RTL freeze"). `make check-rtl-rules`,
+  now with the three four-phase rules checked through the sender's reset,
+  failed on the resets and config runs before the change and passes after
+  it.
+- ab6e098 and 9a4148b: the shift mode of both levels leaves `scan_en` free
+  with the scan budget as its input delay (4.5 ns at the top on either
+  clock, 5.0 ns in the slice), so it times `scan_en` from its port to every
+  scan enable and clock-gate test enable; setup from `scan_en` across the
+  two clocks is bounded by one shift period (doc/constraints.rst,
+  Exceptions). `make check-scan-en-early` (CI) and `make check-scan-en`
+  (whole build) show every endpoint of `scan_en` timed for setup and hold,
+  and `make check-scan-en-fault` fails on a shift mode that holds it.
+- 2e1d445: the top's clock trunk moves every clock gate to the centre of
+  its registers before it gives the gate a tap (below).
+- Since 05b53a4 and before these: the trunk clock of the top with late
+  branches and the kit's HB hold cells (specification, "Clock tree of the
+  top"; runs/top-clock-trunk.rst), early Liberty views for hold beside the
+  late ones (doc/integration.rst), the hold ECO reading every mode
+  (runs/eco-modes.rst) and the CI order.
 
-- The top's clock is a trunk with late branches (the specification, Clock
-  tree of the top; flow/scripts/cts_trunk.tcl, cts_trunk_balance.tcl), and
-  its hold repairs use the kit's HB cells to a margin of 10 ps set from a
-  measurement, with the resizer's default buffer limit. On the top's
-  placement of a build of 16214de, the tree step and global routing left
-  2,167 hold cells against 14,490 and no overflow, with setup +0.7 ps and
-  hold +10.0 ps on global-route parasitics, and the detailed route ended
-  clean in 29 minutes at 10 threads. A timing-only sign-off of that routed
-  top before any ECO met setup in every mode (+10.0 ps) and missed hold on
-  two scan hops (-9.8 ps at FF) and slew on two pins (0.327 ns), with port
-  skew 20.7 ps (runs/top-clock-trunk.rst). Its ECO, full sign-off and flat
-  timing have not run.
-- Each hand-off Liberty view has an early twin for hold (doc/integration.rst,
-  Hand-off views), written and read back on a routed slice of 16214de but
-  not yet on a top.
-- The top's hold ECO reads every mode that sign-off times (runs/eco-modes.rst).
-- CI starts its longest chain first and gives its flow stages four threads.
+The build of 9a4148b (runs/release.rst, "Build of 9a4148b"), one `make
+signoff` from a clean clone with an empty HOME at 12 threads, started at
+02:08 UTC on 2026-12-28 and was stopped at 05:09, at the top's ECO:
 
-The design is not signed off. The slice is, with SIGNOFF PASS. The top's
-sign-off ends with SIGNOFF OPEN: every check passes but mutants (23 of 30
-against 26), whose row in signoff/pending is a `tool:` row, since the
-tool's own proof of an equivalent mutant runs under a fixed 20 s CPU limit
-on the whole flattened top and decides none of the survivors.
+- The slice: SIGNOFF PASS (27 passed), setup +2.9 ps, hold +8.8 ps (FF),
+  worst slew 0.256 ns, port skew 19.8 ps in func at SS, IR drop 0.511%,
+  100.3 mW on the sustained run at TT, DRC and LVS clean, mutants 28 of 30
+  and 19 of 20. Its shift mode times `scan_en` to 7,298 endpoints, with
+  4.27 ns of setup slack at SS.
+- The top was routed, and its timing-only sign-off before the ECO failed:
+  port skew 101.5 ps at SS (limit 44.4), `s_axis_tready` setup -112.9 ps,
+  hold -30.0 ps at FF on 515 `s_axis` inputs, setup -5.3 ps on five, and
+  four pins over the slew limit (0.354 ns). The cause is the tree, not the
+  changes of this job: the ingress entry and skid gates stood 200 um from
+  their registers, joined the middle column's tap and held it about 100 ps
+  late. Its shift mode timed `scan_en` to 9,470 endpoints and met setup and
+  hold on all of them (the only shift misses are the same `s_axis` holds).
+- With the gates moved (2e1d445), the same placement ends global route at
+  -48.1 ps setup on `s_axis_tready` and -1.8 ps hold with 2,824 hold cells,
+  against -122.1 ps, -21.4 ps and 3,046 as built
+  (runs/top-clock-trunk.rst). The ready register still stands 224 um from
+  its pin, because it also feeds the ingress control; that miss is open.
+
+The figures below are those of the build of 05b53a4 unless a row names
+9a4148b: its RTL has the old handshake sender and its shift mode holds
+`scan_en`, so it does not stand for the current design. In it the slice
+was SIGNOFF PASS and the top SIGNOFF OPEN on the mutants `tool:` row
+alone:
 
 - The slice on the frozen outline (176.219 x 118.977 um): SIGNOFF PASS,
   setup +2.9 ps, hold +8.8 ps, worst slew 0.256 ns, IR drop 0.511%, DRC and
@@ -78,22 +93,22 @@ on the whole flattened top and decides none of the survivors.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Splat rate, 6 slices | >= 1200 px/kcycle | 1286 | `+test=sustained`: five tiles a slice in round-robin, from the first cycle at which every slice has delivered an output tile to the last output pixel; sign-off bench of the build of 05b53a4 |
-| Sample rate, 6 slices | >= 1200 px/kcycle | 1497 | `+test=sample_sustained`, the same window; same |
-| Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same |
-| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, build of 05b53a4 |
+| Splat rate, 6 slices | >= 1200 px/kcycle | 1287 (1286 in the build of 05b53a4) | `+test=sustained`: five tiles a slice in round-robin, from the first cycle at which every slice has delivered an output tile to the last output pixel; the slice's sign-off bench in the build of 9a4148b |
+| Sample rate, 6 slices | >= 1200 px/kcycle | 1497 (1497) | `+test=sample_sustained`, the same window; same |
+| Memory test, all 72 macros | <= 50,000 cycles | 2,560 (RTL) | `+test=mbist`, same, and the build of 05b53a4 |
+| Slice cells (synthesis) | about 26,000 planned | 48,931 | slice sign-off, builds of 05b53a4 and 9a4148b |
 | Top cells (synthesis) | about 16,000 planned, size bound 48,000 | 45,555 (42,717 without buffers and ties) | top sign-off, same build |
 | Slice die area | <= 20,967 um2 | 20,966 um2 (176.219 x 118.977 um) | slice sign-off and `make check-outline`, same build |
 | Top die area | <= 179,257 um2 | 179,256 um2 (560.736 x 319.680 um) | top sign-off and `make check-outline`, same build |
 | Mutants, slice | 85% / 70% | 28 of 30, 19 of 20 | slice sign-off, same build (runs/mutants.rst) |
 | Mutants, top | 85% / 70% | 23 of 30 (open), 18 of 20; 4, 7 and 13 proved equivalent at the normalizer (`make check-norm-equiv`) | top sign-off, same build |
-| Slice setup, extracted, SS | >= 0 | +2.9 ps | slice sign-off, same build |
+| Slice setup, extracted, SS | >= 0 | +2.9 ps | slice sign-off, builds of 05b53a4 and 9a4148b (the slice rows below hold for both) |
 | Slice hold, extracted, all corners | >= 0 | +8.8 ps (FF) | same |
 | Slice signal slew | <= 320 ps | 256 ps (SS), none over | same |
-| Slice port skew, SS | <= 44.4 ps | 19.8 ps | same |
+| Slice port skew, SS | <= 44.4 ps | 19.8 ps (func; in shift, whose registers all take `scan_en` in 9a4148b, 47.1 ps against 500) | same |
 | Slice IR drop | <= 0.6% (the slice's share) | 0.511% | same |
 | Slice routing, DRC, LVS, equivalence, gate-level runs, crossings | clean | clean | same |
-| Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate) | same |
+| Slice power, sustained splat run, TT | none | 100.4 mW (memory model an estimate); 100.3 mW in the build of 9a4148b | same |
 | Top setup, extracted, SS | >= 0 | +0.9 ps | top sign-off, same build |
 | Top hold, extracted | >= 0 | +2.2 ps (FF) | same |
 | Top port skew and clock-pin slew, every corner | <= 44.4 ps, <= 60 ps | 40.1 ps (SS), 33.7 ps | same |
@@ -148,7 +163,18 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
   top was repaired against slice views with the early derate of bd1eefd
   (runs/flat-timing.rst).
 - Clock-gate and bundled-data rules on the RTL under the bench's runs
-  (`make check-rtl-rules`, in CI).
+  (`make check-rtl-rules`, in CI); the bundled-data rules are the three
+  four-phase rules of the sender, checked through its own reset.
+- The status and configuration handshakes keep their transfer through a
+  reset of either domain (ab6e098), on the RTL under every bench run and in
+  a four-state power-up of a generic-gate synthesis of the top.
+- `scan_en` timed from its port in the shift mode at both levels, on the
+  synthesised netlists in CI and on the routed databases of the build of
+  9a4148b before the top's ECO (`make check-scan-en`).
+- The interface, specification and integration notes on the ring's frames,
+  the configuration that a tile takes, the status lag (16 ring cycles, 40
+  after a reset; a lag monitor bound into the RTL bench measured at most
+  8.7), the clocks' phase and rates, `scan_out` and the rate window.
 - The hold endpoints of the routed top by class (`make top-hold-classes`,
   runs/top-clock-trunk.rst), on a build of 16214de.
 - Releases named by commit, since the repository keeps no tags.
@@ -157,6 +183,15 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
+- No build of the current commit has finished. The top of the build of
+  9a4148b failed its timing-only sign-off before the ECO on port skew
+  (101.5 ps), `s_axis_tready` setup (-112.9 ps), `s_axis` hold (-30.0 ps)
+  and slew (four pins); the build was stopped there, so neither level of
+  the current design has been signed off with the top, nor has flat timing,
+  the IR sum, the gate-level runs or the hand-off run on it. The tree fix of
+  2e1d445 is judged at global route only; its detailed route and sign-off
+  and the ready register's distance from its pin (-48.1 ps at global route)
+  are open (runs/top-clock-trunk.rst).
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent by the project's own check, equivalent at the ports, or breach
   only internal design rules that the sign-off bench may not look at. The
@@ -173,11 +208,13 @@ Each sign-off failure has a row in signoff/pending with its figure.
   and the spine's power down with them) stand on the tree step and global
   route alone (2,167 hold cells, runs/top-clock-trunk.rst).
 - The hold ECO now reads every mode (runs/eco-modes.rst); it has run dry on
-  a routed top, and its routed result has not been signed off. The build of
+  a routed top, and its routed result has not been signed off (the build of
+  9a4148b was stopped as its ECO started). The build of
   05b53a4 used the func-only ECO; shift and mbist pass in its sign-off.
-- CI took 1,300 to 1,422 s at the last landings. Clean-clone dry runs
-  after the reordering took 787 s beside an 11-thread build and 724 s
-  (7e3f861) beside a 4-thread ECO run; no idle run has been timed.
+- CI took 632 s at the last landing. Clean-clone dry runs took 787 s
+  beside an 11-thread build, 724 s (7e3f861) beside a 4-thread ECO run and
+  1,029 s (9a4148b, with the `scan_en` checks) at nice 10 beside a
+  12-thread build; no idle run has been timed.
 - The top's early Liberty views have only been written by the code that
   wrote the slice's. The build of 05b53a4 delivered late views alone, whose
   clock-to-output arcs need an early derate of at most 0.67 for hold (the
@@ -197,7 +234,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build, and 13.1 minutes (the changes of 22baa91 on 16214de) at nice 10 beside an 11-thread build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); `scan_en` timed in the shift mode on the slice's placement and the top's netlist (`make check-scan-en-early`) and the check failing on a held `scan_en` (`make check-scan-en-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build, 13.1 minutes (the changes of 22baa91 on 16214de) at nice 10 beside an 11-thread build, and 17.2 minutes (9a4148b) at nice 10 beside a 12-thread build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
@@ -206,7 +243,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make check-handoff` | Reads every hand-off view back against the netlist and the kit, one PASS or FAIL line a view (`HANDOFF_CHECK_DIR` names another folder); `check-handoff-faults` shows it failing on a damaged copy |
 | `make top-eco-hold`, `make top-eco-ndr` | The top's hold, setup and slew ECO from a sign-off run's own slack (`ECO_HOLD_INPUT=6_1_fill.odb` for a further round), and the route of the markers it leaves |
-| `make signoff` | Both levels from a clean checkout to GDS, each level's ECO from a timing-only sign-off run (the top's in a second round when a timing-only sign-off of the first round fails its slack or electrical check), the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`, `check-handoff`). Several hours. Each finished stage leaves a stamp with its commit in `build/stamps`, so a run that was stopped continues in the same build folder with the same command; stamps of another commit or of a changed work tree stop it. |
+| `make signoff` | Both levels from a clean checkout to GDS, each level's ECO from a timing-only sign-off run (the top's in a second round when a timing-only sign-off of the first round fails its slack or electrical check), the hand-off views, `signoff run --record` at both levels, then the own scripts (`check-sims`, `check-measure`, `check-handoff`, `check-scan-en`). Several hours. Each finished stage leaves a stamp with its commit in `build/stamps`, so a run that was stopped continues in the same build folder with the same command; stamps of another commit or of a changed work tree stop it. |
 
 `build/` holds every result and may be a link to a cache folder. runs/ keeps
 the table of runs (runs/runs.rst) and a record of each run that decided
