@@ -239,8 +239,10 @@ covered by a run.
      - The flow's constraints leave scan enable free, so the tree step's
        repair sees the ``SI`` checks, and the hold ECO reads the shift mode
        as well as func and mbist.
-     - Tree-step trials (repair on the flow constraints); shift mode in the
-       top's sign-off of the release build of 1.1: open
+     - Tree-step trials (repair on the flow constraints); the shift mode of
+       the timing-only sign-off of the 9a4148b top before its ECO, which
+       times ``scan_en`` too, missed only the ``s_axis`` holds that func
+       misses (runs/release.rst); the routed ECO in shift: open
    * - C3
      - medium
      - Clock gates over many port registers sit a gate and its tree ahead
@@ -248,10 +250,15 @@ covered by a run.
        might count, and their enables can come from ports.
      - The gated groups are balanced against the ungated ones at both
        corners, so the port registers stay at the mean arrival. The gates
-       themselves are not port registers.
+       themselves are not port registers. Each gate moves to the centre of
+       its registers and joins the tap there (2e1d445), since a gate left
+       far from its registers holds its whole tap late.
      - Timing-only sign-off of trunk trial E before its ECO: port skew
-       20.7 ps at SS, 17.8 ps at FF (runs/top-clock-trunk.rst); the release
-       build of 1.1: open
+       20.7 ps at SS, 17.8 ps at FF (runs/top-clock-trunk.rst). The build of
+       9a4148b, with the ingress gates 200 um from their registers: port
+       skew 101.5 ps at SS before its ECO (runs/release.rst). The gate move
+       on its placement: spine registers 530.8 to 650.6 ps at SS against
+       570.6 to 767.6 at global route; its routed port skew: open
    * - C4
      - medium
      - Two spine registers on either side of a cut between taps part on the
