@@ -214,7 +214,8 @@ Each sign-off failure has a row in signoff/pending with its figure.
 - CI took 632 s at the last landing. Clean-clone dry runs took 787 s
   beside an 11-thread build, 724 s (7e3f861) beside a 4-thread ECO run and
   1,029 s (9a4148b, with the `scan_en` checks) at nice 10 beside a
-  12-thread build; no idle run has been timed.
+  12-thread build, and 2,008 s (cabe99e) at nice 10 beside a 12-thread
+  detailed route and a flat-timing run; no idle run has been timed.
 - The top's early Liberty views have only been written by the code that
   wrote the slice's. The build of 05b53a4 delivered late views alone, whose
   clock-to-output arcs need an early derate of at most 0.67 for hold (the
@@ -234,7 +235,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | Does |
 |---|---|
-| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); `scan_en` timed in the shift mode on the slice's placement and the top's netlist (`make check-scan-en-early`) and the check failing on a held `scan_en` (`make check-scan-en-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build, 13.1 minutes (the changes of 22baa91 on 16214de) at nice 10 beside an 11-thread build, and 17.2 minutes (9a4148b) at nice 10 beside a 12-thread build. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
+| `make -j3 --output-sync=target ci` | The test command (CI runs it): lock, design, bench, coverage and mutants at both levels; the slice through global placement with the flow sanity and floorplan rule checks and their damaged inputs; the early sign-off checks of both levels; the normalizer equivalence proofs for mutants 4, 7 and 13 (`make check-norm-equiv`) and their failing demo on two non-equivalent patches (`make check-norm-equiv-fault`); the clock-gate and bundled-data rules bound into the RTL under the bench's runs (`make check-rtl-rules`) and their failing demo on a damaged copy (`make check-rtl-rules-fault`); `scan_en` timed in the shift mode on the slice's placement and the top's netlist (`make check-scan-en-early`) and the check failing on a held `scan_en` (`make check-scan-en-fault`); the timing views' derate, clock-limit and clock-tree corrections on a small Liberty file and a damaged one, and the bound on the top's early derate on the views on good and bad figures (`make check-view-deltas`). The checks run side by side; clean-clone dry runs with an empty HOME took 19.0 minutes (abac8d2) and 21.9 minutes (80e06ac, with the RTL rules) on a machine that was building the slice, 19.4 minutes (d16ea98) while the top's ECO routed with 10 threads, 16.7 minutes (d7bc69b) on an idle machine, 23.5 minutes (c1afe3b) while a release build routed the slice with 12 threads, 18.4 minutes (ec78e7f) while the release build placed and routed the slice with 12 threads, 16.0 minutes (f624828) beside a slice build at low priority, 20.6 minutes (62f6712) on an idle machine, 27.5 minutes (00371a7) at nice 5 beside a 12-thread release build, 13.1 minutes (the changes of 22baa91 on 16214de) at nice 10 beside an 11-thread build, 17.2 minutes (9a4148b) at nice 10 beside a 12-thread build, and 33.5 minutes (cabe99e) at nice 10 beside a 12-thread detailed route and a flat-timing run. A dry run of 065604c failed on a time-out of the normalizer sweep (300 s) while two 12-thread runs took the machine; the check counts a time-out as a failure. `make ci` runs the same checks one after another. |
 | `make bench` | Builds and runs the testbench on its own |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
 | `make slice-views` | The slice's abstract and per-corner Liberty for the top |
