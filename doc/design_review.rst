@@ -258,7 +258,9 @@ covered by a run.
        9a4148b, with the ingress gates 200 um from their registers: port
        skew 101.5 ps at SS before its ECO (runs/release.rst). The gate move
        on its placement: spine registers 530.8 to 650.6 ps at SS against
-       570.6 to 767.6 at global route; its routed port skew: open
+       570.6 to 767.6 at global route, and port skew 29.7 ps at SS, 22.1 ps
+       at FF in a timing-only sign-off of its routed top before any ECO
+       (runs/top-clock-trunk.rst); a signed-off build: open
    * - C4
      - medium
      - Two spine registers on either side of a cut between taps part on the

@@ -572,3 +572,14 @@ figure the run did not produce.
      - 60,745
      - -
      - top-clock-trunk.rst
+   * - top of 9a4148b with the clock gates at their registers, routed, before any ECO
+     - 2e1d445 on the placement of 9a4148b
+     - sign-off (timing only)
+     - -15.0 (SS), 117 ``s_axis`` inputs; -12.9 on ``s_axis_tready``
+     - -486.3
+     - -2.3 (FF), 3 endpoints; port skew 29.7 ps
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - top-clock-trunk.rst

@@ -293,3 +293,25 @@ the ingress's own control, so ``port_registers.tcl``, which moves only a
 register whose one load is the port, leaves it where the placer put it.
 That miss is open; the interface's ingress budget counts on a ready
 register beside the west pins (timing constraints document, Ingress).
+
+The tree with the gates moved was then routed on the same placement
+(``do-5_2_route`` to ``do-6_report``, 12 threads beside a CI run): seven
+iterations (16,850, 2,110, 1,364, 20, 2, 2, 0) in 47 minutes. A timing-only
+sign-off of it before any ECO (``signoff run signoff/gse.toml --only timing
+-D top=/var/cache/t1/src/build/topflow ...``)::
+
+   FAIL  electrical   16 of 19 items passed, 182 s
+         fail slew/func/SS: 2 pins over; worst _49776_/Y 0.3436 ns (at most 0.32), _50110_/Y 0.3415 ns (at most 0.32)
+   FAIL  slack        38 of 45 items passed, 184 s
+         fail setup/func/SS: -0.014983 ns (at least 0), s_axis_tdata[121] to u_ingress.entry[121]$_DFF_P_/D; 117 of 22246 endpoints miss, by 0.4863 ns in all
+         fail output_setup/func/SS: -0.012904 ns (at least 0), u_ingress.s_axis_tready$_SDFF_PN0_/QN to s_axis_tready; 1 of 287 endpoints miss, by 0.0129 ns in all
+         fail hold/func/FF: -0.00233 ns (at least 0), u_ingress.back[1][70]$_DFF_P_/QN to u_ingress.back[0][70]$_DFF_P_/D; 3 of 22239 endpoints miss, by 0.003908 ns in all
+   PASS  clocks       24 of 24 items passed, 1132 s
+   figures: period_ns=0.8889 setup_slack_ns=-0.014983 hold_slack_ns=-0.00233 timed_endpoints=77068 exceptions=16 excepted_endpoints=29124 max_delays_ns=10.889
+
+Port skew is 29.7 ps at SS (port registers' mean 500.6 ps), 25.0 ps at TT
+and 22.1 ps at FF, against 101.5, 77.8 and 64.3 ps as built, and no
+register clock pin is over 27.0 ps of slew at TT. Shift and mbist give the
+same misses. The setup misses are ``s_axis`` inputs that carry hold cells
+and the ready register's long output path; they and the three hold and two
+slew misses are left to the ECO, which has not run on this tree.

@@ -63,9 +63,13 @@ signoff` from a clean clone with an empty HOME at 12 threads, started at
   hold on all of them (the only shift misses are the same `s_axis` holds).
 - With the gates moved (2e1d445), the same placement ends global route at
   -48.1 ps setup on `s_axis_tready` and -1.8 ps hold with 2,824 hold cells,
-  against -122.1 ps, -21.4 ps and 3,046 as built
-  (runs/top-clock-trunk.rst). The ready register still stands 224 um from
-  its pin, because it also feeds the ingress control; that miss is open.
+  against -122.1 ps, -21.4 ps and 3,046 as built. Routed, its timing-only
+  sign-off before any ECO passes clocks (port skew 29.7 ps at SS, 22.1 ps at
+  FF, clock-pin slew 27.0 ps) and misses setup by 15.0 ps on 117 `s_axis`
+  inputs and 12.9 ps on `s_axis_tready`, hold by 2.3 ps on three endpoints
+  and slew on two pins (runs/top-clock-trunk.rst). No ECO has run on it.
+  The ready register stands 224 um from its pin, because it also feeds the
+  ingress control.
 
 The figures below are those of the build of 05b53a4 unless a row names
 9a4148b: its RTL has the old handshake sender and its shift mode holds
@@ -189,9 +193,10 @@ Each sign-off failure has a row in signoff/pending with its figure.
   and slew (four pins); the build was stopped there, so neither level of
   the current design has been signed off with the top, nor has flat timing,
   the IR sum, the gate-level runs or the hand-off run on it. The tree fix of
-  2e1d445 is judged at global route only; its detailed route and sign-off
-  and the ready register's distance from its pin (-48.1 ps at global route)
-  are open (runs/top-clock-trunk.rst).
+  2e1d445 has been routed on the 9a4148b placement and signed off for
+  timing only, before any ECO: clocks pass, and setup (-15.0 ps), hold
+  (-2.3 ps) and slew (two pins) wait for the ECO and a whole build
+  (runs/top-clock-trunk.rst).
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent by the project's own check, equivalent at the ports, or breach
   only internal design rules that the sign-off bench may not look at. The
