@@ -49,6 +49,12 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 
+# After global placement, as at the slice, with s_axis_tready moved to its
+# pin too, although it also feeds the ingress control
+# (flow/scripts/port_registers_shared.tcl)
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export PORT_REGISTERS_SHARED = s_axis_tready
+
 # repairs
 # Long spine nets are buffered at 80% of the length at which the resizer's
 # buffers meet the slew limit on the signal wire model, and every repair
