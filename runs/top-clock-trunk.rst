@@ -315,3 +315,50 @@ register clock pin is over 27.0 ps of slew at TT. Shift and mbist give the
 same misses. The setup misses are ``s_axis`` inputs that carry hold cells
 and the ready register's long output path; they and the three hold and two
 slew misses are left to the ECO, which has not run on this tree.
+
+The ready register beside its pin
+---------------------------------
+
+The routed trunk with the gates moved (``/var/cache/t1``) went through the
+top's ECO in the build of 9450b97 (runs/release.rst). The first round's
+timing-only sign-off left one miss: ``s_axis_tready``, -12.9 ps of output
+setup at SS in func and mbist, unchanged by the ECO, whose setup swaps work
+on register endpoints and leave ports alone. Every ``s_axis`` input met
+setup (+0.4 ps) and hold (+2.1 ps), and no pin was over the slew limit.
+
+12c9e44 moves the ready register, with the inverter and the three repair
+buffers between it and the port, beside its west pin after global placement
+(``flow/scripts/port_registers_shared.tcl``, named by
+``PORT_REGISTERS_SHARED`` in the top's configuration), although it also
+enables the ingress entry and skid gates and feeds the occupancy logic. The
+timing constraints document (Ingress) asks for ready straight from a
+register beside the west pins, and with the gates now at their registers by
+those pins, most of its other loads are there too. Global placement is the
+same as in the build of 9a4148b up to the hook (HPWL 689,374,236 at the
+last iteration in both, 22 single-load port chains moved); the hook then
+reported::
+
+   [INFO FLW-1022] shared port register u_ingress.s_axis_tready$_SDFF_PN0_ of s_axis_tready, 223.0 um from its pin, 5 cells moved beside it
+
+In the build of 12c9e44 (12 threads), global route ended with no overflow
+and, after its repairs (``reports/.../5_global_route.rpt``):
+
+.. list-table:: Global route of the top with the gates at their registers, before and after the ready register's move
+   :header-rows: 1
+
+   * - Placement
+     - Hold cells after both repairs
+     - Setup (worst, total) and hold after them
+     - Instances
+   * - 9a4148b (ready at x 224.0 um)
+     - 2,824 (1,892 HB4xp67, 932 BUFx2)
+     - -48.06 ps (``s_axis_tready``), -72.60 ps / -1.76 ps
+     - 60,745
+   * - 12c9e44 (ready at x 7.1 um)
+     - 2,281 (1,716 HB4xp67, 565 BUFx2)
+     - -1.51 ps (``s_axis_tdata[486]``), -2.49 ps / -1.24 ps
+     - 60,225
+
+Five endpoints miss setup and six hold on global-route parasitics, and two
+pins are over the slew limit; the detailed route and the ECO follow in the
+same build.
