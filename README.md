@@ -14,9 +14,24 @@ hardened slices (`gse_slice`, 12 SRAMs each) about a spine (`gse`).
 Release 1.0 (doc/release.rst) is the release build of commit f624828; the
 repository keeps no tags, so each release is named by its commit.
 
-The design is not signed off. The current commit differs from the last
-fully signed-off build, that of 05b53a4, in its RTL, its constraints and
-the top's clock tree, and no build of it has finished:
+Build of 12c9e44 (runs/release.rst, "Build of 12c9e44"; later commits
+change only records): the slice SIGNOFF PASS (its stages taken from the
+build of 9a4148b, whose slice inputs are the same), the top SIGNOFF OPEN
+with 27 checks passed and only the mutants `tool:` row open: setup +1.4 ps
+(SS), hold +2.1 ps (FF), port skew 28.8 ps, clock-pin slew 28.3 ps, IR drop
+1.517%, 638.2 mW at TT, DRC and LVS clean, gate-level runs passed. The own
+scripts of the same build passed: flat timing in all six sessions, the IR
+sum across levels, the hand-off read-back and `scan_en` timed to 7,298
+slice and 9,470 top endpoints; `make signoff` ends with its verdict step
+failing, as it must while the top is OPEN. 12c9e44 moves `s_axis_tready`'s
+register beside its pin (runs/top-clock-trunk.rst, "The ready register
+beside its pin"); the build of 9450b97 without it failed only that port's
+setup (-12.9 ps). CI dry run of 7eadbe1: passed in 40.3 min at nice 15
+beside the build. The rest of this section describes the builds before it.
+
+Before that build, the current design differed from the last fully
+signed-off build, that of 05b53a4, in its RTL, its constraints and the
+top's clock tree:
 
 - ab6e098: the handshake sender (`gse_handshake_send`) is no longer reset
   with its domain. Its request rises only while the acknowledge is low and
@@ -187,16 +202,8 @@ NUM_SLICES is 6 because six slices come nearest the planned 224,000 cells
 
 Each sign-off failure has a row in signoff/pending with its figure.
 
-- No build of the current commit has finished. The top of the build of
-  9a4148b failed its timing-only sign-off before the ECO on port skew
-  (101.5 ps), `s_axis_tready` setup (-112.9 ps), `s_axis` hold (-30.0 ps)
-  and slew (four pins); the build was stopped there, so neither level of
-  the current design has been signed off with the top, nor has flat timing,
-  the IR sum, the gate-level runs or the hand-off run on it. The tree fix of
-  2e1d445 has been routed on the 9a4148b placement and signed off for
-  timing only, before any ECO: clocks pass, and setup (-15.0 ps), hold
-  (-2.3 ps) and slew (two pins) wait for the ECO and a whole build
-  (runs/top-clock-trunk.rst).
+- The figures tables below still name the build of 05b53a4; the build
+  of 12c9e44 above supersedes them for the current design (runs/release.rst).
 - Top mutants below the bar (23 of 30 against 26): the survivors are proved
   equivalent by the project's own check, equivalent at the ports, or breach
   only internal design rules that the sign-off bench may not look at. The
