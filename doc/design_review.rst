@@ -163,9 +163,10 @@ Second review
      - Configuration applied between tiles had no common boundary while the
        slices interleave, so waiting for one stalled forever and making one
        deadlocked the ingress.
-     - The core captures a commit at once in a holding register; each slice
-       adopts it at its own next tile's first beat; ingress never stalls for
-       it.
+     - The core captures a commit at once in a holding register, and each
+       tile takes the configuration held when its first beat goes to its
+       slice (the interface document, Configuration); ingress never stalls
+       for it.
      - ``config`` (commit with every slice busy)
    * - S3
      - medium
@@ -242,7 +243,10 @@ covered by a run.
      - Tree-step trials (repair on the flow constraints); the shift mode of
        the timing-only sign-off of the 9a4148b top before its ECO, which
        times ``scan_en`` too, missed only the ``s_axis`` holds that func
-       misses (runs/release.rst); the routed ECO in shift: open
+       misses (runs/release.rst). The build of 12c9e44: its ECO found the
+       same 5 hold endpoints in func, shift and mbist, and its full
+       sign-off met hold in shift at every corner (+2.1 ps at FF;
+       runs/release.rst)
    * - C3
      - medium
      - Clock gates over many port registers sit a gate and its tree ahead
@@ -260,7 +264,9 @@ covered by a run.
        on its placement: spine registers 530.8 to 650.6 ps at SS against
        570.6 to 767.6 at global route, and port skew 29.7 ps at SS, 22.1 ps
        at FF in a timing-only sign-off of its routed top before any ECO
-       (runs/top-clock-trunk.rst); a signed-off build: open
+       (runs/top-clock-trunk.rst). The full sign-off of the build of
+       12c9e44: port skew 28.8 ps at SS, 22.6 ps at TT and 19.1 ps at FF
+       (runs/release.rst)
    * - C4
      - medium
      - Two spine registers on either side of a cut between taps part on the
@@ -286,9 +292,10 @@ covered by a run.
        The root's input is no register or slice clock pin, and flat timing
        measures the edge at the slice pins against the views.
      - Timing-only sign-off of trunk trial E: no register clock pin over
-       60 ps (runs/top-clock-trunk.rst); ``make check-flat-timing`` in the
-       release build of 1.1: open; tree-step trial C reads 205 ps at the
-       root input on placement parasitics
+       60 ps (runs/top-clock-trunk.rst). The build of 12c9e44: clock-pin
+       slew 28.3 ps in its full sign-off, and ``make check-flat-timing``
+       passes in all six sessions (runs/release.rst). Tree-step trial C
+       reads 205 ps at the root input on placement parasitics
    * - C7
      - medium
      - Trees of different depth scale differently from SS to FF, so a
@@ -297,8 +304,10 @@ covered by a run.
      - Each delay buffer is kept only while it lowers the sum of the
        group's distances to its target at SS and FF.
      - Tree-step trials A and C: 54 ps between columns at FF with an SS
-       balance, 3.1 ps with both corners (runs/top-clock-trunk.rst); the
-       routed figures: open
+       balance, 3.1 ps with both corners (runs/top-clock-trunk.rst). The
+       build of 12c9e44 meets port skew at every corner (28.8 ps at SS,
+       19.1 ps at FF; runs/release.rst); the columns' distance at each
+       corner was not read from a routed top: open
    * - C8
      - medium
      - The plan did not say what the hold repair margin covers.
@@ -311,7 +320,10 @@ covered by a run.
      - ``ring_clk`` keeps the tree builder's tree from its own port, and
        its registers form a scan chain of their own, so no chain changes
        clock.
-     - Crossings and the scan trace in the release build of 1.1: open
+     - The build of 12c9e44: sign-off's crossings check passes in every
+       mode, and the scan trace finds chain 13 with the top's 194
+       ``ring_clk`` registers and no chain that changes clock
+       (runs/release.rst)
    * - C10
      - low
      - The plan gave no limits that a run could fail on.

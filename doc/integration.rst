@@ -696,7 +696,8 @@ the two resets is free.
        copies return to their reset values. ``ring_out_valid`` is low. A
        frame cut by the reset passes on with its remaining bytes unchanged
      - The ring node sends the default configuration to the core. Traffic
-       continues, and each slice takes the defaults at its next tile
+       continues; which tiles take the defaults is given in the interface
+       document (Configuration)
 
 The minimum lengths are the specification's. After both resets the ingress
 opens only once the ring node has left reset and sent its defaults, whichever
@@ -717,10 +718,10 @@ outside.
 
 Configuration and status cross between ``ring_clk`` and ``clk`` by four-phase
 handshakes. A write to CONFIG_COMMIT (0x07) sends the staged configuration to
-the core, and each slice adopts it at its next tile. The status registers
-(BAD_TILES, DROPPED_BEATS, MBIST_STATUS and the fail map) are copies that lag
-the core by a few ring cycles. Scan chain 13 holds the top's 194 ``ring_clk``
-registers.
+the core; when a tile takes it, and how far the status registers (BAD_TILES,
+DROPPED_BEATS, MBIST_STATUS and the fail map) follow the core, is given in the
+interface document (Configuration, Register ring). Scan chain 13 holds the
+top's 194 ``ring_clk`` registers.
 
 Test
 ----

@@ -1,11 +1,35 @@
 Release notes
 =============
 
+Build of 12c9e44
+----------------
+
+The latest build is that of commit 12c9e44 (runs/release.rst, "Build of
+12c9e44"); the README gives its figures against the targets. It is not a
+release: it took the slice's flow, views and sign-off and the top's stages
+up to I/O placement from the build of 9a4148b, whose inputs for them are
+the same, and ran the top from global placement through its ECO, sign-off,
+hand-off views and the own scripts. The slice has SIGNOFF PASS. The top's
+sign-off reads SIGNOFF OPEN with 27 checks passed: only mutants is open,
+whose pending row is a ``tool:`` row (runs/mutants.rst). The own scripts
+pass on the final layouts and netlists of both levels.
+
+Against the build of 05b53a4 below, 12c9e44 carries the handshake sender
+that keeps its transfer through its own reset, the shift mode that times
+``scan_en`` from its port (doc/constraints.rst, Exceptions), the top's clock
+trunk with each clock gate at the centre of its registers, early Liberty
+views for hold beside the late ones (doc/integration.rst), the hold ECO
+reading every mode, and ``s_axis_tready``'s register beside its pin.
+
+Open items of this build: the top's mutants (``tool:`` row), the top's
+early Liberty views read back but used by no other level, the memory
+macros' typical-only timing views and the memory power model.
+
 Build of 05b53a4
 ----------------
 
-The latest clean build is that of commit 05b53a4: one ``make signoff`` from a
-clean clone with an empty build folder and an empty HOME, at 12 threads,
+The latest build from an empty build folder is that of commit 05b53a4:
+one ``make signoff`` from a clean clone with an empty HOME, at 12 threads,
 carried on from its stamps after one stop (runs/release.rst, "Build of
 05b53a4"). 05b53a4 differs from release 1.0 by the top's second ECO round
 (62f6712), an early cell-delay derate of 0.88 that the top's constraints put

@@ -40,5 +40,7 @@ worst shift hold after the ECO from -6.5 ps to its starting -3.5 ps.
 
 A full run with routing on the same top was stopped after 60 minutes, when
 its detailed route restarted on DRT-1231 (``u_ingress.entry[394]/D``), as in
-the build of 05b53a4; nothing was written. The routed result and its
-sign-off are still to come with the release build of 1.1.
+the build of 05b53a4; nothing was written. In the build of 12c9e44 the ECO
+ran on the routed top: it found 5 hold endpoints, the same 5 in func, shift
+and mbist, and the full sign-off after it met hold in every mode (+2.1 ps at
+FF; runs/release.rst).

@@ -583,3 +583,107 @@ figure the run did not produce.
      - -
      - -
      - top-clock-trunk.rst
+   * - top of the build of 9450b97 after one ECO round (stages of 9a4148b, gates at their registers)
+     - 9450b97
+     - sign-off (full, recorded, SIGNOFF FAIL on slack)
+     - -12.9 (output ``s_axis_tready``, SS); inputs +0.4
+     - -
+     - +2.1 (FF)
+     - 0
+     - 0 (judged rules)
+     - -
+     - 8,321 (cells)
+     - release.rst
+   * - top of the build of 12c9e44, ready register beside its pin
+     - 12c9e44
+     - global route and its repairs
+     - -1.5 (``s_axis_tdata[486]``)
+     - -2.5
+     - -1.2, 2,281 hold cells
+     - 0
+     - -
+     - 60,225
+     - -
+     - top-clock-trunk.rst
+   * - top of the build of 12c9e44, routed, before its ECO
+     - 12c9e44
+     - sign-off (timing only)
+     - -10.6 (SS), 21 ``s_axis`` inputs
+     - -53.3
+     - -6.2 (FF), 3 endpoints; two pins over the slew limit
+     - 0
+     - 0 (router)
+     - -
+     - -
+     - release.rst
+   * - top of the build of 12c9e44 after one ECO round
+     - 12c9e44
+     - sign-off (full, recorded, SIGNOFF OPEN on the mutants tool: row)
+     - +1.4 (SS, propagated)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 (judged rules)
+     - 53,424 placed
+     - 8,282 (cells)
+     - release.rst
+
+Test command times
+------------------
+
+Clean-clone runs of the test command (``make -j3 --output-sync=target ci``)
+with an empty HOME, and what else the machine ran meanwhile. The CI runs of
+landings took 632 s and, for 7d1ff6e, 816 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Wall time
+     - Beside
+   * - abac8d2
+     - 19.0 min
+     - a slice build
+   * - 80e06ac (with the RTL rules)
+     - 21.9 min
+     - a slice build
+   * - d16ea98
+     - 19.4 min
+     - the top's ECO routing with 10 threads
+   * - d7bc69b
+     - 16.7 min
+     - nothing (idle machine)
+   * - c1afe3b
+     - 23.5 min
+     - a release build routing the slice with 12 threads
+   * - ec78e7f
+     - 18.4 min
+     - the release build placing and routing the slice with 12 threads
+   * - f624828
+     - 16.0 min
+     - a slice build at low priority
+   * - 62f6712
+     - 20.6 min
+     - nothing (idle machine)
+   * - 00371a7
+     - 27.5 min
+     - a 12-thread release build, at nice 5
+   * - 22baa91's changes on 16214de
+     - 13.1 min (787 s)
+     - an 11-thread build, at nice 10
+   * - 7e3f861
+     - 12.1 min (724 s)
+     - a 4-thread ECO run
+   * - 9a4148b (with the ``scan_en`` checks)
+     - 17.2 min (1,029 s)
+     - a 12-thread build, at nice 10
+   * - cabe99e
+     - 33.5 min (2,008 s)
+     - a 12-thread detailed route and a flat-timing run, at nice 10
+   * - 7eadbe1
+     - 40.3 min
+     - the 12-thread build of 12c9e44, at nice 15
+   * - 065604c
+     - failed
+     - two 12-thread runs; the normalizer sweep passed its 300 s time-out,
+       which the check counts as a failure
