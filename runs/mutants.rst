@@ -402,6 +402,15 @@ and 18 of 20, "0 others proved equivalent", with survivors 4, 7, 10, 13,
 command lines of the proofs (``mutants/proofs/proofN.log.cmd``) still carry
 ``prlimit --cpu=20``, so the ``tool:`` row stands unchanged.
 
+Once more on 94e47da (``signoff run
+signoff/gse.toml --only mutants -j 3 --out /var/cache/mut_1228``, nice 5,
+886 s, beside a clean-clone CI run): each mutant's verdict as in the
+sign-off of the build of 12c9e44 (``mutants.csv``; only the run that caught
+some first differs), 23 of 30 and 18 of 20, "0 others proved equivalent",
+the same nine survivors, every proof's
+command line with ``prlimit --cpu=20``, and the logs of proofs 4, 7, 13, 23
+and 24 empty.
+
 Open
 ~~~~
 
