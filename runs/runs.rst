@@ -683,6 +683,9 @@ landings took 632 s and, for 7d1ff6e, 816 s.
    * - 7eadbe1
      - 40.3 min
      - the 12-thread build of 12c9e44, at nice 15
+   * - 94e47da
+     - 17.7 min (1,064 s)
+     - the top's mutants check at 3 threads, at nice 5
    * - 065604c
      - failed
      - two 12-thread runs; the normalizer sweep passed its 300 s time-out,
